@@ -1,0 +1,400 @@
+.. ---------------------------------------------------------------------------
+.. spec.rst : bsd decoder specification
+.. ---------------------------------------------------------------------------
+
+=====================================================
+bsd: contextual-biasing transducer beam-search decoder
+=====================================================
+
+1. Overview
+===========
+
+The block ``bsd`` takes one decode step at a time from the neural accelerator
+over a 256-bit valid/ready link, looks up each candidate token in a compiled
+contact-name graph, adds the scaled graph weight to the candidate's
+log-probability, keeps the best eight of 64 candidates and returns the new beam.
+At the end of an utterance it returns the best path's tokens (TRACE).
+Configuration and graph loading use a 32-bit AHB-Lite slave on its own clock.
+
+The sizing parameter ``NUM_LANES`` (6 to 10) sets the number of lookup lanes.
+Each lane holds a private copy of the graph in one arc SRAM
+(``fakeram_256x128``) and one state SRAM (``fakeram_256x64``). The commit unit
+holds the beam SRAM (``fakeram7_128x64``) and two backpointer SRAMs
+(``fakeram_256x128``). At 8 lanes the block has 19 SRAMs.
+
+Clocks: ``clk`` (core, 909 ps) and ``hclk`` (AHB, 2.5 ns), asynchronous.
+
+2. Ports
+========
+
+The ports are listed in the table below. Every input and output of the link
+has a register at the port.
+
+================  =====  =======  ===============================================
+Port              Dir    Width    Function
+================  =====  =======  ===============================================
+clk               in     1        core clock
+rst_n             in     1        core reset, active low, asynchronous assert
+hclk              in     1        AHB clock
+hresetn           in     1        AHB reset, active low, released on an hclk edge
+cand_valid        in     1        link beat valid
+cand_ready        out    1        link beat accepted when valid and ready
+cand_sop          in     1        beat is a hypothesis beat (start of step)
+cand_data         in     256      eight 32-bit records, record i at bits 32i+31:32i
+res_valid         out    1        result beat valid
+res_ready         in     1        result beat taken when valid and ready
+res_type          out    2        0 BEAM, 1 TOKEN, 2 TRACE
+res_last          out    1        last beat of a packet
+res_data          out    256      eight 32-bit records
+ahb_hsel          in     1        AHB-Lite slave select
+ahb_haddr         in     20       byte address
+ahb_htrans        in     2        IDLE 0, BUSY 1, NONSEQ 2, SEQ 3
+ahb_hwrite        in     1
+ahb_hsize         in     3        only 2 (32 bits) is accepted
+ahb_hburst        in     3        not used, every beat is taken as single
+ahb_hprot         in     4        not used
+ahb_hwdata        in     32
+ahb_hready        in     1        fabric HREADY
+ahb_hrdata        out    32
+ahb_hreadyout     out    1
+ahb_hresp         out    1        0 OKAY, 1 ERROR
+ahb_irq           out    1        high while any sticky error is set
+scan_en           in     1        scan shift enable
+test_mode         in     1        test mode
+scan_in           in     16       scan chain inputs
+scan_out          out    16       scan chain outputs (tied low in the RTL)
+================  =====  =======  ===============================================
+
+3. Link formats
+===============
+
+3.1 Hypothesis record
+---------------------
+
+=======  ======  =================================================
+Bits     Field   Meaning
+=======  ======  =================================================
+31       valid
+30:22    state   graph state, 9 bits
+21:6     score   16-bit signed, log domain
+5:3      stream  0 to 7
+2        sou     start of utterance
+1        eou     end of utterance
+0        spare   sent as 0, ignored
+=======  ======  =================================================
+
+3.2 Candidate record
+--------------------
+
+=======  ========  ==============================================
+Bits     Field     Meaning
+=======  ========  ==============================================
+31       valid
+30:28    parent    hypothesis slot 0 to 7
+27:16    token     12 bits, 0 is blank
+15:0     logprob   16-bit signed
+=======  ========  ==============================================
+
+A candidate is valid when its valid bit is 1 and its parent's hypothesis
+record is valid. The candidate index is ``beat * 8 + position``, where beat is
+0 to 7 among the candidate beats and position is the record number 0 to 7.
+
+3.3 Step framing
+----------------
+
+A step is one hypothesis beat (``cand_sop`` = 1) followed by eight candidate
+beats (``cand_sop`` = 0). The step is complete at its ninth beat and always
+stands. Stream, sou and eou come from record 0 of the hypothesis beat.
+
+Link errors set the sticky protocol error (STATUS bit 8):
+
+* A hypothesis beat whose record 0 is invalid, or any of whose eight records
+  has stream, sou or eou different from record 0, drops the step before
+  anything is admitted.
+* A ``cand_sop`` before the ninth beat drops the partial step. Candidates of
+  the partial step that already reached the lanes are discarded, its output
+  credits are returned, and the new hypothesis beat starts a new step.
+* A beat with ``cand_sop`` = 0 outside a step is discarded.
+
+3.4 Admission
+-------------
+
+A hypothesis beat is admitted when CONTROL.run is 1, the output buffer has
+room for the step's BEAM and TOKEN beats, and the stream has no traceback
+pending. Until then ``cand_ready`` stays low. The traceback-pending bit of a
+stream is set when a step with eou = 1 is admitted, and cleared when its
+TRACE beats have been queued for output or the step is dropped.
+
+4. Graph
+========
+
+4.1 Graph contents
+------------------
+
+A graph has up to 512 states and 512 arcs. State 0 is the root. Each lane
+holds an identical copy, and AHB writes to the arc and state windows go to all
+lanes.
+
+* acc(s): sum of arc weights on the path from the root to s.
+* bank(s): acc of the deepest final state on the path from the root to s
+  (0 if none).
+* u(s) = acc(s) - bank(s), the unfinished part. u is 0 at a final state.
+* fail(s): the failure state (longest proper suffix of s that is a state).
+* backoff(s): 7-bit signed weight added when a walk leaves s.
+
+4.2 Arc SRAM
+------------
+
+Word address = hash(state, token, seed). A 128-bit word holds two arcs:
+way 0 in bits 63:0 and way 1 in bits 127:64.
+
+=======  ========  ==============================================
+Bits     Field     Meaning
+=======  ========  ==============================================
+63       valid
+62:54    src       source state
+53:42    token
+41:33    dst       destination state
+32:25    weight    8-bit signed
+24:17    dst_u     8-bit signed, u of the destination state
+16:0     spare     written as 0
+=======  ========  ==============================================
+
+A probe (s, t) hits when a way is valid and its src equals s and its token
+equals t. A graph never places the same (src, token) in both ways.
+
+4.3 State SRAM
+--------------
+
+State s is at word s[8:1]; s[0] = 0 selects bits 31:0, 1 selects 63:32.
+
+=======  ========  ==============================================
+Bits     Field     Meaning
+=======  ========  ==============================================
+31:23    fail      failure state
+22:16    backoff   7-bit signed
+15:8     acc       8-bit signed
+7:0      u         8-bit signed
+=======  ========  ==============================================
+
+4.4 Hash
+--------
+
+All values are 8 bits; rotl(x, n) rotates left by n.
+
+::
+
+  t8 = token[7:0] ^ {token[11:8], 4'b0000}
+  s8 = state[7:0] ^ {7'b0000000, state[8]}
+  r  = rotl(s8, seed[2:0]) ^ t8 ^ {seed[7:3], 3'b000}
+  h  = r ^ (rotl(r, 1) & rotl(r, 2))
+
+The graph compiler in the model chooses the state numbering and the seed so
+that no bucket takes three arcs; a graph it cannot place is rejected with the
+largest bucket load reported.
+
+5. Lookup and fusion
+====================
+
+5.1 Walk
+--------
+
+For a candidate with parent state s0 and token t:
+
+* Blank (t = 0): the new state is s0 and the graph delta is 0. No SRAM is read,
+  except on an eou step (5.3).
+* Invalid candidate: no SRAM is read; the result is invalid.
+* Otherwise the lane probes (s, t) with s = s0. On a hit the new state is the
+  arc's dst. On a miss at s != root, the walk leaves s, s becomes fail(s), and
+  the lane probes again in the next cycle. A miss at the root ends at the root.
+* After WALK_LIMIT hops, a further miss at a state other than the root ends
+  the walk at the root and sets the sticky walk-limit error (STATUS bit 9).
+  That state counts as left.
+
+Delta, with left states s0 .. s(k-1) and k hops:
+
+* k = 0, hit: delta = weight.
+* k = 0, miss at the root: delta = 0.
+* k >= 1: delta = sum of backoff(si) for i < k, minus u(s0), plus sum of
+  bank(si) for 1 <= i < k, plus either acc(sk) + weight after a hit at sk, or 0
+  when the walk ends at the root.
+
+A completed name therefore keeps its bonus, and so does a completed name that
+is a suffix of the broken match.
+
+5.2 Fusion
+----------
+
+::
+
+  scaled = (delta * SCALE) >>> 4          (delta 16-bit signed, SCALE 8-bit unsigned)
+  fused  = sat16(pscore + logprob + scaled)
+
+If the stream's BIAS_EN bit is 0, scaled is 0. The walk and the reported
+delta are unchanged.
+
+5.3 End of utterance
+--------------------
+
+On a step with eou = 1 the delta of every valid candidate also subtracts u of
+its new state: dst_u of the hit arc, u(s0) of a blank (its state record is
+read), 0 at the root. An unfinished match therefore loses its bonus before
+the final beam is ranked.
+
+6. Ranking and results
+======================
+
+6.1 Order
+---------
+
+Valid candidates are ranked by fused score, highest first. Equal scores are
+ranked by lower candidate index. The best eight form the new beam; slots
+beyond the number of valid candidates are invalid.
+
+6.2 Normalisation
+-----------------
+
+Each stream keeps a 32-bit offset O. With f0 the best fused score:
+
+* slot i score = sat16(fi - f0), so the best is 0;
+* O becomes f0 on an sou step, else O + f0 (32-bit wrap);
+* an empty beam leaves O unchanged.
+
+6.3 Result packets
+------------------
+
+Per committed step one packet of two beats: BEAM (``res_last`` = 0) then TOKEN
+(``res_last`` = 1).
+
+* BEAM record i: valid, new state, normalised score, stream, sou = 0,
+  eou = the step's eou, spare 0. An invalid slot is all zeros.
+* TOKEN record i (token_rec): valid, parent, token, delta (16-bit signed).
+  An invalid slot is all zeros.
+
+On an eou step, the TRACE of the stream follows in 1 to 3 beats, each a packet
+of its own with ``res_last`` = 1. Step packets may pass between TRACE beats.
+TRACE beats of one stream leave in beat order.
+
+TRACE beat:
+
+==========  ============================================================
+Record      Contents
+==========  ============================================================
+0           31:29 stream, 28:27 beat number, 26:21 depth (0 to 32),
+            20 truncated (length > 32), 19:16 zero, 15:0 length
+            (steps in the utterance, saturating at 65535)
+1           absolute best score O, 32-bit signed
+2 to 7      twelve 16-bit token slots, slot j in record 2 + j/2, bits
+            15:0 for even j and 31:16 for odd j; token in bits 11:0
+==========  ============================================================
+
+The path starts at slot 0 of the final beam and follows parents back through
+the backpointer ring. depth = min(length, 32). Slot j of beat b holds the
+token of time position b * 12 + j, oldest first; blanks are included as 0.
+Beats = ceil(depth / 12). Unused slots are 0.
+
+7. Commit and memories
+======================
+
+* Beam SRAM: per stream, 8 current and 8 next words at address
+  {stream, half, slot}. Word = {absolute score of the slot (O + normalised
+  score, 32 bits), BEAM record (32 bits)}. A commit writes the eight slots to
+  the next half and swaps the halves.
+* Backpointer ring: one 256-bit word per step at {stream, position}, position
+  = steps since sou, modulo 32. Bits 127:0 (TOKEN records 0 to 3) go to SRAM
+  bp0 and bits 255:128 (records 4 to 7) to bp1. The sou step writes position 0.
+
+8. Configuration (AHB-Lite)
+===========================
+
+8.1 Transfers
+-------------
+
+Only 32-bit (HSIZE 2), aligned transfers are accepted. Every register and
+memory access crosses to ``clk`` and inserts wait states. IDLE and BUSY
+transfers get a zero-wait OKAY. ERROR is the two-cycle response. An access to
+an unmapped address, of another size, or unaligned, gets ERROR and sets the
+sticky access error (STATUS bit 10). So does any access that section 8.3
+refuses.
+
+8.2 Registers
+-------------
+
+=======  ===========  ====  =======  ==========================================
+Offset   Name         Acc   Reset    Function
+=======  ===========  ====  =======  ==========================================
+0x00     CONTROL      RW    0        bit 0 run
+0x04     STATUS       R/W1C 1        bit 0 idle (RO), bit 8 protocol error,
+                                     bit 9 walk-limit error, bit 10 access error
+0x08     SCALE        RW    0x10     bits 7:0
+0x0C     WALK_LIMIT   RW    0xF      bits 3:0
+0x10     HASH_SEED    RW    0        bits 7:0
+0x14     BIAS_EN      RW    0xFF     bit n enables biasing for stream n
+0x18     LANE_SEL     RW    0        bits 3:0, lane read by the arc and state windows
+0x1C     PARAM        RO    N        bits 3:0 NUM_LANES
+0x20     STEP_COUNT   RC    0        committed steps; a write clears it
+0x24     HOP_COUNT    RC    0        failure hops; a write clears it
+0x28     LIMIT_COUNT  RC    0        walks ended by WALK_LIMIT; a write clears it
+=======  ===========  ====  =======  ==========================================
+
+idle = no step admitted and not yet committed or dropped, no traceback pending
+or running, output buffer empty and no beat held at the link.
+
+8.3 Memory windows
+------------------
+
+==================  ========  ===========  ==================================
+Window              Memory    Word bits    Word address
+==================  ========  ===========  ==================================
+0x10000 - 0x10FFF   arc       128          haddr[11:4], part haddr[3:2]
+0x20000 - 0x207FF   state     64           haddr[10:3], part haddr[2]
+0x30000 - 0x303FF   beam      64           haddr[9:3], part haddr[2]
+0x40000 - 0x40FFF   bp0       128          haddr[11:4], part haddr[3:2]
+0x50000 - 0x50FFF   bp1       128          haddr[11:4], part haddr[3:2]
+==================  ========  ===========  ==================================
+
+Part 0 is word bits 31:0. A write stores its part in a 128-bit staging
+register; the write to the top part (3 for 128-bit words, 1 for 64-bit words)
+writes the whole word to the memory, with the other parts from the staging
+register. Arc and state writes go to every lane; reads come from LANE_SEL
+(a LANE_SEL of NUM_LANES or more gets ERROR). Arc and state accesses, and
+beam and backpointer writes, are allowed only while CONTROL.run is 0 and
+STATUS.idle is 1; otherwise ERROR. Beam and backpointer reads are allowed at
+any time and take free SRAM cycles.
+
+9. Clocks, resets and test
+==========================
+
+* ``rst_n``: asserted asynchronously, synchronised by two flops in each domain.
+  It resets the whole ``clk`` domain (registers to reset values, streams,
+  queues, counters, sticky errors) and both ends of the crossing. SRAM contents
+  are kept.
+* ``hresetn``: asserted and released on an hclk edge, as AHB requires. The AHB
+  slave's address-phase and response flops are reset by it directly, so the
+  slave takes an address phase in the first hclk cycle after release. It
+  resets the AHB slave and both ends of the crossing, not the core.
+* While the crossing is in reset the AHB slave inserts wait states; while the
+  ``clk`` domain is in reset it answers every transfer with ERROR and starts no
+  handshake. While ``rst_n`` is synchronised low, ``cand_ready`` and
+  ``res_valid`` are 0.
+* Minimum reset length: 25 ns (10 hclk cycles) for each reset.
+* Crossing: request toggle hclk to clk and acknowledge toggle clk to hclk,
+  each through a two-flop synchroniser; address, data and read data held
+  stable while a toggle is in flight. Interrupt: the OR of the sticky errors
+  crosses by a two-flop synchroniser; ``ahb_irq`` is an hclk flop.
+* Scan: ``scan_en`` forces every SRAM ``ce_in`` low. ``test_mode`` = 1 makes
+  each reset synchroniser's output follow its reset port directly.
+  Chains are stitched after placement.
+
+10. Pipeline
+============
+
+Cycles after the last candidate beat is accepted (failure-free, res_ready
+high): 1 dispatch into the lane FIFO; 2 hash and SRAM issue; 3 tag compare and
+way select (a miss re-issues here); 4 graph delta; 5 scale; 6 fuse; 7 sorter
+input register; 8 and 9 group sort; 10 merge; 11 normalise and format; 12
+result register, ``res_valid``. Budget 12 of 14 cycles.
+
+Lanes start a step's candidates only when every lane has finished the previous
+step, walks included (each lane registers the sequence number of the last step
+it finished). A sorter group therefore never holds two steps.
