@@ -42,4 +42,566 @@ module bsd_lane
   output logic                 limit_hit,
   output logic                 busy
 );
+
+  // --------------------------------------------------------------------------
+  // Arc hash
+  // --------------------------------------------------------------------------
+  function automatic logic [7:0] rotate_left(input logic [7:0] value, input logic [2:0] amount);
+    return 8'(({value, value} << amount) >> 8);
+  endfunction
+
+  function automatic logic [7:0] arc_hash(input logic [STATE_W-1:0] state,
+                                          input logic [TOKEN_W-1:0] token,
+                                          input logic [7:0]         seed);
+    logic [7:0] token_key;
+    logic [7:0] state_key;
+    logic [7:0] mixed;
+    token_key = token[7:0] ^ {token[11:8], 4'b0000};
+    state_key = state[7:0] ^ {7'b0000000, state[8]};
+    mixed     = rotate_left(state_key, seed[2:0]) ^ token_key ^ {seed[7:3], 3'b000};
+    return mixed ^ (rotate_left(mixed, 3'd1) & rotate_left(mixed, 3'd2));
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Entry FIFO (cycle 1)
+  // --------------------------------------------------------------------------
+  lane_in_t   fifo      [LANE_FIFO];
+  logic [7:0] fifo_hash [LANE_FIFO];
+  logic [1:0] write_pointer;
+  logic [1:0] read_pointer;
+  logic [2:0] fifo_count;
+  lane_in_t   head;
+  logic       head_present;
+  logic       take;
+
+  assign head         = fifo[read_pointer];
+  assign head_present = (fifo_count != 3'd0);
+
+  // The arc address is hashed on entry. An issue-side hash next to the loop
+  // hash would let synthesis share one hash behind a mux on the failure loop.
+  always_ff @(posedge clk) begin
+    if (push) begin
+      fifo[write_pointer]      <= entry;
+      fifo_hash[write_pointer] <= arc_hash(entry.pstate, entry.token, hash_seed);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= 2'd0;
+      read_pointer  <= 2'd0;
+      fifo_count    <= 3'd0;
+      pop           <= 1'b0;
+    end
+    else begin
+      write_pointer <= write_pointer + {1'b0, push};
+      read_pointer  <= read_pointer + {1'b0, take};
+      fifo_count    <= fifo_count + {2'b00, push} - {2'b00, take};
+      pop           <= take;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Issue (cycle 2)
+  // --------------------------------------------------------------------------
+  // Step barrier: every lane has finished step seq-1. The peer registers sit
+  // across the die, so only a two-bit compare and an AND tree follow them.
+  logic [SEQ_W-1:0]     head_seq_previous;
+  logic [NUM_LANES-1:0] peer_ready;
+  logic                 barrier_open;
+
+  assign head_seq_previous = head.seq - 2'd1;
+
+  always_comb begin
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      peer_ready[lane] = (peer_done_seq[lane] == head.seq) | (peer_done_seq[lane] == head_seq_previous);
+    end
+  end
+
+  assign barrier_open = &peer_ready;
+
+  // Entry kinds
+  logic head_candidate;
+  logic head_blank;
+  logic head_lookup;
+  logic head_blank_eou;
+
+  assign head_candidate = head.valid & ~head.marker;
+  assign head_blank     = (head.token == '0);
+  assign head_lookup    = head_candidate & ~head_blank;
+  assign head_blank_eou = head_candidate & head_blank & head.eou;
+
+  // Compare stage registers
+  logic                      compare_busy;
+  logic                      compare_can_hop;
+  logic                      compare_lookup;
+  logic                      compare_blank_eou;
+  logic                      compare_candidate;
+  logic [STATE_W-1:0]        compare_state;
+  logic [3:0]                compare_hops;
+  logic [TOKEN_W-1:0]        compare_token;
+  logic                      compare_last;
+  logic                      compare_abort;
+  logic [SEQ_W-1:0]          compare_seq;
+  logic [INDEX_W-1:0]        compare_index;
+  logic [2:0]                compare_parent;
+  logic signed [SCORE_W-1:0] compare_pscore;
+  logic signed [SCORE_W-1:0] compare_logprob;
+  logic                      compare_eou;
+  logic                      compare_bias;
+  logic                      reprobe;
+  logic                      walk_end;
+  logic [STATE_W-1:0]        fail_state;
+
+  assign take = head_present & barrier_open & ~reprobe;
+
+  // A miss may hop: the state is not the root and the walk limit is not reached
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      compare_busy    <= 1'b0;
+      compare_can_hop <= 1'b0;
+    end
+    else if (reprobe) begin
+      compare_can_hop <= (fail_state != '0) & ((compare_hops + 4'd1) != walk_limit);
+    end
+    else begin
+      compare_busy    <= take;
+      compare_can_hop <= take & head_lookup & (head.pstate != '0) & (walk_limit != 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reprobe) begin
+      compare_state <= fail_state;
+      compare_hops  <= compare_hops + 4'd1;
+    end
+    else if (take) begin
+      compare_lookup    <= head_lookup;
+      compare_blank_eou <= head_blank_eou;
+      compare_candidate <= head_candidate;
+      compare_state     <= head.pstate;
+      compare_hops      <= 4'd0;
+      compare_token     <= head.token;
+      compare_last      <= head.last;
+      compare_abort     <= head.abort;
+      compare_seq       <= head.seq;
+      compare_index     <= head.index;
+      compare_parent    <= head.parent;
+      compare_pscore    <= head.pscore;
+      compare_logprob   <= head.logprob;
+      compare_eou       <= head.eou;
+      compare_bias      <= head.bias_en;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // SRAMs
+  // --------------------------------------------------------------------------
+  logic         arc_ce;
+  logic         arc_we;
+  logic [7:0]   arc_addr;
+  logic [127:0] arc_rdata;
+  logic         state_ce;
+  logic         state_we;
+  logic [7:0]   state_addr;
+  logic [63:0]  state_rdata;
+  logic [7:0]   issue_arc_addr;
+  logic [7:0]   issue_state_addr;
+  logic [7:0]   reprobe_arc_addr;
+  logic         issue_arc_read;
+  logic         issue_state_read;
+
+  // Lookups and the memory port never meet: the port is used only while idle.
+  assign issue_arc_read   = head_present & barrier_open & head_lookup;
+  assign issue_state_read = head_present & barrier_open & (head_lookup | head_blank_eou);
+  assign issue_arc_addr   = mem_req ? mem_addr : fifo_hash[read_pointer];
+  assign issue_state_addr = mem_req ? mem_addr : head.pstate[STATE_W-1:1];
+
+  assign arc_ce     = reprobe | issue_arc_read | (mem_req & ~mem_sel_state);
+  assign arc_we     = mem_req & mem_write & ~mem_sel_state;
+  assign arc_addr   = reprobe ? reprobe_arc_addr : issue_arc_addr;
+  assign state_ce   = reprobe | issue_state_read | (mem_req & mem_sel_state);
+  assign state_we   = mem_req & mem_write & mem_sel_state;
+  assign state_addr = reprobe ? fail_state[STATE_W-1:1] : issue_state_addr;
+
+  bsd_sram_256x128 u_arc_ram (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (arc_ce),
+    .we      (arc_we),
+    .addr    (arc_addr),
+    .wdata   (mem_wdata),
+    .rdata   (arc_rdata)
+  );
+
+  bsd_sram_256x64 u_state_ram (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (state_ce),
+    .we      (state_we),
+    .addr    (state_addr),
+    .wdata   (mem_wdata[63:0]),
+    .rdata   (state_rdata)
+  );
+
+  // --------------------------------------------------------------------------
+  // Compare and failure loop (cycle 3)
+  // --------------------------------------------------------------------------
+  // SRAM data is valid only in the cycle after a read. Every use of it below
+  // is qualified by the registered compare-stage flags.
+  // The spare bits of an arc are never read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  arc_t way0;
+  arc_t way1;
+  /* verilator lint_on UNUSEDSIGNAL */
+  state_rec_t         state_record;
+  logic               hit0;
+  logic               hit1;
+  logic               hit;
+  logic [STATE_W-1:0] arc_dst;
+  logic               at_root;
+  logic               at_limit;
+  logic               compare_walk;
+  logic               miss_left;
+
+  assign way0 = arc_t'(arc_rdata[63:0]);
+  assign way1 = arc_t'(arc_rdata[127:64]);
+
+  assign hit0 = way0.valid & (way0.src == compare_state) & (way0.token == compare_token);
+  assign hit1 = way1.valid & (way1.src == compare_state) & (way1.token == compare_token);
+  assign hit  = hit0 | hit1;
+
+  // Way select
+  assign arc_dst = hit1 ? way1.dst : way0.dst;
+
+  assign state_record = compare_state[0] ? state_rec_t'(state_rdata[63:32]) : state_rec_t'(state_rdata[31:0]);
+  assign fail_state   = state_record.fail;
+
+  assign at_root      = (compare_state == '0);
+  assign at_limit     = (compare_hops == walk_limit);
+  assign compare_walk = compare_busy & compare_lookup;
+  assign miss_left    = compare_walk & ~hit & ~at_root;
+  assign reprobe      = compare_can_hop & ~hit;
+  assign walk_end     = compare_busy & ~reprobe;
+
+  assign reprobe_arc_addr = arc_hash(fail_state, compare_token, hash_seed);
+
+  // Step done
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_seq <= 2'd3;
+    end
+    else if (walk_end & compare_last) begin
+      done_seq <= compare_seq;
+    end
+  end
+
+  // Walk counters
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hop       <= 1'b0;
+      limit_hit <= 1'b0;
+    end
+    else begin
+      hop       <= reprobe;
+      limit_hit <= miss_left & at_limit;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Delta terms, accumulated off the loop
+  // --------------------------------------------------------------------------
+  // A walk adds backoff - u of every state it leaves, and acc of every left
+  // state after the first. The terms of the state probed in one cycle are
+  // registered, and added to the running sum in the next.
+  logic                      term_load;
+  logic                      term_left;
+  logic signed [8:0]         term_leave;
+  logic signed [7:0]         term_acc;
+  logic signed [DELTA_W-1:0] walk_sum;
+  logic signed [DELTA_W-1:0] walk_term;
+  logic signed [8:0]         leave_next;
+  logic signed [8:0]         way0_term;
+  logic signed [8:0]         way1_term;
+
+  assign term_load = compare_busy & (compare_lookup | compare_blank_eou);
+  assign walk_term = DELTA_W'(term_leave) + DELTA_W'(term_acc);
+
+  // A blank on an eou entry takes only -u of its state
+  assign leave_next = (compare_blank_eou ? 9'sd0 : 9'($signed(state_record.backoff))) - 9'($signed(state_record.u));
+
+  // Arc term of each way, weight minus dst_u on an eou entry
+  assign way0_term = 9'($signed(way0.weight)) - (compare_eou ? 9'($signed(way0.dst_u)) : 9'sd0);
+  assign way1_term = 9'($signed(way1.weight)) - (compare_eou ? 9'($signed(way1.dst_u)) : 9'sd0);
+
+  always_ff @(posedge clk) begin
+    if (term_load) begin
+      term_left  <= miss_left;
+      term_leave <= leave_next;
+      term_acc   <= (compare_hops == 4'd0) ? 8'sd0 : state_record.acc;
+      walk_sum   <= (compare_hops == 4'd0) ? DELTA_W'(0) : walk_sum + walk_term;
+    end
+  end
+
+  // Graph stage registers
+  logic                    graph_busy;
+  logic                    graph_lookup;
+  logic                    graph_blank_eou;
+  logic                    graph_candidate;
+  logic                    graph_hit;
+  logic signed [8:0]       graph_arc_term;
+  logic [STATE_W-1:0]      graph_state;
+  logic [TOKEN_W-1:0]      graph_token;
+  logic                    graph_last;
+  logic                    graph_abort;
+  logic [SEQ_W-1:0]        graph_seq;
+  logic [INDEX_W-1:0]      graph_index;
+  logic [2:0]              graph_parent;
+  logic signed [SCORE_W:0] graph_base;
+  logic                    graph_bias;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      graph_busy <= 1'b0;
+    end
+    else begin
+      graph_busy <= walk_end;
+    end
+  end
+
+  // New state: s0 for a blank, dst after a hit, the root otherwise
+  always_ff @(posedge clk) begin
+    if (walk_end) begin
+      graph_lookup    <= compare_lookup;
+      graph_blank_eou <= compare_blank_eou;
+      graph_candidate <= compare_candidate;
+      graph_hit       <= compare_walk & hit;
+      graph_arc_term  <= hit1 ? way1_term : way0_term;
+      graph_state     <= compare_walk ? (hit ? arc_dst : '0) : compare_state;
+      graph_token     <= compare_token;
+      graph_last      <= compare_last;
+      graph_abort     <= compare_abort;
+      graph_seq       <= compare_seq;
+      graph_index     <= compare_index;
+      graph_parent    <= compare_parent;
+      graph_base      <= (SCORE_W+1)'(compare_pscore) + (SCORE_W+1)'(compare_logprob);
+      graph_bias      <= compare_bias;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Graph delta (cycle 4)
+  // --------------------------------------------------------------------------
+  logic signed [DELTA_W-1:0] part_sum;
+  logic signed [DELTA_W-1:0] part_leave;
+  logic signed [DELTA_W-1:0] part_acc;
+  logic signed [DELTA_W-1:0] part_arc;
+  logic signed [DELTA_W-1:0] delta;
+  logic                      walk_left;
+
+  assign walk_left  = graph_lookup & term_left;
+  assign part_sum   = graph_lookup ? walk_sum : '0;
+  assign part_leave = (walk_left | graph_blank_eou) ? DELTA_W'(term_leave) : '0;
+  assign part_acc   = (graph_lookup & (term_left | graph_hit)) ? DELTA_W'(term_acc) : '0;
+  assign part_arc   = graph_hit ? DELTA_W'(graph_arc_term) : '0;
+
+  assign delta = part_sum + part_leave + part_acc + part_arc;
+
+  // Scale stage registers
+  logic                      scale_stage_busy;
+  logic                      scale_candidate;
+  logic signed [DELTA_W-1:0] scale_delta;
+  logic [STATE_W-1:0]        scale_state;
+  logic [TOKEN_W-1:0]        scale_token;
+  logic                      scale_last;
+  logic                      scale_abort;
+  logic [SEQ_W-1:0]          scale_seq;
+  logic [INDEX_W-1:0]        scale_index;
+  logic [2:0]                scale_parent;
+  logic signed [SCORE_W:0]   scale_base;
+  logic                      scale_bias;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scale_stage_busy <= 1'b0;
+    end
+    else begin
+      scale_stage_busy <= graph_busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (graph_busy) begin
+      scale_candidate <= graph_candidate;
+      scale_delta     <= delta;
+      scale_state     <= graph_state;
+      scale_token     <= graph_token;
+      scale_last      <= graph_last;
+      scale_abort     <= graph_abort;
+      scale_seq       <= graph_seq;
+      scale_index     <= graph_index;
+      scale_parent    <= graph_parent;
+      scale_base      <= graph_base;
+      scale_bias      <= graph_bias;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Scale (cycle 5)
+  // --------------------------------------------------------------------------
+  // The product is formed as two 16 x 4 bit halves and summed in the fuse
+  // stage. (delta * scale) >>> 4 equals product_high + (product_low >>> 4).
+  logic signed [19:0] product_low;
+  logic signed [19:0] product_high;
+
+  assign product_low  = scale_delta * $signed({1'b0, scale[3:0]});
+  assign product_high = scale_delta * $signed({1'b0, scale[7:4]});
+
+  // Fuse stage registers
+  logic                      fuse_busy;
+  logic                      fuse_candidate;
+  logic signed [15:0]        fuse_scaled_low;
+  logic signed [19:0]        fuse_scaled_high;
+  logic signed [DELTA_W-1:0] fuse_delta;
+  logic [STATE_W-1:0]        fuse_state;
+  logic [TOKEN_W-1:0]        fuse_token;
+  logic                      fuse_last;
+  logic                      fuse_abort;
+  logic [SEQ_W-1:0]          fuse_seq;
+  logic [INDEX_W-1:0]        fuse_index;
+  logic [2:0]                fuse_parent;
+  logic signed [SCORE_W:0]   fuse_base;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fuse_busy <= 1'b0;
+    end
+    else begin
+      fuse_busy <= scale_stage_busy;
+    end
+  end
+
+  // Bias off: the delta is reported but not added
+  always_ff @(posedge clk) begin
+    if (scale_stage_busy) begin
+      fuse_candidate <= scale_candidate;
+      fuse_scaled_low  <= scale_bias ? 16'(product_low >>> 4) : '0;
+      fuse_scaled_high <= scale_bias ? product_high : '0;
+      fuse_delta     <= scale_delta;
+      fuse_state     <= scale_state;
+      fuse_token     <= scale_token;
+      fuse_last      <= scale_last;
+      fuse_abort     <= scale_abort;
+      fuse_seq       <= scale_seq;
+      fuse_index     <= scale_index;
+      fuse_parent    <= scale_parent;
+      fuse_base      <= scale_base;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Fuse (cycle 6)
+  // --------------------------------------------------------------------------
+  logic signed [20:0]        fused_wide;
+  logic signed [SCORE_W-1:0] fused;
+
+  assign fused_wide = 21'(fuse_base) + 21'(fuse_scaled_high) + 21'(fuse_scaled_low);
+
+  always_comb begin
+    if (fused_wide > 21'sd32767) begin
+      fused = 16'sh7fff;
+    end
+    else if (fused_wide < -21'sd32768) begin
+      fused = 16'sh8000;
+    end
+    else begin
+      fused = fused_wide[SCORE_W-1:0];
+    end
+  end
+
+  // Result register
+  logic                      result_busy;
+  logic                      result_valid;
+  logic                      result_last;
+  logic                      result_abort;
+  logic [SEQ_W-1:0]          result_seq;
+  logic signed [SCORE_W-1:0] result_score;
+  logic [INDEX_W-1:0]        result_index;
+  logic [2:0]                result_parent;
+  logic [TOKEN_W-1:0]        result_token;
+  logic signed [DELTA_W-1:0] result_delta;
+  logic [STATE_W-1:0]        result_state;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_busy  <= 1'b0;
+      result_valid <= 1'b0;
+      result_last  <= 1'b0;
+      result_abort <= 1'b0;
+      result_seq   <= '0;
+    end
+    else begin
+      result_busy  <= fuse_busy;
+      result_valid <= fuse_busy & fuse_candidate;
+      result_last  <= fuse_busy & fuse_last;
+      if (fuse_busy) begin
+        result_abort <= fuse_abort;
+        result_seq   <= fuse_seq;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fuse_busy) begin
+      result_score  <= fused;
+      result_index  <= fuse_index;
+      result_parent <= fuse_parent;
+      result_token  <= fuse_token;
+      result_delta  <= fuse_delta;
+      result_state  <= fuse_state;
+    end
+  end
+
+  assign result.valid  = result_valid;
+  assign result.last   = result_last;
+  assign result.abort  = result_abort;
+  assign result.seq    = result_seq;
+  assign result.score  = result_score;
+  assign result.index  = result_index;
+  assign result.parent = result_parent;
+  assign result.token  = result_token;
+  assign result.delta  = result_delta;
+  assign result.state  = result_state;
+
+  assign busy = head_present | compare_busy | graph_busy | scale_stage_busy | fuse_busy | result_busy;
+
+  // --------------------------------------------------------------------------
+  // Memory port
+  // --------------------------------------------------------------------------
+  logic mem_pending;
+  logic mem_pending_state;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mem_pending <= 1'b0;
+      mem_ack     <= 1'b0;
+    end
+    else begin
+      mem_pending <= mem_req;
+      mem_ack     <= mem_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mem_req) begin
+      mem_pending_state <= mem_sel_state;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mem_pending) begin
+      mem_rdata <= mem_pending_state ? {64'd0, state_rdata} : arc_rdata;
+    end
+  end
+
 endmodule

@@ -1,0 +1,29 @@
+// ----------------------------------------------------------------------------
+// bsd_sram_256x128.sv : wrapper of the 256x128 SRAM macro
+// ----------------------------------------------------------------------------
+
+module bsd_sram_256x128 (
+  input  logic           clk,
+  input  logic           scan_en,
+  input  logic           ce,
+  input  logic           we,
+  input  logic [7:0]     addr,
+  input  logic [127:0]   wdata,
+  output logic [127:0]   rdata
+);
+
+  // Enable blocked in scan shift
+  logic ce_in;
+
+  assign ce_in = ce & ~scan_en;
+
+  fakeram_256x128 u_macro (
+    .rd_out  (rdata),
+    .addr_in (addr),
+    .we_in   (we),
+    .wd_in   (wdata),
+    .clk     (clk),
+    .ce_in   (ce_in)
+  );
+
+endmodule
