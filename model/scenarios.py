@@ -1,0 +1,627 @@
+# ----------------------------------------------------------------------------
+# scenarios.py : the twelve bench runs
+# ----------------------------------------------------------------------------
+
+import copy
+import random
+
+from model import ahb as registers
+from model.decoder import pack_beat, pack_hyp
+from model.graph import compile_graph
+from model.script import Run, beam_of, cand_beats, hyp_records
+from model.traffic import Decoder, contact_graph
+
+RST_CLK_CYCLES  = 28    # 25.5 ns of clk, above the 25 ns minimum
+RST_HCLK_CYCLES = 10    # 25 ns of hclk
+
+
+# ----------------------------------------------------------------------------
+# Shared steps
+# ----------------------------------------------------------------------------
+def decode(run, decoder, rng, streams, steps, walk_rate, lengths, measure=False, order="round"):
+    beams = {stream: None for stream in streams}
+    left = {stream: 0 for stream in streams}
+    for number in range(steps):
+        if order == "round":
+            stream = streams[number % len(streams)]
+        else:
+            stream = rng.choice(streams)
+        sou = 0
+        if beams[stream] is None:
+            beams[stream] = [(0, 0)]
+            left[stream] = rng.randint(*lengths)
+            sou = 1
+        left[stream] -= 1
+        eou = int(left[stream] == 0)
+        walk = rng.random() < walk_rate
+        candidates = decoder.candidates(beams[stream], walk)
+        result = run.step(stream, beams[stream], candidates, sou, eou, measure)
+        beams[stream] = None if eou else beam_of(result)
+    return beams
+
+
+def read_counters(run):
+    run.link_to_bus()
+    run.poll_idle()
+    run.read(registers.STATUS)
+    run.read(registers.STEP_COUNT)
+    run.read(registers.HOP_COUNT)
+    run.read(registers.LIMIT_COUNT)
+
+
+def finish(run):
+    run.drain()
+    read_counters(run)
+    run.bus_to_link()
+    return run
+
+
+# ----------------------------------------------------------------------------
+# Hand-built graphs
+# ----------------------------------------------------------------------------
+A, B, C, D, E, F, G = 0x101, 0x202, 0x303, 0x404, 0x505, 0x606, 0x707
+K, L, M, N, X, Y, Z = 0x811, 0x922, 0xA33, 0xB44, 0xC55, 0xD66, 0xE77
+
+
+def chain_graph():
+    phrases = [
+        ([A, B, C, D, E], [2, 2, 2, 2, 2]),
+        ([B, C, D, E],    [1, 1, 1, 1]),
+        ([C, D, E],       [1, 1, 1]),
+        ([D, E],          [1, 1]),
+        ([E, G],          [3, 3]),
+        ([C, D, F],       [1, 1, 4]),
+    ]
+    return compile_graph(phrases, backoff=lambda path: -1)
+
+
+def ladder_graph(depth):
+    phrases = [([A] * n, [1] * n) for n in range(2, depth + 1, 2)]
+    phrases.append(([B, A], [2, 2]))
+    return compile_graph(phrases, backoff=lambda path: -(len(path) % 2))
+
+
+def names_graph():
+    phrases = [
+        ([A, N, N, A],    [3, 2, 2, 3]),
+        ([B],             [4]),
+        ([A, B, D],       [3, 3, 5]),
+        ([K, L, M, N],    [6, 6, 6, 6]),
+        ([E, L],          [1, 1]),
+    ]
+    return compile_graph(phrases, backoff=lambda path: -1 if len(path) > 1 else 0)
+
+
+def small_graph():
+    phrases = [
+        ([A, B],    [5, 5]),
+        ([A, C],    [5, 1]),
+        ([B, C, D], [2, 2, 2]),
+        ([C],       [3]),
+        ([D, A, B], [1, 1, 9]),
+    ]
+    return compile_graph(phrases, backoff=-1)
+
+
+def load_and_start(run, graph, **settings):
+    run.load_graph(graph)
+    run.start(**settings)
+
+
+# ----------------------------------------------------------------------------
+# 1 workload
+# ----------------------------------------------------------------------------
+def workload():
+    run = Run("workload")
+    graph, _, others = contact_graph(11)
+    rng = random.Random(101)
+    load_and_start(run, graph, scale=0x20)
+    decode(run, Decoder(graph, others, rng), rng, list(range(8)), 216, 0.12, (6, 16), measure=True)
+    return finish(run)
+
+
+# ----------------------------------------------------------------------------
+# 2 walks
+# ----------------------------------------------------------------------------
+def walks():
+    run = Run("walks")
+    graph = chain_graph()
+    rng = random.Random(202)
+    load_and_start(run, graph)
+    deep = [graph.state_of(path) for path in ([A, B, C, D, E], [B, C, D, E], [A, B, C, D],
+                                               [C, D, E], [A, B, C], [D, E], [A, B], [C, D])]
+    tokens = (G, F, X, E, A, D, 0)
+    for number in range(40):
+        stream = number % 3
+        hypotheses = [(state, -3 * slot) for slot, state in enumerate(deep)]
+        rng.shuffle(hypotheses)
+        candidates = [(rng.randrange(8), rng.choice(tokens), -rng.randint(1, 30)) for _ in range(56)]
+
+        # Last beat walks
+        first = [slot for slot, (state, _) in enumerate(hypotheses) if state == deep[0]][0]
+        candidates += [(first, rng.choice((X, G)), -rng.randint(1, 30)) for _ in range(8)]
+        run.step(stream, hypotheses, candidates, sou=int(number < 3))
+    return finish(run)
+
+
+# ----------------------------------------------------------------------------
+# 3 walklimit
+# ----------------------------------------------------------------------------
+def walklimit():
+    run = Run("walklimit")
+    graph = ladder_graph(10)
+    rng = random.Random(303)
+    load_and_start(run, graph, walk_limit=3)
+    rung = [0] + [graph.state_of([A] * n) for n in range(1, 11)]
+
+    # No walk
+    run.step(0, [(0, 0)], [(0, A, -1), (0, Z, -2), (0, 0, -3)], sou=1)
+    run.drain()
+    run.link_to_bus()
+    run.wait_irq(0, 20)
+
+    # Chains over the limit
+    run.link_to_bus()
+    hypotheses = [(rung[10], 0), (rung[3], -1), (rung[4], -2), (rung[2], -3)]
+    candidates = [(rng.randrange(4), rng.choice((Z, A, B, 0)), -rng.randint(1, 20)) for _ in range(60)]
+    candidates += [(0, Z, -1), (1, Z, -1), (2, Z, -1), (3, Z, -1)]
+    run.step(1, hypotheses, candidates, sou=1)
+    run.wait_irq(1, 400)
+    run.drain()
+    run.link_to_bus()
+    run.poll_idle()
+    run.read(registers.STATUS)
+    run.read(registers.LIMIT_COUNT)
+    run.read(registers.HOP_COUNT)
+
+    # W1C clear
+    run.write(registers.STATUS, registers.STATUS_WALK)
+    run.wait_irq(0, 40)
+    run.read(registers.STATUS)
+    run.write(registers.LIMIT_COUNT, 0)
+    run.read(registers.LIMIT_COUNT)
+
+    # Limit of zero
+    run.write(registers.CONTROL, 0)
+    run.write(registers.WALK_LIMIT, 0)
+    run.read(registers.WALK_LIMIT)
+    run.start()
+    run.step(2, [(rung[2], 0), (0, -1)], [(0, Z, -1), (1, Z, -1), (0, A, -2), (1, A, -2)], sou=1)
+    run.wait_irq(1, 400)
+    run.drain()
+    read_counters(run)
+    run.write(registers.STATUS, registers.STATUS_WALK)
+    run.wait_irq(0, 40)
+    run.bus_to_link()
+    return run
+
+
+# ----------------------------------------------------------------------------
+# 4 blanks_ties
+# ----------------------------------------------------------------------------
+def blanks_ties():
+    run = Run("blanks_ties")
+    graph = small_graph()
+    ab = graph.state_of([A, B])
+    bc = graph.state_of([B, C])
+    load_and_start(run, graph, bias_en=0xF7)
+
+    # Blanks, invalid records, ties
+    hypotheses = [(ab, 0), None, (bc, -4), (0, -4)]
+    candidates = [
+        (0, 0, -5), (2, 0, -1), (3, 0, -1), (1, 0, 0),
+        (0, 1, C, 10), (0, 0, A, 10), (1, 2, D, -1), (0, 3, A, -1),
+        (3, A, -1), (3, A, -1), (2, D, -5), (0, 0, -5),
+        (0, 1, 0, 100), (3, C, 0), (2, 0, -1), (3, B, 1),
+    ]
+    run.step(0, hypotheses, candidates, sou=1)
+
+    # Fewer than eight valid
+    run.step(1, [(0, 0), (ab, -1)], [(0, A, -3), (1, 0, -3), (0, 0, -2)], sou=1)
+
+    # Saturation
+    hypotheses = [(0, 32000), (0, -32000), (ab, 30000)]
+    candidates = [(0, 0, 32000), (0, A, 32000), (1, 0, -32000), (2, 0, 5000),
+                  (1, B, -1000), (0, 0, 767), (2, C, 2000), (1, 0, -768)]
+    run.step(2, hypotheses, candidates, sou=1)
+
+    # Biasing off on stream 3
+    for stream in (2, 3):
+        run.step(stream, [(0, 0), (graph.state_of([A]), -2)],
+                 [(0, A, -4), (1, B, -4), (1, C, -4), (0, D, -4), (1, X, -4), (0, B, -4)])
+
+    # End of utterance
+    run.step(0, [(graph.state_of([A]), 0), (graph.state_of([B, C]), -1), (0, -2)],
+             [(0, 0, -1), (1, 0, -1), (2, 0, -1), (0, B, -3), (1, D, -3), (2, C, -3)], eou=1)
+
+    # SCALE 0 and 0xFF
+    for scale in (0x00, 0xFF):
+        run.stop()
+        run.start(scale=scale)
+        for stream in (4, 3):
+            run.step(stream, [(0, 0), (graph.state_of([D, A]), -1), (ab, -3)],
+                     [(0, A, -2), (1, B, -2), (2, X, -2), (0, D, -2), (1, 0, -2), (2, 0, -30)],
+                     sou=1)
+        run.step(5, [(0, -32768), (0, 32767)],
+                 [(1, D, -20000), (0, D, -32768), (1, B, 32767), (0, 0, 10)], sou=1)
+    return finish(run)
+
+
+# ----------------------------------------------------------------------------
+# 5 names
+# ----------------------------------------------------------------------------
+def path_step(run, stream, hypotheses, token, sou=0, eou=0, extra=()):
+    candidates = [(0, token, -1)] + list(extra)
+    return run.step(stream, hypotheses, candidates, sou, eou)
+
+
+def names():
+    run = Run("names")
+    graph = names_graph()
+    load_and_start(run, graph)
+
+    # Completed name, then a miss
+    hypotheses = [(0, 0)]
+    for number, token in enumerate((A, N, N, A, X)):
+        result = path_step(run, 0, hypotheses, token, sou=int(number == 0), extra=[(0, 0, -9)])
+        hypotheses = beam_of(result)
+
+    # Suffix name
+    hypotheses = [(0, 0)]
+    for number, token in enumerate((A, B, X)):
+        result = path_step(run, 1, hypotheses, token, sou=int(number == 0), extra=[(0, 0, -9)])
+        hypotheses = beam_of(result)
+
+    # Unfinished name at the end
+    hypotheses = [(0, 0)]
+    for number, token in enumerate((E, L, Y, K, L)):
+        result = path_step(run, 2, hypotheses, token, sou=int(number == 0), extra=[(0, 0, -9)])
+        hypotheses = beam_of(result)
+    # The rival leads only once the unfinished part is taken off at the end.
+    rival = -5 - hypotheses[1][1]
+    candidates = [(0, 0, -1), (1, 0, rival)]
+    probe = copy.deepcopy(run.core)
+    plain = probe.commit_step(hyp_records(2, hypotheses, 0, 0), cand_beats(candidates))
+    final = run.step(2, hypotheses, candidates, eou=1)
+    assert plain.ranked[0].index != final.ranked[0].index
+    return finish(run)
+
+
+# ----------------------------------------------------------------------------
+# 6 interleave
+# ----------------------------------------------------------------------------
+def interleave():
+    run = Run("interleave")
+    graph, _, others = contact_graph(66, count=14)
+    rng = random.Random(606)
+    load_and_start(run, graph)
+    decode(run, Decoder(graph, others, rng), rng, list(range(8)), 80, 0.3, (3, 12), order="random")
+    return finish(run)
+
+
+# ----------------------------------------------------------------------------
+# 7 trace
+# ----------------------------------------------------------------------------
+def trace():
+    run = Run("trace")
+    graph, _, others = contact_graph(77, count=10)
+    rng = random.Random(707)
+    decoder = Decoder(graph, others, rng)
+    load_and_start(run, graph)
+
+    # Ring wrap, back-to-back utterances
+    beam_0 = [(0, 0)]
+    lengths_1 = [3, 1, 5, 2, 13, 12, 4]
+    beam_1 = [(0, 0)]
+    step_1 = 0
+    for number in range(40):
+        result = run.step(0, beam_0, decoder.candidates(beam_0, rng.random() < 0.3),
+                          sou=int(number == 0), eou=int(number == 39))
+        beam_0 = beam_of(result)
+        while lengths_1:
+            eou = int(step_1 == lengths_1[0] - 1)
+            result = run.step(1, beam_1, decoder.candidates(beam_1, False),
+                              sou=int(step_1 == 0), eou=eou)
+            beam_1 = beam_of(result)
+            step_1 += 1
+            if not eou:
+                break
+            lengths_1.pop(0)
+            beam_1 = [(0, 0)]
+            step_1 = 0
+
+    # Eight streams ending together
+    lengths = {0: 33, 1: 25, 2: 24, 3: 13, 4: 12, 5: 2, 6: 1, 7: 32}
+    beams = {stream: [(0, 0)] for stream in lengths}
+    for number in range(33):
+        for stream in range(8):
+            start = 33 - lengths[stream]
+            if number < start:
+                continue
+            eou = int(number == 32)
+            result = run.step(stream, beams[stream], decoder.candidates(beams[stream], False),
+                              sou=int(number == start), eou=eou)
+            beams[stream] = beam_of(result)
+    return finish(run)
+
+
+# ----------------------------------------------------------------------------
+# 8 ahb
+# ----------------------------------------------------------------------------
+def ahb():
+    run = Run("ahb")
+    first = small_graph()
+    second, _, others = contact_graph(88, count=8)
+    rng = random.Random(808)
+
+    # Reset values
+    for address in (registers.CONTROL, registers.STATUS, registers.SCALE, registers.WALK_LIMIT, registers.HASH_SEED,
+                    registers.BIAS_EN, registers.LANE_SEL, registers.PARAM, registers.STEP_COUNT,
+                    registers.HOP_COUNT, registers.LIMIT_COUNT):
+        run.read(address)
+
+    # Register widths
+    for address, value in ((registers.SCALE, 0xFFFFFF5A), (registers.WALK_LIMIT, 0xFFFFFFF9),
+                           (registers.HASH_SEED, 0x12345678), (registers.BIAS_EN, 0xA5A5A5A5),
+                           (registers.LANE_SEL, 0xFFFFFFF7), (registers.CONTROL, 0xFFFFFFFE)):
+        run.write(address, value)
+        run.read(address)
+
+    # First graph and steps
+    run.load_graph(first)
+    run.write(registers.LANE_SEL, 0)
+    run.start(scale=0x10, walk_limit=0xF, bias_en=0xFF)
+    decoder = Decoder(first, [X, Y, Z], rng)
+    decode(run, decoder, rng, [0, 5], 12, 0.5, (4, 5))
+    run.stop()
+
+    # Lane memory readback
+    used = [word for word, value in enumerate(first.arc_image) if value][:4] + [255]
+    for lane in (0, run.core.num_lanes - 1):
+        run.write(registers.LANE_SEL, lane)
+        for word in used:
+            for part in range(4):
+                run.read(registers.arc_address(word, part))
+        for word in (0, 1, 2, 255):
+            for part in range(2):
+                run.read(registers.state_address(word, part))
+
+    # Beam and ring readback
+    for word in list(range(0, 8)) + list(range(88, 96)):
+        for part in range(2):
+            run.read(registers.beam_address(word, part))
+    for memory in (0, 1):
+        for word in (0, 1, 160, 161):
+            for part in range(4):
+                run.read(registers.bp_address(memory, word, part))
+
+    # ERROR responses
+    for address in (0x0002C, 0x0FFFC, 0x11000, 0x20800, 0x30400, 0x60000, 0xFFFFC):
+        run.read(address)
+        run.write(address, 0xDEADBEEF)
+    run.read(0x00006)
+    run.write(registers.LANE_SEL, run.core.num_lanes)
+    run.read(registers.arc_address(used[0], 0))
+    run.read(registers.state_address(0, 0))
+    run.write(registers.LANE_SEL, 0xF)
+    run.read(registers.arc_address(used[0], 1))
+    run.read(registers.STATUS)
+    run.write(registers.STATUS, registers.STATUS_ACCESS)
+    run.read(registers.STATUS)
+    run.write(registers.LANE_SEL, 0)
+
+    # Access while running
+    run.write(registers.CONTROL, 1)
+    run.read(registers.arc_address(used[0], 0))
+    run.write(registers.arc_address(used[0], 3), 0)
+    run.read(registers.state_address(1, 0))
+    run.write(registers.state_address(1, 1), 0)
+    run.write(registers.beam_address(0, 1), 0)
+    run.write(registers.bp_address(1, 0, 3), 0)
+    run.read(registers.beam_address(8, 0))
+    run.read(registers.bp_address(0, 0, 0))
+    run.read(registers.STATUS)
+    run.write(registers.STATUS, 0xFFFFFFFF)
+    run.read(registers.STATUS)
+    run.write(registers.CONTROL, 0)
+
+    # Words written twice
+    run.staging_known = False
+    for word, first_value, second_value in ((7, (1 << 128) - 1, 0x0123456789ABCDEF_FEDCBA9876543210),
+                                            (200, 0x5555 << 70, 0)):
+        run.write_word(lambda w, p: registers.bp_address(0, w, p), 4, word, first_value)
+        run.write_word(lambda w, p: registers.bp_address(0, w, p), 4, word, second_value)
+        for part in range(4):
+            run.read(registers.bp_address(0, word, part))
+    run.write_word(registers.beam_address, 2, 127, 0xFFFF_FFFF_FFFF_FFFF)
+    run.write_word(registers.beam_address, 2, 127, 0x1234_5678_0000_0000)
+    run.read(registers.beam_address(127, 0))
+    run.read(registers.beam_address(127, 1))
+
+    # Second graph
+    changed = [word for word in range(256) if first.arc_image[word] != second.arc_image[word]][:6]
+    for word in changed[:4]:
+        run.write_word(registers.arc_address, 4, word, second.arc_image[word] ^ ((1 << 128) - 1))
+    run.load_graph(second, changed_only=True)
+    for word in changed:
+        for part in range(4):
+            run.read(registers.arc_address(word, part))
+    run.read(registers.HASH_SEED)
+
+    # Steps on the second graph
+    run.start()
+    decode(run, Decoder(second, others, rng), rng, [1, 2, 3], 18, 0.3, (5, 7))
+    return finish(run)
+
+
+# ----------------------------------------------------------------------------
+# 9 protocol
+# ----------------------------------------------------------------------------
+def protocol():
+    run = Run("protocol")
+    graph = chain_graph()
+    rng = random.Random(909)
+    load_and_start(run, graph)
+    abcde = graph.state_of([A, B, C, D, E])
+    plain = [(rng.randrange(2), rng.choice((A, B, X, 0)), -rng.randint(1, 20)) for _ in range(64)]
+
+    # Tenth beat
+    run.step(0, [(0, 0), (0, -1)], plain, sou=1)
+    run.link_wait(20)
+    run.beat(0, 0x0F0F_0F0F)
+    run.drain()
+    run.link_to_bus()
+    run.poll_idle()
+    run.read(registers.STATUS)
+    run.write(registers.STATUS, registers.STATUS_PROTOCOL)
+    run.read(registers.STATUS)
+    run.bus_to_link()
+
+    # Early cand_sop
+    run.beat(1, pack_beat(hyp_records(1, [(0, 0)], 1, 0)))
+    for number in range(4):
+        run.beat(0, 0x8001_0000 | number)
+    run.step(1, [(0, 0)], plain[:16], sou=1)
+
+    # Disagreeing hypothesis records
+    records = hyp_records(2, [(0, 0)] * 7, 1, 0)
+    records[7] = pack_hyp(0, 0, 0, 3, 1, 0)
+    run.beat(1, pack_beat(records))
+    for number in range(8):
+        run.beat(0, 0x8002_0000 | number)
+    run.beat(1, pack_beat(hyp_records(2, [], 1, 0)))
+
+    # Stray beat
+    run.beat(0, 0xFFFF_FFFF)
+
+    # Dropped step after a walk
+    candidates = plain[:56] + [(0, X, -1)] * 8
+    run.step(2, [(abcde, 0), (0, -2)], candidates, sou=1)
+    run.beat(1, pack_beat(hyp_records(3, [(0, 0)], 1, 1)))
+    for number in range(6):
+        run.beat(0, 0x8000_0000 | (A << 16) | number)
+    run.step(2, [(abcde, 0), (0, -1)], candidates)
+    run.step(3, [(0, 0)], plain, sou=1, eou=1)
+    return finish(run)
+
+
+# ----------------------------------------------------------------------------
+# 10 reset_core
+# ----------------------------------------------------------------------------
+def reset_core():
+    run = Run("reset_core")
+    graph = small_graph()
+    rng = random.Random(1010)
+    decoder = Decoder(graph, [X, Y, Z], rng)
+    load_and_start(run, graph, scale=0x30)
+    decode(run, decoder, rng, [0, 1], 6, 0.3, (3, 3))
+    run.drain()
+
+    # Reset in mid-step
+    run.step(6, [(0, 0)], decoder.candidates([(0, 0)], False), sou=1)
+    run.beat(1, pack_beat(hyp_records(7, [(0, 0)], 1, 0)))
+    for number in range(3):
+        run.beat(0, 0x8000_0000 | number)
+    run.section()
+    run.reset_core(RST_CLK_CYCLES)
+    run.link_to_bus()
+
+    # Access and step after reset
+    # The step is sent at once and held at the link until run is set.
+    run.bus_idle(8)
+    run.read(registers.SCALE)
+    run.read(registers.CONTROL)
+    run.start(notify=False, scale=0x30)
+    decode(run, decoder, rng, [0, 2], 4, 0.0, (2, 2))
+    run.drain()
+
+    # Reset with a read in flight
+    # Idle first, because commit writes to the SRAMs can trail the results.
+    run.link_to_bus()
+    run.poll_idle()
+    run.bus_to_link()
+    run.read_unchecked(registers.STEP_COUNT)
+    run.link_wait(4)
+    run.section()
+    run.reset_core(RST_CLK_CYCLES)
+    run.link_to_bus()
+    run.bus_idle(8)
+    run.read(registers.STATUS)
+    run.read(registers.STEP_COUNT)
+    run.start(scale=0x30)
+    decode(run, decoder, rng, [3, 4], 6, 0.3, (3, 3))
+    run.drain()
+
+    # SRAM contents kept
+    run.link_to_bus()
+    run.poll_idle()
+    for word in range(0, 16):
+        run.read(registers.beam_address(word, 0))
+    for word in (0, 1, 32, 33):
+        run.read(registers.bp_address(0, word, 0))
+    run.read(registers.STEP_COUNT)
+    run.bus_to_link()
+    return run
+
+
+# ----------------------------------------------------------------------------
+# 11 reset_ahb
+# ----------------------------------------------------------------------------
+def reset_ahb():
+    run = Run("reset_ahb")
+    graph = small_graph()
+    rng = random.Random(1111)
+    decoder = Decoder(graph, [X, Y, Z], rng)
+    load_and_start(run, graph, scale=0x24, walk_limit=5)
+    run.drain()
+
+    # AHB reset while decoding
+    # The empty section ends at the reset, so the results that follow it are still checked.
+    run.section()
+    decode(run, decoder, rng, [0, 1, 2], 6, 0.3, (4, 4))
+    run.link_to_bus()
+    run.read_unchecked(registers.HOP_COUNT)
+    run.link_wait(4)
+    run.reset_bus(RST_HCLK_CYCLES)
+    run.link_to_bus()
+
+    # Access after release
+    run.read(registers.SCALE)
+    run.read(registers.WALK_LIMIT)
+    run.read(registers.CONTROL)
+    run.bus_to_link()
+    decode(run, decoder, rng, [3, 4], 6, 0.3, (3, 3))
+    return finish(run)
+
+
+# ----------------------------------------------------------------------------
+# 12 reset_both
+# ----------------------------------------------------------------------------
+def reset_both():
+    run = Run("reset_both")
+    first = small_graph()
+    rng = random.Random(1212)
+    load_and_start(run, first)
+    decode(run, Decoder(first, [X, Y, Z], rng), rng, [0, 1], 4, 0.3, (4, 4))
+    run.drain()
+
+    # Both resets
+    decode(run, Decoder(first, [X, Y, Z], rng), rng, [2], 2, 0.0, (9, 9))
+    run.section()
+    # The link script goes on once hresetn is low, so rst_n overlaps it.
+    run.reset_bus(RST_HCLK_CYCLES)
+    run.reset_core(RST_CLK_CYCLES)
+    run.link_to_bus()
+
+    # New run
+    second = names_graph()
+    run.bus_idle(8)
+    run.read(registers.STATUS)
+    run.load_graph(second, changed_only=True)
+    run.start(scale=0x18)
+    decode(run, Decoder(second, [X, Y, Z, A, K], rng), rng, [0, 1, 2, 3], 24, 0.3, (3, 7))
+    return finish(run)
+
+
+RUNS = (workload, walks, walklimit, blanks_ties, names, interleave,
+        trace, ahb, protocol, reset_core, reset_ahb, reset_both)
