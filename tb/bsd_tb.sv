@@ -1,0 +1,1071 @@
+// ----------------------------------------------------------------------------
+// bsd_tb.sv : self-checking top-level testbench of bsd
+// ----------------------------------------------------------------------------
+
+module bsd_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // --------------------------------------------------------------------------
+  // Sizes and bounds
+  // --------------------------------------------------------------------------
+  localparam int LINK_LINES     = 1 << 17;
+  localparam int BUS_LINES      = 1 << 15;
+  localparam int RESULT_LINES   = 1 << 16;
+  localparam int QUEUES         = 9;        // BEAM and TOKEN, then TRACE of streams 0 to 7
+  localparam int WATCHDOG       = 20000;    // clk cycles without a result or script progress
+  localparam int CYCLE_BOUND    = 1000000;  // clk cycles in one run
+  localparam int POWER_ON_CORE  = 40;       // clk cycles of rst_n low at start
+  localparam int POWER_ON_BUS   = 12;       // hclk cycles of hresetn low at start
+  localparam int SETTLE         = 16;       // hclk cycles from both releases to the scripts
+  localparam int PORT_RESET     = 3;        // clk cycles from rst_n low to quiet link ports
+  localparam int SYNC_MARGIN    = 4;        // hclk edges for rst_n low to reach the AHB slave
+  localparam int RELEASE_MARGIN = 8;        // hclk edges after rst_n rises with the response free
+  localparam int DRAIN_CYCLES   = 64;       // clk cycles that catch stray beats at the end
+  localparam real HCLK_HALF_NS  = 1.25;
+  localparam real HCLK_PHASE_NS = 0.373;
+
+  // Script commands
+  localparam logic [3:0] LINK_END     = 4'h0;
+  localparam logic [3:0] LINK_BEAT    = 4'h1;
+  localparam logic [3:0] LINK_WAIT    = 4'h2;
+  localparam logic [3:0] LINK_RAISE   = 4'h3;
+  localparam logic [3:0] LINK_AWAIT   = 4'h4;
+  localparam logic [3:0] LINK_RESET   = 4'h5;
+  localparam logic [3:0] LINK_HRESET  = 4'h6;
+  localparam logic [3:0] LINK_DRAIN   = 4'h7;
+
+  localparam logic [3:0] BUS_END      = 4'h0;
+  localparam logic [3:0] BUS_WRITE    = 4'h1;
+  localparam logic [3:0] BUS_READ     = 4'h2;
+  localparam logic [3:0] BUS_WRITE_E  = 4'h3;
+  localparam logic [3:0] BUS_READ_E   = 4'h4;
+  localparam logic [3:0] BUS_IDLE     = 4'h5;
+  localparam logic [3:0] BUS_POLL     = 4'h6;
+  localparam logic [3:0] BUS_RAISE    = 4'h7;
+  localparam logic [3:0] BUS_AWAIT    = 4'h8;
+  localparam logic [3:0] BUS_IRQ      = 4'h9;
+  localparam logic [3:0] BUS_READ_X   = 4'hA;
+
+  localparam logic [1:0] TYPE_BEAM    = 2'd0;
+  localparam logic [1:0] TYPE_TOKEN   = 2'd1;
+  localparam logic [1:0] TYPE_TRACE   = 2'd2;
+
+  localparam logic [1:0] HTRANS_IDLE   = 2'd0;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'd2;
+
+  // --------------------------------------------------------------------------
+  // Ports of the design
+  // --------------------------------------------------------------------------
+  // Clocks and resets carry initialisers, so that a random start makes no
+  // clock edge at time 0.
+  logic         clk           = 1'b0;
+  logic         rst_n         = 1'b0;
+  logic         hclk          = 1'b0;
+  logic         hresetn       = 1'b0;
+  logic         cand_valid;
+  logic         cand_ready;
+  logic         cand_sop;
+  logic [255:0] cand_data;
+  logic         res_valid;
+  logic         res_ready;
+  logic [1:0]   res_type;
+  logic         res_last;
+  logic [255:0] res_data;
+  logic         ahb_hsel;
+  logic [19:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [2:0]   ahb_hburst;
+  logic [3:0]   ahb_hprot;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic         ahb_irq;
+  logic         scan_en;
+  logic         test_mode;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  bsd dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .cand_valid    (cand_valid),
+    .cand_ready    (cand_ready),
+    .cand_sop      (cand_sop),
+    .cand_data     (cand_data),
+    .res_valid     (res_valid),
+    .res_ready     (res_ready),
+    .res_type      (res_type),
+    .res_last      (res_last),
+    .res_data      (res_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_irq       (ahb_irq),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // The bench is the only slave on the fabric.
+  assign ahb_hready = ahb_hreadyout;
+
+  // --------------------------------------------------------------------------
+  // Run settings and shared state
+  // --------------------------------------------------------------------------
+  string        test_name;
+  real          period_ns;
+  bit           gaps;
+  bit           ready_random;
+  int unsigned  seed;
+  logic [31:0]  random_state;
+
+  logic [263:0] link_script   [LINK_LINES];
+  logic [55:0]  bus_script    [BUS_LINES];
+  logic [259:0] result_script [RESULT_LINES];
+
+  // Flags carry initialisers so that a random start leaves them clear.
+  bit           started       = 1'b0;
+  bit           judging       = 1'b0;
+  bit           link_done     = 1'b0;
+  bit           bus_done      = 1'b0;
+  bit           finished      = 1'b0;
+
+  bit           link_event    [256];
+  bit           bus_event     [256];
+  int unsigned  progress;
+  int unsigned  clk_cycle     = 0;
+  int unsigned  hclk_cycle    = 0;
+
+  // Expected results
+  int           result_count;
+  int           section_of    [RESULT_LINES];
+  int           section_open  [RESULT_LINES + 1];
+  int           required_left;
+  int           next_section;
+  int           optional_upto;
+  // Queues as line lists with head and tail, because Verilator 5.046 mixes
+  // up the members of an unpacked array of queues.
+  int unsigned  queue_line    [QUEUES][RESULT_LINES];
+  int           queue_head    [QUEUES];
+  int           queue_tail    [QUEUES];
+  int unsigned  checked       [QUEUES];
+
+  // Bus reset handshake between the link script and the AHB master
+  int unsigned  bus_reset_request;
+  bit           bus_reset_busy;
+  int unsigned  bus_reset_left;
+
+  // Link driver
+  int           link_line;
+  int unsigned  link_beats;
+
+  // AHB master
+  int           bus_line;
+  bit           address_busy;
+  int           address_line;
+  bit           address_write;
+  logic [19:0]  address_addr;
+  logic [31:0]  address_wdata;
+  bit           data_busy;
+  int           data_line;
+  bit           data_error_first;
+  bit           data_core_held;
+  bit           data_core_touched;
+  bit           poll_pending;
+  int unsigned  idle_left;
+  bit           irq_waiting;
+  int unsigned  irq_cycles;
+  logic         sampled_hreadyout;
+  logic         sampled_hresp;
+  logic [31:0]  sampled_hrdata;
+  logic         sampled_irq;
+  int unsigned  core_low_bus_edges;
+  int unsigned  core_rise_bus_edge;
+  int unsigned  transfers;
+  int unsigned  transfer_errors;
+  int unsigned  transfers_free;
+  int unsigned  transfers_cut;
+
+  // Result monitor
+  int unsigned  core_low_edges = 0;
+  bit           previous_rst_n;
+  bit           result_held;
+  logic [1:0]   held_type;
+  bit           held_last;
+  logic [255:0] held_data;
+  bit           in_packet;
+  int unsigned  beat_in_step;
+  int unsigned  first_candidate_edge;
+  bit           step_marked;
+  int unsigned  step_edge      [$];
+  bit           step_is_marked [$];
+  int unsigned  step_issue     [$];
+  int unsigned  beams_seen;
+  int unsigned  marked_steps;
+  int unsigned  issue_max;
+  int unsigned  latency_max;
+  int unsigned  quiet_cycles;
+  int unsigned  progress_seen;
+
+  // --------------------------------------------------------------------------
+  // Random numbers (xorshift32, seeded by +seed)
+  // --------------------------------------------------------------------------
+  // The bench keeps its own generator instead of $urandom, so that a run
+  // repeats exactly under its seed when the simulator reseeds $urandom.
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic logic [255:0] random_beat();
+    logic [255:0] beat;
+    for (int i = 0; i < 8; i++) begin
+      beat[32*i +: 32] = random_word();
+    end
+    return beat;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Ending the run
+  // --------------------------------------------------------------------------
+  task automatic summary();
+    $display("SUMMARY test %s: beats checked %0d BEAM/TOKEN, TRACE %0d %0d %0d %0d %0d %0d %0d %0d; link beats %0d; AHB transfers %0d (ERROR %0d, unchecked at a core reset %0d, cut by hresetn %0d); %0d clk cycles",
+             test_name, checked[0], checked[1], checked[2], checked[3], checked[4],
+             checked[5], checked[6], checked[7], checked[8], link_beats,
+             transfers, transfer_errors, transfers_free, transfers_cut, clk_cycle);
+  endtask
+
+  task automatic fail(input string message);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("ERROR at %0t ps: %s", $realtime, message);
+      summary();
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  function automatic string beat_text(input logic [3:0] tag, input logic [255:0] data);
+    return $sformatf("%1h %064h", tag, data);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Expected results
+  // --------------------------------------------------------------------------
+  function automatic int queue_of(input logic [1:0] kind, input logic [255:0] data);
+    if (kind == TYPE_TRACE) begin
+      return 1 + int'(data[31:29]);
+    end
+    return 0;
+  endfunction
+
+  task automatic load_results();
+    int section;
+    int queue;
+
+    section       = 0;
+    result_count  = 0;
+    required_left = 0;
+    while (result_count < RESULT_LINES && result_script[result_count] !== {260{1'b1}}) begin
+      result_count++;
+    end
+
+    // The end line (command 0, data 0) reads as an empty BEAM beat, so the
+    // last line of the file is taken as the end line.
+    if (result_count == 0 || result_script[result_count - 1] !== 260'd0) begin
+      fail("result file is missing or does not end with its end line");
+    end
+    result_count--;
+
+    for (int i = 0; i < result_count; i++) begin
+      section_of[i] = section;
+      if (result_script[i][259]) begin
+        section++;
+      end else begin
+        queue = queue_of(result_script[i][257:256], result_script[i][255:0]);
+        queue_line[queue][queue_tail[queue]] = i;
+        queue_tail[queue]++;
+        section_open[section]++;
+        required_left++;
+      end
+    end
+  endtask
+
+  // Beats up to the next section mark become optional at a reset command.
+  task automatic discard_section();
+    required_left              -= section_open[next_section];
+    section_open[next_section]  = 0;
+    optional_upto               = next_section;
+  endtask
+
+  task automatic check_beat(input logic [1:0] kind, input bit last, input logic [255:0] data);
+    int          queue;
+    int unsigned line;
+    bit          matched;
+    logic [3:0]  tag;
+
+    queue   = queue_of(kind, data);
+    tag     = {1'b0, last, kind};
+    matched = 1'b0;
+
+    // A discarded beat can still arrive, because hresetn leaves the core
+    // running. It is taken when it arrives, and skipped when a later beat does.
+    while (!matched && queue_head[queue] != queue_tail[queue]) begin
+      line = queue_line[queue][queue_head[queue]];
+      if (result_script[line][258:0] == {last, kind, data}) begin
+        queue_head[queue]++;
+        matched = 1'b1;
+        if (section_of[line] > optional_upto) begin
+          section_open[section_of[line]]--;
+          required_left--;
+        end
+      end else if (section_of[line] <= optional_upto) begin
+        queue_head[queue]++;
+      end else begin
+        break;
+      end
+    end
+
+    if (!matched) begin
+      if (queue_head[queue] == queue_tail[queue]) begin
+        fail($sformatf("result beat in queue %0d: expected none, received %s",
+                       queue, beat_text(tag, data)));
+      end else begin
+        line = queue_line[queue][queue_head[queue]];
+        fail($sformatf("result beat in queue %0d (line %0d): expected %s, received %s",
+                       queue, line + 1, beat_text(result_script[line][259:256], result_script[line][255:0]),
+                       beat_text(tag, data)));
+      end
+    end
+    checked[queue]++;
+    progress++;
+
+    // Packet framing
+    if (in_packet) begin
+      if (kind != TYPE_TOKEN || !last) begin
+        fail($sformatf("BEAM beat not followed by TOKEN with res_last 1: received %s", beat_text(tag, data)));
+      end
+      in_packet = 1'b0;
+    end else if (kind == TYPE_BEAM && !last) begin
+      in_packet = 1'b1;
+    end else if (!(kind == TYPE_TRACE && last)) begin
+      fail($sformatf("beat outside a packet's framing: received %s", beat_text(tag, data)));
+    end
+  endtask
+
+  function automatic string missing_text();
+    for (int q = 0; q < QUEUES; q++) begin
+      for (int i = queue_head[q]; i < queue_tail[q]; i++) begin
+        if (section_of[queue_line[q][i]] > optional_upto) begin
+          return $sformatf("queue %0d (line %0d): expected %s, received none", q, queue_line[q][i] + 1,
+                           beat_text(result_script[queue_line[q][i]][259:256],
+                                     result_script[queue_line[q][i]][255:0]));
+        end
+      end
+    end
+    return "no beat outstanding";
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Set-up, clocks and power-on reset
+  // --------------------------------------------------------------------------
+  initial begin : setup
+    string link_file;
+    string bus_file;
+    string result_file;
+
+    // Ports
+    cand_valid    = 1'b0;
+    cand_sop      = 1'b0;
+    cand_data     = '0;
+    res_ready     = 1'b0;
+    ahb_hsel      = 1'b0;
+    ahb_haddr     = '0;
+    ahb_htrans    = HTRANS_IDLE;
+    ahb_hwrite    = 1'b0;
+    ahb_hsize     = 3'd2;
+    ahb_hburst    = 3'd0;
+    ahb_hprot     = 4'b0011;
+    ahb_hwdata    = '0;
+    scan_en       = 1'b0;
+    test_mode     = 1'b0;
+    scan_in       = '0;
+
+    // Bench state
+    progress           = 0;
+    next_section       = 0;
+    optional_upto      = -1;
+    bus_reset_request  = 0;
+    bus_reset_busy     = 1'b0;
+    bus_reset_left     = POWER_ON_BUS;
+    sampled_hreadyout  = 1'b1;
+    sampled_hresp      = 1'b0;
+    sampled_hrdata     = '0;
+    sampled_irq        = 1'b0;
+    link_line          = 0;
+    link_beats         = 0;
+    bus_line           = 0;
+    address_busy       = 1'b0;
+    address_line       = 0;
+    address_write      = 1'b0;
+    address_addr       = '0;
+    address_wdata      = '0;
+    data_busy          = 1'b0;
+    data_line          = 0;
+    data_error_first   = 1'b0;
+    data_core_held     = 1'b0;
+    data_core_touched  = 1'b0;
+    poll_pending       = 1'b0;
+    idle_left          = 0;
+    irq_waiting        = 1'b0;
+    irq_cycles         = 0;
+    core_low_bus_edges = 0;
+    core_rise_bus_edge = 0;
+    transfers          = 0;
+    transfer_errors    = 0;
+    transfers_free     = 0;
+    transfers_cut      = 0;
+    previous_rst_n     = 1'b0;
+    result_held        = 1'b0;
+    held_type          = '0;
+    held_last          = 1'b0;
+    held_data          = '0;
+    in_packet          = 1'b0;
+    beat_in_step       = 0;
+    first_candidate_edge = 0;
+    step_marked        = 1'b0;
+    beams_seen         = 0;
+    marked_steps       = 0;
+    issue_max          = 0;
+    latency_max        = 0;
+    quiet_cycles       = 0;
+    progress_seen      = 0;
+    for (int i = 0; i < 256; i++) begin
+      link_event[i] = 1'b0;
+      bus_event[i]  = 1'b0;
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      checked[q]    = 0;
+      queue_head[q] = 0;
+      queue_tail[q] = 0;
+    end
+    for (int i = 0; i <= RESULT_LINES; i++) begin
+      section_open[i] = 0;
+    end
+
+    // Plusargs
+    test_name = "workload";
+    period_ns = 0.909;
+    seed      = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("seed=%d", seed));
+    gaps         = $test$plusargs("gaps") != 0;
+    ready_random = $test$plusargs("ready_random") != 0;
+    random_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
+    if (random_state == 0) begin
+      random_state = 32'h1;
+    end
+
+    $display("RUN test %s, clk period %0.3f ns, gaps %0d, ready_random %0d, seed %0d",
+             test_name, period_ns, gaps, ready_random, seed);
+
+    // Scripts, with every line preset to a value that no file line takes
+    for (int i = 0; i < LINK_LINES; i++) begin
+      link_script[i] = {264{1'b1}};
+    end
+    for (int i = 0; i < BUS_LINES; i++) begin
+      bus_script[i] = {56{1'b1}};
+    end
+    for (int i = 0; i < RESULT_LINES; i++) begin
+      result_script[i] = {260{1'b1}};
+      section_of[i]    = 0;
+    end
+    link_file   = {"tests/cases/", test_name, ".link.hex"};
+    bus_file    = {"tests/cases/", test_name, ".ahb.hex"};
+    result_file = {"tests/cases/", test_name, ".res.hex"};
+    $readmemh(link_file, link_script);
+    $readmemh(bus_file, bus_script);
+    $readmemh(result_file, result_script);
+    if (link_script[0] === {264{1'b1}}) begin
+      fail({link_file, " is missing or empty"});
+    end
+    if (bus_script[0] === {56{1'b1}}) begin
+      fail({bus_file, " is missing or empty"});
+    end
+    load_results();
+
+    // Clocks: hclk starts at an odd phase to clk
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        clk = ~clk;
+      end
+      begin
+        #(HCLK_PHASE_NS);
+        forever begin
+          hclk = ~hclk;
+          #(HCLK_HALF_NS);
+        end
+      end
+    join_none
+
+    // Power-on reset: rst_n is released between clk edges, hresetn by the
+    // AHB master on an hclk edge.
+    #(POWER_ON_CORE * period_ns + 0.3 * period_ns);
+    rst_n = 1'b1;
+    wait (hresetn == 1'b1 && bus_reset_left == 0);
+    repeat (SETTLE) @(negedge hclk);
+    started = 1'b1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Clock edge counts
+  // --------------------------------------------------------------------------
+  // The bench samples and drives on falling edges only. Verilator can resume a
+  // process waiting on a rising edge after the design's flops have taken that
+  // edge, so a rising-edge drive or sample would race the design.
+  always @(posedge clk) begin : clk_edges
+    clk_cycle++;
+    if (rst_n) begin
+      core_low_edges = 0;
+    end else begin
+      core_low_edges++;
+    end
+  end
+
+  always @(posedge hclk) begin : hclk_edges
+    hclk_cycle++;
+  end
+
+  // --------------------------------------------------------------------------
+  // Link driver
+  // --------------------------------------------------------------------------
+  task automatic note_link_beat(input bit sop, input bit marked, input int unsigned edge_number);
+    link_beats++;
+    if (sop) begin
+      beat_in_step = 1;
+      step_marked  = marked;
+    end else if (beat_in_step != 0) begin
+      if (beat_in_step == 1) begin
+        first_candidate_edge = edge_number;
+      end
+      beat_in_step++;
+      if (beat_in_step == 9) begin
+        step_edge.push_back(edge_number);
+        step_is_marked.push_back(step_marked);
+        step_issue.push_back(edge_number - first_candidate_edge + 1);
+        beat_in_step = 0;
+      end
+    end
+  endtask
+
+  task automatic link_beat(input bit sop, input bit marked, input logic [255:0] data);
+    int unsigned gap;
+
+    // Random idle cycles
+    gap = 0;
+    if (gaps && random_word() % 3 == 0) begin
+      gap = 1 + random_word() % 5;
+    end
+    if (gap != 0) begin
+      cand_valid = 1'b0;
+      cand_sop   = random_word() % 2 == 1;
+      cand_data  = random_beat();
+      repeat (gap) @(negedge clk);
+    end
+
+    // Beat held until accepted at the next rising edge
+    cand_valid = 1'b1;
+    cand_sop   = sop;
+    cand_data  = data;
+    while (cand_ready !== 1'b1) begin
+      @(negedge clk);
+    end
+    note_link_beat(sop, marked, clk_cycle + 1);
+    @(negedge clk);
+    cand_valid = 1'b0;
+  endtask
+
+  task automatic core_reset(input int unsigned cycles);
+    real offset;
+
+    // Falls and rises away from both clk edges
+    offset = period_ns * (0.05 + 0.4 * real'(random_word() % 1000) / 1000.0);
+    #(offset);
+    rst_n = 1'b0;
+    discard_section();
+    #(real'(cycles) * period_ns);
+    rst_n = 1'b1;
+    @(negedge clk);
+  endtask
+
+  // The link script goes on once hresetn is low, so a core reset that
+  // follows overlaps it. A second pulse waits for the first to end.
+  task automatic bus_reset(input int unsigned cycles);
+    while (bus_reset_busy) begin
+      @(negedge clk);
+      progress++;
+    end
+    discard_section();
+    bus_reset_busy    = 1'b1;
+    bus_reset_request = cycles == 0 ? 1 : cycles;
+    while (hresetn) begin
+      @(negedge clk);
+      progress++;
+    end
+  endtask
+
+  task automatic drain_section();
+    while (section_open[next_section] != 0) begin
+      @(negedge clk);
+    end
+    if (next_section < RESULT_LINES) begin
+      next_section++;
+    end
+  endtask
+
+  initial begin : link_driver
+    logic [3:0]   command;
+    logic [3:0]   flags;
+    logic [255:0] data;
+
+    wait (started);
+    @(negedge clk);
+    while (!link_done && !finished) begin
+      command = link_script[link_line][263:260];
+      flags   = link_script[link_line][259:256];
+      data    = link_script[link_line][255:0];
+      case (command)
+        LINK_END: begin
+          link_done = 1'b1;
+        end
+        LINK_BEAT: begin
+          link_beat(flags[0], flags[1], data);
+        end
+        LINK_WAIT: begin
+          repeat (data[31:0]) begin
+            @(negedge clk);
+            progress++;
+          end
+        end
+        LINK_RAISE: begin
+          link_event[data[7:0]] = 1'b1;
+        end
+        LINK_AWAIT: begin
+          while (!bus_event[data[7:0]]) begin
+            @(negedge clk);
+          end
+        end
+        LINK_RESET: begin
+          core_reset(data[31:0]);
+        end
+        LINK_HRESET: begin
+          bus_reset(data[31:0]);
+        end
+        LINK_DRAIN: begin
+          drain_section();
+        end
+        default: begin
+          fail($sformatf("link script line %0d: unknown command %0h", link_line + 1, command));
+        end
+      endcase
+      progress++;
+      if (!link_done) begin
+        link_line++;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // AHB-Lite master (hclk)
+  // --------------------------------------------------------------------------
+  // Each falling edge acts on the rising edge just passed, with the outputs
+  // sampled at the falling edge before it, and drives for the next one.
+  function automatic string bus_text(input int line);
+    return $sformatf("AHB script line %0d (%014h)", line + 1, bus_script[line]);
+  endfunction
+
+  task automatic bus_complete(input bit error);
+    logic [3:0]  command;
+    logic [31:0] expected;
+    bit          want_error;
+
+    command  = bus_script[data_line][55:52];
+    expected = bus_script[data_line][31:0];
+    transfers++;
+    if (error) begin
+      transfer_errors++;
+    end
+
+    // Core reset: a transfer inside rst_n low must get ERROR. One that meets
+    // an rst_n edge, or starts within 8 hclk cycles of its rise, may get
+    // either response and is not checked against the script.
+    if (data_core_held && !error) begin
+      fail($sformatf("%s: OKAY while rst_n is low", bus_text(data_line)));
+    end
+    if (data_core_touched) begin
+      transfers_free++;
+      poll_pending = 1'b0;
+      if (command != BUS_POLL) begin
+        progress++;
+      end
+      return;
+    end
+
+    // Response and read data
+    want_error = command == BUS_WRITE_E || command == BUS_READ_E;
+    if (error != want_error) begin
+      fail($sformatf("%s: expected %s, received %s", bus_text(data_line),
+                     want_error ? string'("ERROR") : string'("OKAY"), error ? string'("ERROR") : string'("OKAY")));
+    end
+    if (command == BUS_READ && sampled_hrdata !== expected) begin
+      fail($sformatf("%s: expected read data %08h, received %08h", bus_text(data_line), expected, sampled_hrdata));
+    end
+    if (command == BUS_POLL) begin
+      poll_pending = 1'b0;
+      if (sampled_hrdata[expected[4:0]] == expected[8]) begin
+        bus_line++;
+        progress++;
+      end
+    end else begin
+      progress++;
+    end
+  endtask
+
+  task automatic bus_response();
+    if (data_busy) begin
+      if (rst_n) begin
+        data_core_held = 1'b0;
+      end else begin
+        data_core_touched = 1'b1;
+      end
+      case ({sampled_hreadyout, sampled_hresp})
+        2'b00: begin
+          if (data_error_first) begin
+            fail($sformatf("%s: ERROR response without its second cycle", bus_text(data_line)));
+          end
+        end
+        2'b01: begin
+          if (data_error_first) begin
+            fail($sformatf("%s: ERROR response longer than two cycles", bus_text(data_line)));
+          end
+          data_error_first = 1'b1;
+        end
+        2'b11: begin
+          if (!data_error_first) begin
+            fail($sformatf("%s: ERROR response without its first cycle", bus_text(data_line)));
+          end
+          data_busy = 1'b0;
+          bus_complete(1'b1);
+        end
+        default: begin
+          if (data_error_first) begin
+            fail($sformatf("%s: OKAY in the second cycle of an ERROR response", bus_text(data_line)));
+          end
+          data_busy = 1'b0;
+          bus_complete(1'b0);
+        end
+      endcase
+    end else if (sampled_hreadyout !== 1'b1 || sampled_hresp !== 1'b0) begin
+      fail($sformatf("response hreadyout %0d hresp %0d without a transfer, expected a zero-wait OKAY",
+                     sampled_hreadyout, sampled_hresp));
+    end
+
+    // Address phase taken
+    if (address_busy && sampled_hreadyout) begin
+      address_busy      = 1'b0;
+      data_busy         = 1'b1;
+      data_line         = address_line;
+      data_error_first  = 1'b0;
+      data_core_held    = core_low_bus_edges >= SYNC_MARGIN;
+      data_core_touched = core_low_bus_edges != 0 || hclk_cycle - core_rise_bus_edge <= RELEASE_MARGIN;
+      ahb_hwdata        = address_write ? address_wdata : random_word();
+    end
+  endtask
+
+  task automatic bus_present(input int line, input bit write);
+    address_busy  = 1'b1;
+    address_line  = line;
+    address_write = write;
+    address_addr  = bus_script[line][51:32];
+    address_wdata = bus_script[line][31:0];
+  endtask
+
+  task automatic bus_issue();
+    logic [3:0]  command;
+    logic [31:0] data;
+    bit          stalled;
+
+    stalled = !started || address_busy || finished;
+    while (!stalled) begin
+      command = bus_script[bus_line][55:52];
+      data    = bus_script[bus_line][31:0];
+      stalled = 1'b1;
+      if (idle_left != 0) begin
+        idle_left--;
+        progress++;
+        if (idle_left == 0) begin
+          bus_line++;
+        end
+      end else if (irq_waiting) begin
+        if (sampled_irq == data[0]) begin
+          irq_waiting = 1'b0;
+          bus_line++;
+          stalled = 1'b0;
+        end else if (irq_cycles >= data[31:16]) begin
+          fail($sformatf("%s: ahb_irq not %0d within %0d hclk cycles", bus_text(bus_line), data[0], data[31:16]));
+        end else begin
+          irq_cycles++;
+        end
+        progress++;
+      end else if (!poll_pending && !bus_done) begin
+        case (command)
+          BUS_WRITE, BUS_WRITE_E: begin
+            bus_present(bus_line, 1'b1);
+            bus_line++;
+          end
+          BUS_READ, BUS_READ_E, BUS_READ_X: begin
+            bus_present(bus_line, 1'b0);
+            bus_line++;
+          end
+          BUS_POLL: begin
+            bus_present(bus_line, 1'b0);
+            poll_pending = 1'b1;
+          end
+          BUS_IDLE: begin
+            if (!data_busy) begin
+              if (data == 0) begin
+                bus_line++;
+                stalled = 1'b0;
+              end else begin
+                idle_left = data;
+              end
+            end
+          end
+          BUS_RAISE: begin
+            if (!data_busy) begin
+              bus_event[data[7:0]] = 1'b1;
+              bus_line++;
+              progress++;
+              stalled = 1'b0;
+            end
+          end
+          BUS_AWAIT: begin
+            if (link_event[data[7:0]]) begin
+              bus_line++;
+              progress++;
+              stalled = 1'b0;
+            end
+          end
+          BUS_IRQ: begin
+            if (!data_busy) begin
+              irq_waiting = 1'b1;
+              irq_cycles  = 0;
+              stalled     = 1'b0;
+            end
+          end
+          BUS_END: begin
+            if (!data_busy) begin
+              bus_done = 1'b1;
+            end
+          end
+          default: begin
+            fail($sformatf("%s: unknown command", bus_text(bus_line)));
+          end
+        endcase
+      end
+    end
+
+    // Address phase
+    ahb_hsel  = 1'b1;
+    ahb_hsize = 3'd2;
+    if (address_busy) begin
+      ahb_htrans = HTRANS_NONSEQ;
+      ahb_haddr  = address_addr;
+      ahb_hwrite = address_write;
+    end else begin
+      ahb_htrans = HTRANS_IDLE;
+      ahb_haddr  = 20'(random_word());
+      ahb_hwrite = random_word() % 2 == 1;
+    end
+  endtask
+
+  task automatic bus_idle_reset();
+    ahb_hsel   = 1'b0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_haddr  = '0;
+    ahb_hwrite = 1'b0;
+  endtask
+
+  always @(negedge hclk) begin : bus_master
+    // rst_n as seen from hclk
+    if (rst_n) begin
+      if (core_low_bus_edges != 0) begin
+        core_rise_bus_edge = hclk_cycle;
+      end
+      core_low_bus_edges = 0;
+    end else begin
+      core_low_bus_edges++;
+    end
+
+    if (bus_reset_left != 0) begin
+      // hresetn low since the last rising edge: the slave must not stall the fabric
+      if (hclk_cycle != 0 && ahb_hreadyout !== 1'b1) begin
+        fail("ahb_hreadyout is 0 while hresetn is low");
+      end
+      bus_reset_left--;
+      if (bus_reset_left == 0) begin
+        hresetn        = 1'b1;
+        bus_reset_busy = 1'b0;
+        bus_issue();
+      end else begin
+        bus_idle_reset();
+      end
+    end else begin
+      if (started) begin
+        bus_response();
+      end
+      bus_issue();
+
+      // hresetn pulse from the link script
+      if (bus_reset_request != 0) begin
+        hresetn           = 1'b0;
+        bus_reset_left    = bus_reset_request;
+        bus_reset_request = 0;
+        transfers_cut    += (address_busy ? 1 : 0) + (data_busy ? 1 : 0);
+        address_busy      = 1'b0;
+        data_busy         = 1'b0;
+        poll_pending      = 1'b0;
+        irq_waiting       = 1'b0;
+        bus_idle_reset();
+      end
+    end
+
+    sampled_hreadyout = ahb_hreadyout;
+    sampled_hresp     = ahb_hresp;
+    sampled_hrdata    = ahb_hrdata;
+    sampled_irq       = ahb_irq;
+  end
+
+  // --------------------------------------------------------------------------
+  // Result monitor and watchdog (clk)
+  // --------------------------------------------------------------------------
+  always @(negedge clk) begin : monitor
+    bit ready_next;
+
+    // Watchdog
+    if (progress != progress_seen) begin
+      progress_seen = progress;
+      quiet_cycles  = 0;
+    end else begin
+      quiet_cycles++;
+      if (quiet_cycles >= WATCHDOG) begin
+        fail($sformatf("watchdog: no result and no script progress for %0d clk cycles; link script line %0d, AHB script line %0d; %s",
+                       WATCHDOG, link_line + 1, bus_line + 1, missing_text()));
+      end
+    end
+    if (clk_cycle >= CYCLE_BOUND) begin
+      fail($sformatf("run longer than %0d clk cycles", CYCLE_BOUND));
+    end
+
+    // Core reset: link ports quiet from 3 clk cycles after rst_n falls
+    // A packet cut by the reset ends once the ports are quiet.
+    if (!rst_n && core_low_edges >= PORT_RESET) begin
+      judging = 1'b1;
+      if (cand_ready !== 1'b0) begin
+        fail("cand_ready is 1 while rst_n is low");
+      end
+      if (res_valid !== 1'b0) begin
+        fail("res_valid is 1 while rst_n is low");
+      end
+      in_packet    = 1'b0;
+      beat_in_step = 0;
+      beams_seen   = 0;
+      step_edge.delete();
+      step_is_marked.delete();
+      step_issue.delete();
+    end
+
+    ready_next = 1'b0;
+    if (judging) begin
+      // Result beat held stable until taken
+      if (result_held && rst_n && previous_rst_n) begin
+        if (res_valid !== 1'b1 || res_type !== held_type || res_last !== held_last || res_data !== held_data) begin
+          fail($sformatf("result beat changed before res_ready: held %s, now valid %0d %s",
+                         beat_text({1'b0, held_last, held_type}, held_data), res_valid,
+                         beat_text({1'b0, res_last, res_type}, res_data)));
+        end
+      end
+
+      // Step latency: the k-th BEAM beat belongs to the k-th complete step
+      if (res_valid && !result_held && res_type == TYPE_BEAM) begin
+        if (beams_seen < step_edge.size() && step_is_marked[beams_seen]) begin
+          marked_steps++;
+          if (step_issue[beams_seen] > issue_max) begin
+            issue_max = step_issue[beams_seen];
+          end
+          if (clk_cycle - step_edge[beams_seen] > latency_max) begin
+            latency_max = clk_cycle - step_edge[beams_seen];
+          end
+        end
+        beams_seen++;
+      end
+
+      // Back-pressure, and the beat taken at the next rising edge
+      ready_next = ready_random ? random_word() % 2 == 1 : 1'b1;
+      if (res_valid && ready_next) begin
+        check_beat(res_type, res_last, res_data);
+      end
+      result_held = res_valid && !ready_next;
+      held_type   = res_type;
+      held_last   = res_last;
+      held_data   = res_data;
+    end
+    res_ready      = ready_next;
+    previous_rst_n = rst_n;
+  end
+
+  // --------------------------------------------------------------------------
+  // End of run
+  // --------------------------------------------------------------------------
+  initial begin : end_of_run
+    wait (link_done && bus_done);
+    while (required_left != 0) begin
+      @(negedge clk);
+    end
+    repeat (DRAIN_CYCLES) @(negedge clk);
+    if (!finished) begin
+      if (marked_steps != 0) begin
+        $display("FIGURE step_issue_cycles %0d", issue_max);
+        $display("FIGURE step_latency_cycles %0d", latency_max);
+      end
+      $display("FIGURE cycles %0d", clk_cycle);
+      summary();
+      finished = 1'b1;
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
