@@ -298,8 +298,9 @@ Beats = ceil(depth / 12). Unused slots are 0.
 
 * Beam SRAM: per stream, 8 current and 8 next words at address
   {stream, half, slot}. Word = {absolute score of the slot (O + normalised
-  score, 32 bits), BEAM record (32 bits)}. A commit writes the eight slots to
-  the next half and swaps the halves.
+  score, 32 bits), BEAM record (32 bits)}. An invalid slot's word is
+  {O, 0}. A commit writes the eight slots to the next half and swaps the
+  halves.
 * Backpointer ring: one 256-bit word per step at {stream, position}, position
   = steps since sou, modulo 32. Bits 127:0 (TOKEN records 0 to 3) go to SRAM
   bp0 and bits 255:128 (records 4 to 7) to bp1. The sou step writes position 0.
@@ -337,8 +338,9 @@ Offset   Name         Acc   Reset    Function
 0x28     LIMIT_COUNT  RC    0        walks ended by WALK_LIMIT; a write clears it
 =======  ===========  ====  =======  ==========================================
 
-idle = no step admitted and not yet committed or dropped, no traceback pending
-or running, output buffer empty and no beat held at the link.
+idle = no step admitted and not yet committed or dropped, no commit SRAM write
+outstanding, no traceback pending or running, output buffer empty and no beat
+held at the link. A write to PARAM is ignored and gets OKAY.
 
 8.3 Memory windows
 ------------------
@@ -356,8 +358,9 @@ Window              Memory    Word bits    Word address
 Part 0 is word bits 31:0. A write stores its part in a 128-bit staging
 register; the write to the top part (3 for 128-bit words, 1 for 64-bit words)
 writes the whole word to the memory, with the other parts from the staging
-register. Arc and state writes go to every lane; reads come from LANE_SEL
-(a LANE_SEL of NUM_LANES or more gets ERROR). Arc and state accesses, and
+register. Arc and state writes go to every lane whatever LANE_SEL holds;
+reads come from LANE_SEL's lane (a read with LANE_SEL of NUM_LANES or more
+gets ERROR). Arc and state accesses, and
 beam and backpointer writes, are allowed only while CONTROL.run is 0 and
 STATUS.idle is 1; otherwise ERROR. Beam and backpointer reads are allowed at
 any time and take free SRAM cycles.
@@ -397,4 +400,18 @@ result register, ``res_valid``. Budget 12 of 14 cycles.
 
 Lanes start a step's candidates only when every lane has finished the previous
 step, walks included (each lane registers the sequence number of the last step
-it finished). A sorter group therefore never holds two steps.
+it finished). A sorter group therefore never holds two steps, and the sorter
+keeps one running list: the merge that closes a step writes the best register
+and empties the list.
+
+The bench measures two figures on the workload run:
+
+* step issue: clk cycles from the first to the eighth candidate beat accepted,
+  inclusive; at most 8.
+* step latency: clk cycles from the edge that accepts the eighth candidate
+  beat to the first cycle of ``res_valid`` with that step's BEAM beat; at most
+  14.
+
+Both are taken on failure-free steps that follow a failure-free step. A walk
+at the end of one step holds the next step's first candidates at the lane
+barrier, so that step's issue includes the walk's cycles.
