@@ -1,0 +1,126 @@
+# ----------------------------------------------------------------------------
+# bsd.toml : sign-off configuration of the bsd block
+# ----------------------------------------------------------------------------
+
+include = "signoff/bsd.limits.toml"
+design  = "design.json"
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/flow/results/asap7/bsd/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/bsd/base/6_final.odb"
+gds   = "build/flow/results/asap7/bsd/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# SRAM macros
+# ----------------------------------------------------------------------------
+# The kit's models OR a write into the old word, and the 128x64 one is empty.
+# The project's models overwrite on a write.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.v"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/bsd.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bsd.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement, and the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# Shift mode holds test_mode at 1, so every reset bypasses its synchroniser.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "hresetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronisers, and the resets are held static while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the core reset is asserted asynchronously and passes two flops in clk and two in hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["hresetn"]
+to     = ["u_sync_hreset_clk.stage1"]
+modes  = ["func"]
+reason = "the AHB reset passes two flops into clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+modes  = ["func"]
+reason = "AHB releases its reset on an hclk edge, so the hclk registers take it as a timed synchronous reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.request_toggle", "u_cdc.acknowledge_toggle"]
+reason = "request and acknowledge toggles, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.hold_write", "u_cdc.hold_addr", "u_cdc.hold_wdata", "u_cdc.hold_bad"]
+reason = "address and data are held in hclk while the request toggle is in flight and captured in clk under the synchronised toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.done_rdata", "u_cdc.done_error"]
+reason = "read data and error are held in clk while the acknowledge toggle is in flight and captured in hclk under the synchronised toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg.error_any"]
+reason = "OR of the sticky errors, a level held until cleared, through a two-flop synchroniser into hclk"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot"]
+reason = "every beat is taken as a single transfer, so the burst and protection attributes are not read"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and both of the latter get a zero-wait OKAY"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_in"]
+reason = "scan chains are not stitched yet"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+[power]
+workload = "test=workload"
