@@ -1,0 +1,24 @@
+// ----------------------------------------------------------------------------
+// bsd_sync2.sv : two-flop synchroniser into one clock domain
+// ----------------------------------------------------------------------------
+
+module bsd_sync2 #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+
+  // Plain flops: a reset would be a second foreign signal into the chain.
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    stage2 <= stage1;
+  end
+
+  assign q = stage2;
+
+endmodule
