@@ -108,9 +108,10 @@ stands. Stream, sou and eou come from record 0 of the hypothesis beat.
 
 Link errors set the sticky protocol error (STATUS bit 8):
 
-* A hypothesis beat whose record 0 is invalid, or any of whose eight records
+* A hypothesis beat whose record 0 is invalid, or any of whose valid records
   has stream, sou or eou different from record 0, drops the step before
-  anything is admitted.
+  anything is admitted. Invalid records are not compared, because a BEAM
+  beat looped back has all-zero invalid slots.
 * A ``cand_sop`` before the ninth beat drops the partial step. Candidates of
   the partial step that already reached the lanes are discarded, its output
   credits are returned, and the new hypothesis beat starts a new step.

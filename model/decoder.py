@@ -358,7 +358,7 @@ class Core:
             hypotheses = [unpack_hyp(r) for r in records]
             first = hypotheses[0]
             agree = all((h["stream"], h["sou"], h["eou"]) == (first["stream"], first["sou"], first["eou"])
-                        for h in hypotheses)
+                        for h in hypotheses if h["valid"])
             if not first["valid"] or not agree:
                 self.protocol_error = 1
                 return None

@@ -485,7 +485,7 @@ def protocol():
 
     # Disagreeing hypothesis records
     records = hyp_records(2, [(0, 0)] * 7, 1, 0)
-    records[7] = pack_hyp(0, 0, 0, 3, 1, 0)
+    records[7] = pack_hyp(1, 0, 0, 3, 1, 0)
     run.beat(1, pack_beat(records))
     for number in range(8):
         run.beat(0, 0x8002_0000 | number)

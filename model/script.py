@@ -222,14 +222,14 @@ def beam_of(result):
 
 
 def hyp_records(stream, hypotheses, sou, eou):
-    # Invalid slots carry the step's stream and flags, because ingress drops a step whose records disagree.
+    # Invalid slots are all zeros, as in a looped-back BEAM beat.
     records = []
     for slot in range(BEAM):
         if slot < len(hypotheses) and hypotheses[slot] is not None:
             state, score = hypotheses[slot]
             records.append(pack_hyp(1, state, score, stream, sou, eou))
         else:
-            records.append(pack_hyp(0, 0, 0, stream, sou, eou))
+            records.append(0)
     return records
 
 

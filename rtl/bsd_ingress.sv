@@ -151,11 +151,14 @@ module bsd_ingress
   assign head_cand  = slot_data[0];
   assign next_cand  = slot_data[1];
 
-  // stream, sou and eou agree with record 0
+  // Valid records agree with record 0
+  // Invalid slots are skipped, because a looped-back BEAM beat has all-zero
+  // invalid slots whatever its stream.
   always_comb begin
     hyp_consistent = head_hyp[0].valid;
     for (int i = 1; i < BEAM; i++) begin
-      if ({head_hyp[i].stream, head_hyp[i].sou, head_hyp[i].eou} !=
+      if (head_hyp[i].valid &&
+          {head_hyp[i].stream, head_hyp[i].sou, head_hyp[i].eou} !=
           {head_hyp[0].stream, head_hyp[0].sou, head_hyp[0].eou}) begin
         hyp_consistent = 1'b0;
       end
@@ -213,7 +216,7 @@ module bsd_ingress
 
       candidate_entry[j].marker   = 1'b0;
       candidate_entry[j].last     = LANE_TABLE[dispatch][j].last;
-      candidate_entry[j].abort    = 1'b0;
+      candidate_entry[j].dropped    = 1'b0;
       candidate_entry[j].seq      = step_seq;
       candidate_entry[j].valid    = record.valid & hyp_valid[record.parent];
       candidate_entry[j].index    = LANE_TABLE[dispatch][j].index;
@@ -284,7 +287,7 @@ module bsd_ingress
       if (abort_active) begin
         lane_entry[j]        = '0;
         lane_entry[j].marker = 1'b1;
-        lane_entry[j].abort  = 1'b1;
+        lane_entry[j].dropped  = 1'b1;
         lane_entry[j].last   = 1'b1;
         lane_entry[j].seq    = step_seq;
       end

@@ -183,7 +183,7 @@ module bsd_lane
       compare_hops      <= 4'd0;
       compare_token     <= head.token;
       compare_last      <= head.last;
-      compare_abort     <= head.abort;
+      compare_abort     <= head.dropped;
       compare_seq       <= head.seq;
       compare_index     <= head.index;
       compare_parent    <= head.parent;
@@ -544,8 +544,8 @@ module bsd_lane
       result_busy  <= fuse_busy;
       result_valid <= fuse_busy & fuse_candidate;
       result_last  <= fuse_busy & fuse_last;
+      result_abort <= fuse_busy & fuse_abort;
       if (fuse_busy) begin
-        result_abort <= fuse_abort;
         result_seq   <= fuse_seq;
       end
     end
@@ -564,7 +564,7 @@ module bsd_lane
 
   assign result.valid  = result_valid;
   assign result.last   = result_last;
-  assign result.abort  = result_abort;
+  assign result.dropped  = result_abort;
   assign result.seq    = result_seq;
   assign result.score  = result_score;
   assign result.index  = result_index;

@@ -81,7 +81,7 @@ package bsd_pkg;
   typedef struct packed {
     logic                marker;     // no candidate: end marker of a dropped step
     logic                last;       // last entry of this step for this lane
-    logic                abort;      // step dropped (set with marker)
+    logic                dropped;    // step dropped (set with marker)
     logic [SEQ_W-1:0]    seq;
     logic                valid;      // candidate valid and parent valid
     logic [INDEX_W-1:0]  index;
@@ -100,7 +100,7 @@ package bsd_pkg;
   typedef struct packed {
     logic                valid;      // a candidate to rank
     logic                last;       // end of this step in this lane
-    logic                abort;
+    logic                dropped;
     logic [SEQ_W-1:0]    seq;
     logic [SCORE_W-1:0]  score;      // fused score
     logic [INDEX_W-1:0]  index;

@@ -78,7 +78,7 @@ module bsd_sorter
       for (int i = 0; i < NUM_LANES; i++) begin
         lane_q[i].valid <= 1'b0;
         lane_q[i].last  <= 1'b0;
-        lane_q[i].abort <= 1'b0;
+        lane_q[i].dropped <= 1'b0;
       end
     end
   end
@@ -100,8 +100,8 @@ module bsd_sorter
     lane_seq_all    = '1;
     lane_last_count = '0;
     for (int i = 0; i < NUM_LANES; i++) begin
-      lane_active[i] = lane_q[i].valid | lane_q[i].last | lane_q[i].abort;
-      lane_abort[i]  = lane_q[i].abort;
+      lane_active[i] = lane_q[i].valid | lane_q[i].last | lane_q[i].dropped;
+      lane_abort[i]  = lane_q[i].dropped;
       if (lane_active[i]) begin
         lane_seq_any = lane_seq_any | lane_q[i].seq;
         lane_seq_all = lane_seq_all & lane_q[i].seq;

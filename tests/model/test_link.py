@@ -37,11 +37,22 @@ def test_early_sop(bad):
 def test_disagreeing_hypotheses(bad):
     core = loaded_core(names_graph())
     records = hyp_records(0, HYPS, 1, 0)
-    records[7] = pack_hyp(0, 0, 0, 1, 1, 0)
+    records[7] = pack_hyp(1, 0, 0, 1, 1, 0)
     core.link_beat(1, pack_beat(records))
     outcomes = [core.link_beat(0, data) for data in cand_beats(CANDS)]
     figures = (core.protocol_error, core.step_count, outcomes.count(None))
     assert (figures == (1, 0, 8 + (1 if bad else 0))) != bad
+
+
+# An invalid record of another stream is not compared
+def test_invalid_record_other_stream(bad):
+    core = loaded_core(names_graph())
+    records = hyp_records(3, HYPS, 1, 0)
+    records[7] = pack_hyp(0, 0, 0, 5, 0, 1)
+    core.link_beat(1, pack_beat(records))
+    outcomes = [core.link_beat(0, data) for data in cand_beats(CANDS)]
+    figures = (core.protocol_error, core.step_count, outcomes.count(None))
+    assert (figures == (0, 1, 7 + (1 if bad else 0))) != bad
 
 
 # Record 0 invalid drops the step

@@ -81,7 +81,7 @@ def test_normalisation(bad):
 def test_empty_beam(bad):
     core = loaded_core(names_graph())
     step(core, 2, [(0, 0)], [(0, X, -4)], sou=1)
-    result = step(core, 2, [None, (0, 0)], [(0, X, -4), (0, 1, X, -1)])
+    result = step(core, 2, [(0, 0), None], [(1, X, -4), (0, 0, X, -1)])
     figures = (result.offset, result.beam_beat, result.token_beat)
     assert (figures == (0xFFFFFFFC, 0, (1 if bad else 0))) != bad
 
