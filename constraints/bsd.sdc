@@ -72,6 +72,12 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
+# Flow: test_mode is static in both modes, so its paths to the reset muxes
+# are not timed there; scan_en stays free so that shift paths get repair.
+if {$mode eq ""} {
+  set_case_analysis 0 [get_ports test_mode]
+}
+
 # Shift mode: chains shift, reset synchronisers bypassed, SRAMs disabled.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]

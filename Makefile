@@ -1,0 +1,132 @@
+# ----------------------------------------------------------------------------
+# Makefile : model, bench, flow stages and sign-off of the bsd block
+# ----------------------------------------------------------------------------
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+NUM_CORES ?= 8
+WORK_HOME ?= build/flow
+FLOW_HOME ?= /opt/orfs/flow
+
+RESULTS = $(WORK_HOME)/results/asap7/bsd/base
+LOGS    = $(WORK_HOME)/logs/asap7/bsd/base
+REPORTS = $(WORK_HOME)/reports/asap7/bsd/base
+STAMPS  = $(WORK_HOME)/stamps
+
+VERILOG_FILES ?= rtl/bsd_pkg.sv $(filter-out rtl/bsd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILE      ?= constraints/bsd.sdc
+
+# The platform sets DONT_USE_CELLS itself, so the full list goes on the
+# command line. DFFHQx4 has no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(abspath $(WORK_HOME)) \
+  NUM_CORES=$(NUM_CORES) \
+  VERILOG_FILES="$(abspath $(VERILOG_FILES))" \
+  SDC_FILE=$(abspath $(SDC_FILE)) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+SIGNOFF = signoff run signoff/bsd.toml
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+SYNTH_INPUTS     = $(VERILOG_FILES) $(SDC_FILE) flow/config.mk flow/synth.tcl flow/outline.tcl
+FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(WORK_HOME)/outline.mk $(SDC_FILE) flow/config.mk \
+                   flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/regions.tcl flow/pdn.tcl
+GLOBAL_INPUTS    = $(RESULTS)/2_floorplan.odb flow/config.mk flow/check_place.tcl
+PLACE_INPUTS     = $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/repair_place.tcl flow/report_place.tcl
+CTS_INPUTS       = $(RESULTS)/3_place.odb flow/config.mk
+ROUTE_INPUTS     = $(RESULTS)/4_cts.odb flow/config.mk
+FINAL_INPUTS     = $(RESULTS)/5_route.odb flow/config.mk flow/layer_rc.tcl
+
+# A stage runs again only when the content of its inputs changes. Its stamp
+# holds the hash of those inputs, written once the stage has passed.
+define stage
+	@mkdir -p $(STAMPS)
+	@hash=$$(cat $(2) | sha256sum | cut -c1-64); \
+	if [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(STAMPS)/$(1); \
+	  { $(3); } || exit 1; \
+	  echo $$hash > $(STAMPS)/$(1); \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
+# Model and bench
+# ----------------------------------------------------------------------------
+.PHONY: vectors model-test bench
+
+vectors:
+	python3 -m model.vectors
+
+model-test:
+	python3 -m pytest -q tests/model
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+# ----------------------------------------------------------------------------
+# Flow stages
+# ----------------------------------------------------------------------------
+.PHONY: synth floorplan global-place place cts route final
+
+synth:
+	$(call stage,synth,$(SYNTH_INPUTS),\
+	  $(ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
+	  OUTLINE_ODB=$(RESULTS)/1_synth.odb OUTLINE_MK=$(WORK_HOME)/outline.mk \
+	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/outline.tcl | tee $(LOGS)/1_4_outline.log)
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(ORFS) do-floorplan)
+
+global-place: floorplan
+	$(call stage,global-place,$(GLOBAL_INPUTS),\
+	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place: global-place
+	$(call stage,place,$(PLACE_INPUTS),\
+	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),$(ORFS) do-cts)
+
+route: cts
+	$(call stage,route,$(ROUTE_INPUTS),$(ORFS) do-route)
+
+final: route
+	$(call stage,final,$(FINAL_INPUTS),$(ORFS) do-finish)
+
+# ----------------------------------------------------------------------------
+# Placement picture
+# ----------------------------------------------------------------------------
+.PHONY: image
+
+image: place
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_PNG=doc/images/placed.png \
+	  openroad -gui -no_init -no_splash -threads 1 -exit flow/image.tcl
+
+# ----------------------------------------------------------------------------
+# Checks and sign-off
+# ----------------------------------------------------------------------------
+.PHONY: early floorplan-check ci signoff
+
+early: synth
+	$(SIGNOFF) --early $(RESULTS)/1_2_yosys.v --out build/signoff/early
+
+floorplan-check: global-place
+	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+
+ci: model-test bench synth early global-place floorplan-check
+
+signoff: final
+	$(SIGNOFF) --out build/signoff/full

@@ -1,0 +1,97 @@
+# ----------------------------------------------------------------------------
+# config.mk : ORFS settings for the bsd block on ASAP7
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+
+export DESIGN_NAME     = bsd
+export DESIGN_NICKNAME = bsd
+export PLATFORM        = asap7
+
+RTL_PACKAGE   = $(PROJECT_DIR)/rtl/bsd_pkg.sv
+RTL_UNITS     = $(filter-out $(RTL_PACKAGE),$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+VERILOG_FILES = $(RTL_PACKAGE) $(RTL_UNITS)
+SDC_FILE      = $(PROJECT_DIR)/constraints/bsd.sdc
+export VERILOG_FILES
+export SDC_FILE
+
+export SYNTH_HDL_FRONTEND = slang
+
+# ----------------------------------------------------------------------------
+# SRAM macros
+# ----------------------------------------------------------------------------
+MACRO_NAMES = fakeram_256x128 fakeram_256x64 fakeram7_128x64
+
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# Cells keep their unit's name only with both hierarchy settings.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_SCRIPT            = $(PROJECT_DIR)/flow/synth.tcl
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ABC_AREA                = 0
+
+# Vt plan: the first flavour gives flops, clock gates and clock buffers.
+# Synthesis maps to RVT alone, and repair swaps LVT and SLVT in by slack.
+export ASAP7_USE_VT = RVT LVT SLVT
+export SYNTH_VT_DONT_USE = *_ASAP7_75t_L *_ASAP7_75t_SL
+
+# Synthesis and single-corner steps at the slow corner
+export CORNER = WC
+
+# ----------------------------------------------------------------------------
+# Corners for repair
+# ----------------------------------------------------------------------------
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# DIE_AREA and CORE_AREA come from the synthesised area (flow/outline.tcl).
+-include $(WORK_HOME)/outline.mk
+
+export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/pins.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export POST_TAPCELL_TCL    = $(PROJECT_DIR)/flow/regions.tcl
+export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
+
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.60
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/check_place.tcl
+export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/repair_place.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/layer_rc.tcl
