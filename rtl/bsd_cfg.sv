@@ -73,7 +73,6 @@ module bsd_cfg
   localparam logic [1:0] COMMIT_BP1      = 2'd2;
 
   localparam int         COUNT_W         = $clog2(NUM_LANES + 1);
-  localparam int         LANE_W          = $clog2(NUM_LANES);
 
   // --------------------------------------------------------------------------
   // Inputs from the units
@@ -299,9 +298,16 @@ module bsd_cfg
     end
   end
 
+  // One case item a part: with the indexed part-select staging[32*part +: 32]
+  // the netlist read by Yosys lost writes of part 1.
   always_ff @(posedge clk) begin
     if (req & ~refused & ~window_register & req_write) begin
-      staging[32*part +: 32] <= req_wdata;
+      case (part)
+        2'd0:    staging[31:0]   <= req_wdata;
+        2'd1:    staging[63:32]  <= req_wdata;
+        2'd2:    staging[95:64]  <= req_wdata;
+        default: staging[127:96] <= req_wdata;
+      endcase
     end
   end
 
@@ -332,26 +338,109 @@ module bsd_cfg
   assign commit_mem_wdata = memory_wdata_q;
 
   // --------------------------------------------------------------------------
+  // Request decode
+  // --------------------------------------------------------------------------
+  logic                      request_q;
+  logic                      refused_q;
+  logic                      finish_q;
+  logic                      lane_access_q;
+  logic                      write_q;
+  logic                      register_read_q;
+  logic [31:0]               register_word_q;
+  logic [3:0]                part_mask;
+  logic [NUM_LANES-1:0][3:0] lane_part_select;
+  logic [3:0]                commit_part_select;
+
+  always_comb begin
+    part_mask       = '0;
+    part_mask[part] = 1'b1;
+  end
+
+  // The request is decoded into flops and answered from them one cycle
+  // later, so the address decode and the register read mux stay off the
+  // paths into ack_rdata. Register writes still act in the request cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_q <= 1'b0;
+    end else begin
+      request_q <= req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (req) begin
+      refused_q       <= refused;
+      finish_q        <= refused | window_register | (req_write & ~part_top);
+      lane_access_q   <= window_lane;
+      write_q         <= req_write;
+      register_read_q <= window_register & ~refused & ~req_write;
+      register_word_q <= register_rdata;
+    end
+  end
+
+  // Lane and part selects are held one-hot, one group of four per lane.
+  always_ff @(posedge clk) begin
+    if (req) begin
+      for (int i = 0; i < NUM_LANES; i++) begin
+        lane_part_select[i] <= part_mask & {4{lane_select_mask[i] & window_lane}};
+      end
+      commit_part_select <= part_mask & {4{window_commit}};
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Access sequence
   // --------------------------------------------------------------------------
-  typedef enum logic [1:0] {
-    ACCESS_IDLE   = 2'd0,
-    ACCESS_LANE   = 2'd1,
-    ACCESS_COMMIT = 2'd2
+  typedef enum logic [2:0] {
+    ACCESS_IDLE   = 3'd0,
+    ACCESS_LANE   = 3'd1,
+    ACCESS_COMMIT = 3'd2,
+    ACCESS_GATHER = 3'd3,
+    ACCESS_REPLY  = 3'd4
   } access_t;
 
-  access_t              access;
-  logic [NUM_LANES-1:0] lane_wait;
-  logic [NUM_LANES-1:0] lane_wait_next;
-  logic [127:0]         read_word;
+  access_t                    access;
+  logic [NUM_LANES-1:0]       lane_wait;
+  logic [NUM_LANES-1:0]       lane_wait_next;
+  logic [NUM_LANES-1:0][31:0] lane_pick;
+  logic [NUM_LANES-1:0][31:0] lane_part;
+  logic [31:0]                read_part;
+  logic [31:0]                read_data;
 
   // lanes still to answer
   assign lane_wait_next = lane_wait & ~lane_mem_ack;
 
+  // The lanes lie across the die, so each lane's part is registered beside
+  // it and the eight parts meet in read_data one cycle later. Lane and
+  // commit read words stay held after their acknowledge until the next
+  // access, and unselected lanes register 0.
   always_comb begin
-    read_word = commit_mem_rdata;
-    if (access == ACCESS_LANE) begin
-      read_word = lane_mem_rdata[LANE_W'(lane_sel_q)];
+    for (int i = 0; i < NUM_LANES; i++) begin
+      lane_pick[i] = '0;
+      for (int p = 0; p < 4; p++) begin
+        lane_pick[i] = lane_pick[i] | (lane_mem_rdata[i][32*p +: 32] & {32{lane_part_select[i][p]}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_part <= lane_pick;
+  end
+
+  // part gather
+  always_comb begin
+    read_part = '0;
+    for (int i = 0; i < NUM_LANES; i++) begin
+      read_part = read_part | lane_part[i];
+    end
+    for (int p = 0; p < 4; p++) begin
+      read_part = read_part | (commit_mem_rdata[32*p +: 32] & {32{commit_part_select[p]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access == ACCESS_GATHER) begin
+      read_data <= read_part;
     end
   end
 
@@ -372,34 +461,37 @@ module bsd_cfg
       case (access)
         ACCESS_LANE: begin
           lane_wait <= lane_wait_next;
-          if (lane_mem_ack[LANE_W'(lane_sel_q)]) begin
-            ack_rdata <= read_word[32*part +: 32];
-          end
           if (lane_wait_next == '0) begin
-            access <= ACCESS_IDLE;
-            ack    <= 1'b1;
+            access <= ACCESS_GATHER;
           end
         end
 
         ACCESS_COMMIT: begin
           if (commit_mem_ack) begin
-            access    <= ACCESS_IDLE;
-            ack       <= 1'b1;
-            ack_rdata <= read_word[32*part +: 32];
+            access <= ACCESS_GATHER;
           end
         end
 
+        ACCESS_GATHER: begin
+          access <= ACCESS_REPLY;
+        end
+
+        ACCESS_REPLY: begin
+          access    <= ACCESS_IDLE;
+          ack       <= 1'b1;
+          ack_rdata <= read_data;
+        end
+
         default: begin
-          if (req) begin
-            ack_rdata <= '0;
-            ack_error <= refused;
-            if (refused | window_register | (req_write & ~part_top)) begin
+          if (request_q) begin
+            ack_error <= refused_q;
+            if (finish_q) begin
               ack       <= 1'b1;
-              ack_rdata <= register_rdata & {32{window_register & ~refused & ~req_write}};
-            end else if (window_lane) begin
+              ack_rdata <= register_word_q & {32{register_read_q}};
+            end else if (lane_access_q) begin
               access       <= ACCESS_LANE;
-              lane_mem_req <= req_write ? '1 : lane_select_mask;
-              lane_wait    <= req_write ? '1 : lane_select_mask;
+              lane_mem_req <= write_q ? '1 : lane_select_mask;
+              lane_wait    <= write_q ? '1 : lane_select_mask;
             end else begin
               access         <= ACCESS_COMMIT;
               commit_mem_req <= 1'b1;
