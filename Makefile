@@ -39,7 +39,7 @@ SIGNOFF = signoff run signoff/bsd.toml
 # ----------------------------------------------------------------------------
 SYNTH_INPUTS     = $(VERILOG_FILES) $(SDC_FILE) flow/config.mk flow/synth.tcl flow/outline.tcl
 FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(WORK_HOME)/outline.mk $(SDC_FILE) flow/config.mk \
-                   flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/regions.tcl flow/pdn.tcl
+                   flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl
 GLOBAL_INPUTS    = $(RESULTS)/2_floorplan.odb flow/config.mk flow/check_place.tcl
 PLACE_INPUTS     = $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/repair_place.tcl flow/report_place.tcl
 CTS_INPUTS       = $(RESULTS)/3_place.odb flow/config.mk

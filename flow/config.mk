@@ -63,7 +63,6 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/pins.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
-export POST_TAPCELL_TCL    = $(PROJECT_DIR)/flow/regions.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
 
 export MACRO_ROWS_HALO_X = 1.08
