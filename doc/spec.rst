@@ -395,9 +395,10 @@ any time and take free SRAM cycles.
 
 Cycles after the last candidate beat is accepted (failure-free, res_ready
 high): 1 dispatch into the lane FIFO; 2 hash and SRAM issue; 3 tag compare and
-way select (a miss re-issues here); 4 graph delta; 5 scale; 6 fuse; 7 sorter
-input register; 8 and 9 group sort; 10 merge; 11 normalise and format; 12
-result register, ``res_valid``. Budget 12 of 14 cycles.
+way select (a miss re-issues here); 4 graph delta; 5 scale to a carry-save sum;
+6 fuse add; 7 saturate; 8 sorter input register; 9 and 10 group sort; 11
+merge; 12 normalise and format; 13 result register, ``res_valid``. Budget 13
+of 14 cycles.
 
 Lanes start a step's candidates only when every lane has finished the previous
 step, walks included (each lane registers the sequence number of the last step

@@ -34,7 +34,7 @@ module bsd_lane
   output logic                 mem_ack,        // pulse, read data valid with it
   output logic [127:0]         mem_rdata,
 
-  // result to the sorter (cycle 6 register)
+  // result to the sorter (cycle 7 register)
   output lane_out_t            result,
 
   // statistics and errors, registered pulses
@@ -46,8 +46,16 @@ module bsd_lane
   // --------------------------------------------------------------------------
   // Arc hash
   // --------------------------------------------------------------------------
+  // The rotate is an AND-OR of eight fixed rotations, not a shifter. Synthesis
+  // shares shifter cells behind a mux, which would put the issue hash on the
+  // failure loop.
   function automatic logic [7:0] rotate_left(input logic [7:0] value, input logic [2:0] amount);
-    return 8'(({value, value} << amount) >> 8);
+    logic [7:0] rotated;
+    rotated = '0;
+    for (int shift = 0; shift < 8; shift++) begin
+      rotated = rotated | ({8{amount == 3'(shift)}} & 8'({value, value} >> (8 - shift)));
+    end
+    return rotated;
   endfunction
 
   function automatic logic [7:0] arc_hash(input logic [STATE_W-1:0] state,
@@ -66,7 +74,6 @@ module bsd_lane
   // Entry FIFO (cycle 1)
   // --------------------------------------------------------------------------
   lane_in_t   fifo      [LANE_FIFO];
-  logic [7:0] fifo_hash [LANE_FIFO];
   logic [1:0] write_pointer;
   logic [1:0] read_pointer;
   logic [2:0] fifo_count;
@@ -77,12 +84,11 @@ module bsd_lane
   assign head         = fifo[read_pointer];
   assign head_present = (fifo_count != 3'd0);
 
-  // The arc address is hashed on entry. An issue-side hash next to the loop
-  // hash would let synthesis share one hash behind a mux on the failure loop.
+  // The entry is stored as it arrives. The dispatch wire from ingress spans
+  // the die, so the arc hash is formed at issue instead.
   always_ff @(posedge clk) begin
     if (push) begin
-      fifo[write_pointer]      <= entry;
-      fifo_hash[write_pointer] <= arc_hash(entry.pstate, entry.token, hash_seed);
+      fifo[write_pointer] <= entry;
     end
   end
 
@@ -214,7 +220,7 @@ module bsd_lane
   // Lookups and the memory port never meet: the port is used only while idle.
   assign issue_arc_read   = head_present & barrier_open & head_lookup;
   assign issue_state_read = head_present & barrier_open & (head_lookup | head_blank_eou);
-  assign issue_arc_addr   = mem_req ? mem_addr : fifo_hash[read_pointer];
+  assign issue_arc_addr   = mem_req ? mem_addr : arc_hash(head.pstate, head.token, hash_seed);
   assign issue_state_addr = mem_req ? mem_addr : head.pstate[STATE_W-1:1];
 
   assign arc_ce     = reprobe | issue_arc_read | (mem_req & ~mem_sel_state);
@@ -313,32 +319,54 @@ module bsd_lane
   // --------------------------------------------------------------------------
   // A walk adds backoff - u of every state it leaves, and acc of every left
   // state after the first. The terms of the state probed in one cycle are
-  // registered, and added to the running sum in the next.
+  // registered, and added to the running sum in the next. The compare result
+  // picks the walk's final terms here. SRAM data only passes muxes in this
+  // cycle, and every sum is formed from registers.
   logic                      term_load;
-  logic                      term_left;
-  logic signed [8:0]         term_leave;
+  logic signed [7:0]         term_plus;
+  logic signed [7:0]         term_minus;
   logic signed [7:0]         term_acc;
   logic signed [DELTA_W-1:0] walk_sum;
   logic signed [DELTA_W-1:0] walk_term;
-  logic signed [8:0]         leave_next;
-  logic signed [8:0]         way0_term;
-  logic signed [8:0]         way1_term;
+  logic signed [7:0]         leave_plus;
+  logic signed [7:0]         acc_next;
+  logic signed [7:0]         final_plus;
+  logic signed [7:0]         final_minus;
+  logic signed [7:0]         final_acc;
 
   assign term_load = compare_busy & (compare_lookup | compare_blank_eou);
-  assign walk_term = DELTA_W'(term_leave) + DELTA_W'(term_acc);
+  assign walk_term = DELTA_W'(term_plus) - DELTA_W'(term_minus) + DELTA_W'(term_acc);
 
-  // A blank on an eou entry takes only -u of its state
-  assign leave_next = (compare_blank_eou ? 9'sd0 : 9'($signed(state_record.backoff))) - 9'($signed(state_record.u));
+  // A left state adds backoff - u + acc. A blank on an eou entry takes only -u.
+  assign leave_plus = compare_blank_eou ? 8'sd0 : 8'($signed(state_record.backoff));
+  assign acc_next   = (compare_hops == 4'd0) ? 8'sd0 : state_record.acc;
 
-  // Arc term of each way, weight minus dst_u on an eou entry
-  assign way0_term = 9'($signed(way0.weight)) - (compare_eou ? 9'($signed(way0.dst_u)) : 9'sd0);
-  assign way1_term = 9'($signed(way1.weight)) - (compare_eou ? 9'($signed(way1.dst_u)) : 9'sd0);
+  // Final terms: weight - dst_u (eou only) + acc after a hit, the leave terms
+  // after a miss that leaves its state (a blank on an eou entry counts), none
+  // at the root
+  always_comb begin
+    if (compare_walk & hit) begin
+      final_plus  = hit1 ? way1.weight : way0.weight;
+      final_minus = compare_eou ? (hit1 ? way1.dst_u : way0.dst_u) : 8'sd0;
+      final_acc   = acc_next;
+    end
+    else if (miss_left | compare_blank_eou) begin
+      final_plus  = leave_plus;
+      final_minus = state_record.u;
+      final_acc   = acc_next;
+    end
+    else begin
+      final_plus  = '0;
+      final_minus = '0;
+      final_acc   = '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (term_load) begin
-      term_left  <= miss_left;
-      term_leave <= leave_next;
-      term_acc   <= (compare_hops == 4'd0) ? 8'sd0 : state_record.acc;
+      term_plus  <= leave_plus;
+      term_minus <= state_record.u;
+      term_acc   <= acc_next;
       walk_sum   <= (compare_hops == 4'd0) ? DELTA_W'(0) : walk_sum + walk_term;
     end
   end
@@ -346,10 +374,10 @@ module bsd_lane
   // Graph stage registers
   logic                    graph_busy;
   logic                    graph_lookup;
-  logic                    graph_blank_eou;
   logic                    graph_candidate;
-  logic                    graph_hit;
-  logic signed [8:0]       graph_arc_term;
+  logic signed [7:0]       graph_plus;
+  logic signed [7:0]       graph_minus;
+  logic signed [7:0]       graph_acc;
   logic [STATE_W-1:0]      graph_state;
   logic [TOKEN_W-1:0]      graph_token;
   logic                    graph_last;
@@ -373,10 +401,10 @@ module bsd_lane
   always_ff @(posedge clk) begin
     if (walk_end) begin
       graph_lookup    <= compare_lookup;
-      graph_blank_eou <= compare_blank_eou;
       graph_candidate <= compare_candidate;
-      graph_hit       <= compare_walk & hit;
-      graph_arc_term  <= hit1 ? way1_term : way0_term;
+      graph_plus      <= final_plus;
+      graph_minus     <= final_minus;
+      graph_acc       <= final_acc;
       graph_state     <= compare_walk ? (hit ? arc_dst : '0) : compare_state;
       graph_token     <= compare_token;
       graph_last      <= compare_last;
@@ -392,20 +420,9 @@ module bsd_lane
   // --------------------------------------------------------------------------
   // Graph delta (cycle 4)
   // --------------------------------------------------------------------------
-  logic signed [DELTA_W-1:0] part_sum;
-  logic signed [DELTA_W-1:0] part_leave;
-  logic signed [DELTA_W-1:0] part_acc;
-  logic signed [DELTA_W-1:0] part_arc;
   logic signed [DELTA_W-1:0] delta;
-  logic                      walk_left;
 
-  assign walk_left  = graph_lookup & term_left;
-  assign part_sum   = graph_lookup ? walk_sum : '0;
-  assign part_leave = (walk_left | graph_blank_eou) ? DELTA_W'(term_leave) : '0;
-  assign part_acc   = (graph_lookup & (term_left | graph_hit)) ? DELTA_W'(term_acc) : '0;
-  assign part_arc   = graph_hit ? DELTA_W'(graph_arc_term) : '0;
-
-  assign delta = part_sum + part_leave + part_acc + part_arc;
+  assign delta = (graph_lookup ? walk_sum : DELTA_W'(0)) + DELTA_W'(graph_plus) - DELTA_W'(graph_minus) + DELTA_W'(graph_acc);
 
   // Scale stage registers
   logic                      scale_stage_busy;
@@ -449,19 +466,50 @@ module bsd_lane
   // --------------------------------------------------------------------------
   // Scale (cycle 5)
   // --------------------------------------------------------------------------
-  // The product is formed as two 16 x 4 bit halves and summed in the fuse
-  // stage. (delta * scale) >>> 4 equals product_high + (product_low >>> 4).
-  logic signed [19:0] product_low;
-  logic signed [19:0] product_high;
+  // base + ((delta * scale) >>> 4) equals (base * 16 + delta * scale) >>> 4.
+  // The eight partial products and the shifted base are reduced to a sum and
+  // a carry word here, and added in the next cycle. Words are 25 bits, so the
+  // sum never wraps. Bias off clears the partial products.
+  localparam int WIDE_W = 25;
 
-  assign product_low  = scale_delta * $signed({1'b0, scale[3:0]});
-  assign product_high = scale_delta * $signed({1'b0, scale[7:4]});
+  function automatic logic [2*WIDE_W-1:0] compress(input logic [WIDE_W-1:0] first,
+                                                   input logic [WIDE_W-1:0] second,
+                                                   input logic [WIDE_W-1:0] third);
+    logic [WIDE_W-1:0] sum;
+    logic [WIDE_W-1:0] carry;
+    sum   = first ^ second ^ third;
+    carry = WIDE_W'({(first & second) | (first & third) | (second & third), 1'b0});
+    return {sum, carry};
+  endfunction
+
+  logic [8:0][WIDE_W-1:0] operand;
+  logic [5:0][WIDE_W-1:0] level1;
+  logic [3:0][WIDE_W-1:0] level2;
+  logic [1:0][WIDE_W-1:0] level3;
+  logic [1:0][WIDE_W-1:0] level4;
+
+  // Partial products and base
+  always_comb begin
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      operand[bit_index] = (scale[bit_index] & scale_bias) ? (WIDE_W'(scale_delta) << bit_index) : '0;
+    end
+    operand[8] = WIDE_W'(scale_base) << 4;
+  end
+
+  // Carry-save tree, nine words to two
+  assign {level1[0], level1[1]} = compress(operand[0], operand[1], operand[2]);
+  assign {level1[2], level1[3]} = compress(operand[3], operand[4], operand[5]);
+  assign {level1[4], level1[5]} = compress(operand[6], operand[7], operand[8]);
+  assign {level2[0], level2[1]} = compress(level1[0], level1[1], level1[2]);
+  assign {level2[2], level2[3]} = compress(level1[3], level1[4], level1[5]);
+  assign {level3[0], level3[1]} = compress(level2[0], level2[1], level2[2]);
+  assign {level4[0], level4[1]} = compress(level3[0], level3[1], level2[3]);
 
   // Fuse stage registers
   logic                      fuse_busy;
   logic                      fuse_candidate;
-  logic signed [15:0]        fuse_scaled_low;
-  logic signed [19:0]        fuse_scaled_high;
+  logic [WIDE_W-1:0]         fuse_sum;
+  logic [WIDE_W-1:0]         fuse_carry;
   logic signed [DELTA_W-1:0] fuse_delta;
   logic [STATE_W-1:0]        fuse_state;
   logic [TOKEN_W-1:0]        fuse_token;
@@ -470,7 +518,6 @@ module bsd_lane
   logic [SEQ_W-1:0]          fuse_seq;
   logic [INDEX_W-1:0]        fuse_index;
   logic [2:0]                fuse_parent;
-  logic signed [SCORE_W:0]   fuse_base;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -481,12 +528,11 @@ module bsd_lane
     end
   end
 
-  // Bias off: the delta is reported but not added
   always_ff @(posedge clk) begin
     if (scale_stage_busy) begin
       fuse_candidate <= scale_candidate;
-      fuse_scaled_low  <= scale_bias ? 16'(product_low >>> 4) : '0;
-      fuse_scaled_high <= scale_bias ? product_high : '0;
+      fuse_sum       <= level4[0];
+      fuse_carry     <= level4[1];
       fuse_delta     <= scale_delta;
       fuse_state     <= scale_state;
       fuse_token     <= scale_token;
@@ -495,27 +541,72 @@ module bsd_lane
       fuse_seq       <= scale_seq;
       fuse_index     <= scale_index;
       fuse_parent    <= scale_parent;
-      fuse_base      <= scale_base;
     end
   end
 
   // --------------------------------------------------------------------------
   // Fuse (cycle 6)
   // --------------------------------------------------------------------------
-  logic signed [20:0]        fused_wide;
+  logic signed [20:0] fuse_total;
+
+  assign fuse_total = 21'((fuse_sum + fuse_carry) >> 4);
+
+  // Clamp stage registers
+  // The result flags are qualified here, so that their registers below do
+  // not wait on the enable that loads the result word.
+  logic                      clamp_busy;
+  logic                      clamp_valid;
+  logic                      clamp_last;
+  logic                      clamp_abort;
+  logic signed [20:0]        clamp_wide;
+  logic signed [DELTA_W-1:0] clamp_delta;
+  logic [STATE_W-1:0]        clamp_state;
+  logic [TOKEN_W-1:0]        clamp_token;
+  logic [SEQ_W-1:0]          clamp_seq;
+  logic [INDEX_W-1:0]        clamp_index;
+  logic [2:0]                clamp_parent;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clamp_busy  <= 1'b0;
+      clamp_valid <= 1'b0;
+      clamp_last  <= 1'b0;
+      clamp_abort <= 1'b0;
+    end
+    else begin
+      clamp_busy  <= fuse_busy;
+      clamp_valid <= fuse_busy & fuse_candidate;
+      clamp_last  <= fuse_busy & fuse_last;
+      clamp_abort <= fuse_busy & fuse_abort;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fuse_busy) begin
+      clamp_wide   <= fuse_total;
+      clamp_delta  <= fuse_delta;
+      clamp_state  <= fuse_state;
+      clamp_token  <= fuse_token;
+      clamp_seq    <= fuse_seq;
+      clamp_index  <= fuse_index;
+      clamp_parent <= fuse_parent;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Saturate (cycle 7)
+  // --------------------------------------------------------------------------
   logic signed [SCORE_W-1:0] fused;
 
-  assign fused_wide = 21'(fuse_base) + 21'(fuse_scaled_high) + 21'(fuse_scaled_low);
-
   always_comb begin
-    if (fused_wide > 21'sd32767) begin
+    if (clamp_wide > 21'sd32767) begin
       fused = 16'sh7fff;
     end
-    else if (fused_wide < -21'sd32768) begin
+    else if (clamp_wide < -21'sd32768) begin
       fused = 16'sh8000;
     end
     else begin
-      fused = fused_wide[SCORE_W-1:0];
+      fused = clamp_wide[SCORE_W-1:0];
     end
   end
 
@@ -541,39 +632,39 @@ module bsd_lane
       result_seq   <= '0;
     end
     else begin
-      result_busy  <= fuse_busy;
-      result_valid <= fuse_busy & fuse_candidate;
-      result_last  <= fuse_busy & fuse_last;
-      result_abort <= fuse_busy & fuse_abort;
-      if (fuse_busy) begin
-        result_seq   <= fuse_seq;
+      result_busy  <= clamp_busy;
+      result_valid <= clamp_valid;
+      result_last  <= clamp_last;
+      result_abort <= clamp_abort;
+      if (clamp_busy) begin
+        result_seq   <= clamp_seq;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fuse_busy) begin
+    if (clamp_busy) begin
       result_score  <= fused;
-      result_index  <= fuse_index;
-      result_parent <= fuse_parent;
-      result_token  <= fuse_token;
-      result_delta  <= fuse_delta;
-      result_state  <= fuse_state;
+      result_index  <= clamp_index;
+      result_parent <= clamp_parent;
+      result_token  <= clamp_token;
+      result_delta  <= clamp_delta;
+      result_state  <= clamp_state;
     end
   end
 
-  assign result.valid  = result_valid;
-  assign result.last   = result_last;
-  assign result.dropped  = result_abort;
-  assign result.seq    = result_seq;
-  assign result.score  = result_score;
-  assign result.index  = result_index;
-  assign result.parent = result_parent;
-  assign result.token  = result_token;
-  assign result.delta  = result_delta;
-  assign result.state  = result_state;
+  assign result.valid   = result_valid;
+  assign result.last    = result_last;
+  assign result.dropped = result_abort;
+  assign result.seq     = result_seq;
+  assign result.score   = result_score;
+  assign result.index   = result_index;
+  assign result.parent  = result_parent;
+  assign result.token   = result_token;
+  assign result.delta   = result_delta;
+  assign result.state   = result_state;
 
-  assign busy = head_present | compare_busy | graph_busy | scale_stage_busy | fuse_busy | result_busy;
+  assign busy = head_present | compare_busy | graph_busy | scale_stage_busy | fuse_busy | clamp_busy | result_busy;
 
   // --------------------------------------------------------------------------
   // Memory port
