@@ -417,3 +417,39 @@ The bench measures two figures on the workload run:
 Both are taken on failure-free steps that follow a failure-free step. A walk
 at the end of one step holds the next step's first candidates at the lane
 barrier, so that step's issue includes the walk's cycles.
+
+11. Floorplan
+=============
+
+The outline is a rectangle of 3:2 width to height. Its core is sized at
+53% utilisation from the synthesised cell area and the macro area. At 8
+lanes the first synthesis gave 11,076 um2 of cells and 20,024 um2 of SRAM,
+so the core is 297.27 x 198.18 um.
+
+* Macro row: flush with the north core edge, 126 um tall. West to east: a
+  20 um column for the link registers, the backpointer pair, lanes 0 to 7.
+  Each lane is a column with its arc SRAM (84 um) over its state SRAM
+  (42 um); the arc SRAM is flipped so that both SRAMs' address, enable and
+  clock pins meet at the column's middle. Lanes are paired and mirrored, so
+  each pair's pins face one shared channel. The row needs 277.2 um at 8
+  lanes, and the five channels come out at 21.91 um.
+* South band, 72 um: ingress and result registers along the west edge,
+  the commit unit and the beam SRAM in the west, the sorter at the centre,
+  configuration and the crossing by their pins.
+* Pins: ``cand_*`` and ``res_*`` on the west edge; ``clk`` at the centre
+  of the south edge, the AHB port, ``hclk`` and the resets west of it, the
+  scan and test ports east of it. No pins on the north and east edges.
+* Power: M1 and M2 followpins; M5 and M6 straps over the whole core,
+  joining the SRAMs' M4 pins; M7, M8 and M9 straps at a 10.8 um pitch, so
+  that every SRAM has a strap pair over it. The block's supply pins are
+  its M9 straps. Signals use M2 to M7.
+
+12. Clocking
+============
+
+``clk`` enters at the centre of the south edge. Every flop and all 19
+SRAM clock pins are sinks of one tree, with insertion delay at most 350 ps
+at SS and skew at most 80 ps. The SRAM clock pins join the register tree.
+Clock gates are inferred in synthesis (ICG cells). Their test enable is tied
+low until the scan chains are stitched, and then joins ``scan_en``. ``hclk`` clocks the AHB slave, the crossing's ``hclk`` side
+and the interrupt flop only.

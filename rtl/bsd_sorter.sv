@@ -10,7 +10,7 @@ module bsd_sorter
   input  logic                 clk,
   input  logic                 rst,
 
-  input  lane_out_t [NUM_LANES-1:0] lane_result,   // registered here (cycle 7)
+  input  lane_out_t [NUM_LANES-1:0] lane_result,   // registered here (cycle 8)
 
   output logic                 close,          // registered pulse, step closed
   output logic [SEQ_W-1:0]     close_seq,
@@ -68,7 +68,7 @@ module bsd_sorter
   endfunction
 
   // --------------------------------------------------------------------------
-  // Cycle 7: lane result register
+  // Cycle 8: lane result register
   // --------------------------------------------------------------------------
   lane_out_t [NUM_LANES-1:0] lane_q;
 
@@ -84,7 +84,7 @@ module bsd_sorter
   end
 
   // --------------------------------------------------------------------------
-  // Cycle 8: all-pairs compare
+  // Cycle 9: all-pairs compare
   // --------------------------------------------------------------------------
   logic [NUM_LANES-1:0]        lane_active;
   logic [NUM_LANES-1:0]        lane_abort;
@@ -166,7 +166,7 @@ module bsd_sorter
   end
 
   // --------------------------------------------------------------------------
-  // Cycle 9: rank and one-hot select of the best 8
+  // Cycle 10: rank and one-hot select of the best 8
   // --------------------------------------------------------------------------
   logic [NUM_LANES-1:0][RANK_W-1:0] sort_rank;
   entry_t [BEAM-1:0]                sort_best;
@@ -221,7 +221,7 @@ module bsd_sorter
   end
 
   // --------------------------------------------------------------------------
-  // Cycle 10: merge by position into the running list
+  // Cycle 11: merge by position into the running list
   // --------------------------------------------------------------------------
   // One running list serves every step. Lanes start a step only after every
   // lane has finished the previous one (the specification, section 10), so
