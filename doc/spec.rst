@@ -451,5 +451,6 @@ so the core is 297.27 x 198.18 um.
 SRAM clock pins are sinks of one tree, with insertion delay at most 350 ps
 at SS and skew at most 80 ps. The SRAM clock pins join the register tree.
 Clock gates are inferred in synthesis (ICG cells). Their test enable is tied
-low until the scan chains are stitched, and then joins ``scan_en``. ``hclk`` clocks the AHB slave, the crossing's ``hclk`` side
-and the interrupt flop only.
+low until the scan chains are stitched, and then joins ``scan_en``.
+``hclk`` clocks the AHB slave, the crossing's ``hclk`` side and the
+interrupt flop only.
