@@ -72,7 +72,7 @@ model-test:
 	python3 -m pytest -q tests/model
 
 bench:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/bench
 
 # ----------------------------------------------------------------------------
 # Flow stages

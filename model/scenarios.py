@@ -406,8 +406,10 @@ def ahb():
     run.write(registers.LANE_SEL, 0xF)
     run.read(registers.arc_address(used[0], 1))
     run.read(registers.STATUS)
+    run.wait_irq(1, 40)
     run.write(registers.STATUS, registers.STATUS_ACCESS)
     run.read(registers.STATUS)
+    run.wait_irq(0, 40)
     run.write(registers.LANE_SEL, 0)
 
     # Access while running

@@ -1,3 +1,5 @@
 run,date,tree,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,result
-place-1,2026-12-22,db77310 + working-tree RTL,global placement,-1375 (placer estimate),,,0.194,,33488,check passed; floorplan check passed
-place-2,2026-12-22,8ac4158 + working-tree RTL,detailed placement (unfinished),,,,,,,"synthesis and floorplan rerun on changed RTL and SDC; floorplan database identical, global placement reused; resize added no cells (102,540); detailed placement still running after 18 min"
+place-1,2026-12-22,db77310 + uncommitted RTL,global placement,-1375 (placer estimate),,,0.194,,33488 (placer),placement and floorplan checks passed
+place-2,2026-12-22,e2da1f5,detailed placement (stopped),-365 (before repair),-173152 (before repair),,0.194,,,fenced detailed placement ran 19 min without finishing; fences removed
+place-3,2026-12-22,e2da1f5 + uncommitted lane and cfg edits,placement and setup repair,-0.2,-0.2,-6.1 (ideal clocks),0.193,,12439 (cells),superseded by place-4
+place-4,2026-12-22,1650f2d,placement and setup repair,-0.2,-0.2,-5.9 (ideal clocks),0.195,,12504 (cells),setup at SS within 5% of 909 ps
