@@ -423,8 +423,9 @@ barrier, so that step's issue includes the walk's cycles.
 
 The outline is a rectangle of 3:2 width to height. Its core is sized at
 53% utilisation from the synthesised cell area and the macro area. At 8
-lanes the first synthesis gave 11,076 um2 of cells and 20,024 um2 of SRAM,
-so the core is 297.27 x 198.18 um.
+lanes the synthesis of commit 1650f2d gave 10,956 um2 of cells and
+20,024 um2 of SRAM, so the core is 296.51 x 197.64 um (52.9%). The outline
+is fixed at RTL freeze.
 
 * Macro row: flush with the north core edge, 126 um tall. West to east: a
   20 um column for the link registers, the backpointer pair, lanes 0 to 7.
@@ -432,7 +433,7 @@ so the core is 297.27 x 198.18 um.
   (42 um); the arc SRAM is flipped so that both SRAMs' address, enable and
   clock pins meet at the column's middle. Lanes are paired and mirrored, so
   each pair's pins face one shared channel. The row needs 277.2 um at 8
-  lanes, and the five channels come out at 21.91 um.
+  lanes.
 * South band, 72 um: ingress and result registers along the west edge,
   the commit unit and the beam SRAM in the west, the sorter at the centre,
   configuration and the crossing by their pins.
