@@ -118,10 +118,13 @@ image: place
 # ----------------------------------------------------------------------------
 # Checks and sign-off
 # ----------------------------------------------------------------------------
-.PHONY: early floorplan-check ci signoff
+.PHONY: early early-place floorplan-check ci signoff
 
 early: synth
 	$(SIGNOFF) --early $(RESULTS)/1_2_yosys.v --out build/signoff/early
+
+early-place: place
+	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/early-place
 
 floorplan-check: global-place
 	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb openroad -no_init -no_splash -exit flow/check_floorplan.tcl

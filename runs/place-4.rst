@@ -77,5 +77,10 @@ Loops named by the design review
 * Sorter merge loop (DR-9): slot register to slot register, -0.2 ps.
 * Macro row (DR-10): 277.2 um of the 297.27 um core width at 8 lanes.
 
+The early sign-off run on ``3_place.odb`` (``make early-place``) passed
+lock, placement (taps, 82,363 of 82,363 cells on rows), sdc (21 of 21),
+constrained (19 of 19) and exceptions (3 of 3): 36,407 timed endpoints,
+18 exceptions.
+
 What was not run: clock tree, routing, hold repair, the fast corner after
 the tree, and sign-off beyond ``--only lock,design,bench,coverage,mutants``.
