@@ -39,9 +39,9 @@ measurement. "Open" means not measured yet; no figure is claimed for it.
 | Static IR drop | at most 3% per rail | open | no routed database yet |
 | Starting utilisation, outline | 53%, 3:2 | 52.9%, 296.51 x 197.64 um core | place-4 floorplan |
 | Cells | about 50,000 (ceiling 100,000) | 81,285 synthesised, 89,960 placed | place-4 |
-| Bench | every run passes | 12 of 12 | `make bench`, commit 1650f2d |
-| Coverage | 90% lines and branches | 99.0% lines, 97.2% branches | `make bench` |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 | `make bench` |
+| Bench | every run passes | 12 of 12 | `make ci` on a clean clone of commit 3b1d058 |
+| Coverage | 90% lines and branches | 99.0% lines, 97.2% branches | `make ci`, commit 3b1d058 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 | `make ci`, commit 3b1d058 |
 
 The design is not signed off. No routed database exists yet, so most
 sign-off checks have not run.
