@@ -60,3 +60,16 @@ TNS was -173,152 ps over 2,659 endpoints. The ``fifo_hash`` path runs from
 the ingress dispatch register across the die into the lane's hash; the
 ``ack_rdata`` path is the 8-lane by 128-bit read select. Both are RTL
 paths and are changed in the RTL; the rest is for repair.
+
+Second attempt: inclusive regions (place-5)
+===========================================
+
+Repair buffers join no group, so with exclusive fences every buffer that
+resizing put inside a fence had to leave it. place-5 tested that cause on
+commit 3b1d058 with the same boxes as inclusive regions, where other cells
+may stay (``make place WORK_HOME=build/flow-regions
+POST_TAPCELL_TCL=flow/regions.tcl``). The fences held 666 to 678 um2 of
+cells in 1,664 to 1,694 um2 each. Global placement again stopped at an
+overflow of 0.192, with cells inflated by 61.7%. Detailed placement ran
+10 minutes without finishing and was stopped. The buffers are therefore
+not the cause; the region script is not in the flow.

@@ -3,3 +3,4 @@ place-1,2026-12-22,db77310 + uncommitted RTL,global placement,-1375 (placer esti
 place-2,2026-12-22,e2da1f5,detailed placement (stopped),-365 (before repair),-173152 (before repair),,0.194,,,fenced detailed placement ran 19 min without finishing; fences removed
 place-3,2026-12-22,e2da1f5 + uncommitted lane and cfg edits,placement and setup repair,-0.2,-0.2,-6.1 (ideal clocks),0.193,,12439 (cells),superseded by place-4
 place-4,2026-12-22,1650f2d,placement and setup repair,-0.2,-0.2,-5.9 (ideal clocks),0.195,,12504 (cells),setup at SS within 5% of 909 ps
+place-5,2026-12-22,3b1d058 with inclusive regions,detailed placement (stopped),,,,0.192,,,detailed placement ran 10 min without finishing; regions not kept

@@ -42,6 +42,7 @@ measurement. "Open" means not measured yet; no figure is claimed for it.
 | Bench | every run passes | 12 of 12 | `make ci` on a clean clone of commit 3b1d058 |
 | Coverage | 90% lines and branches | 99.0% lines, 97.2% branches | `make ci`, commit 3b1d058 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 | `make ci`, commit 3b1d058 |
+| Gate simulation, synthesised netlist | every run, 4 starts | 12 of 12 from 3 random starts and all ones | `signoff run --only gatesim`, place-4 netlist, vectors of 3b1d058 |
 
 The design is not signed off. No routed database exists yet, so most
 sign-off checks have not run.
@@ -63,9 +64,10 @@ Closed:
 
 Open:
 
-* Lane clustering: the exclusive lane fences stalled detailed placement
-  (runs/place-2.rst) and were removed; one region per lane and soft
-  blockages in the channels are not in the flow yet.
+* Lane clustering: exclusive fences (place-2) and inclusive regions
+  (place-5) both stalled detailed placement for 10 minutes or more
+  (runs/place-2.rst), so the flow places without them; one region per lane
+  and soft blockages in the channels are not in the flow yet.
 * Global placement ends at an overflow of 0.195; it must come down before
   detailed routing.
 * Scan chains are not stitched (signoff/pending); clock tree, routing,
@@ -118,6 +120,7 @@ KLayout and Python 3 with pytest.
 | `make place` | synthesis, floorplan, global and detailed placement, setup repair |
 | `make signoff` | every stage to GDS, then the full sign-off run |
 
+`make ci` took 15 minutes on a clean clone of commit 3b1d058.
 `build/` is a link to a folder under `/var/cache`; it is not committed. Each
 stage restarts from the database of the stage before it, and runs again only
 when the content of its inputs changes.
