@@ -40,10 +40,11 @@ SIGNOFF = signoff run signoff/bsd.toml
 SYNTH_INPUTS     = $(VERILOG_FILES) $(SDC_FILE) flow/config.mk flow/synth.tcl flow/outline.tcl
 FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(WORK_HOME)/outline.mk $(SDC_FILE) flow/config.mk \
                    flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl
-GLOBAL_INPUTS    = $(RESULTS)/2_floorplan.odb flow/config.mk flow/check_place.tcl
+GLOBAL_INPUTS    = $(RESULTS)/2_floorplan.odb flow/config.mk flow/after_global_place.tcl \
+                   flow/scan_stitch.tcl flow/spares.tcl flow/check_place.tcl
 PLACE_INPUTS     = $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/repair_place.tcl flow/report_place.tcl
-CTS_INPUTS       = $(RESULTS)/3_place.odb flow/config.mk
-ROUTE_INPUTS     = $(RESULTS)/4_cts.odb flow/config.mk
+CTS_INPUTS       = $(RESULTS)/3_place.odb flow/config.mk flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl $(SDC_FILE)
+ROUTE_INPUTS     = $(RESULTS)/4_cts.odb flow/config.mk flow/route_pre.tcl
 FINAL_INPUTS     = $(RESULTS)/5_route.odb flow/config.mk flow/layer_rc.tcl
 
 # A stage runs again only when the content of its inputs changes. Its stamp
@@ -103,7 +104,7 @@ route: cts
 	$(call stage,route,$(ROUTE_INPUTS),$(ORFS) do-route)
 
 final: route
-	$(call stage,final,$(FINAL_INPUTS),$(ORFS) do-finish)
+	$(call stage,final,$(FINAL_INPUTS),$(ORFS) do-finish do-gds)
 
 # ----------------------------------------------------------------------------
 # Placement picture
@@ -114,6 +115,48 @@ image: place
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_PNG=doc/images/placed.png \
 	  openroad -gui -no_init -no_splash -threads 1 -exit flow/image.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree figures
+# ----------------------------------------------------------------------------
+# Insertion, skew, hold-buffer area and SLVT share, by the project's own
+# script: on the tree with placement parasitics, and on the routed database
+# with the final extraction. clock-check-test shows that each limit fails.
+.PHONY: clock-report clock-report-final clock-check-test
+
+clock-report: cts
+	CLOCK_ODB=$(RESULTS)/4_cts.odb CLOCK_OUT=$(REPORTS)/clock_cts \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/clock_report.tcl
+
+clock-report-final: final
+	CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef CLOCK_OUT=$(REPORTS)/clock_final \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/clock_report.tcl
+
+clock-check-test: cts
+	CLOCK_TEST_ODB=$(RESULTS)/4_cts.odb CLOCK_TEST_PLACED_ODB=$(RESULTS)/3_place.odb \
+	  CLOCK_TEST_WORK=$(WORK_HOME)/clock-check-test python3 -m pytest -q tests/flow
+
+# ----------------------------------------------------------------------------
+# Netlist simulations
+# ----------------------------------------------------------------------------
+# Scan flush of every chain and the four-state reset check, on the final
+# netlist by default. The -bad targets show that each check fails.
+.PHONY: scan-flush scan-flush-bad reset-xcheck reset-xcheck-bad
+
+NETLIST ?= $(RESULTS)/6_final.v
+ORDER   ?= $(REPORTS)/3_scan_order.txt
+
+scan-flush:
+	python3 tests/scan/scan_flush.py --netlist $(NETLIST) --order $(ORDER) --work build/scan
+
+scan-flush-bad:
+	python3 tests/scan/scan_flush.py --netlist $(NETLIST) --work build/scan-bad --break 7
+
+reset-xcheck:
+	python3 tests/xcheck/reset_xcheck.py --netlist $(NETLIST) --work build/xcheck
+
+reset-xcheck-bad:
+	python3 tests/xcheck/reset_xcheck.py --netlist $(NETLIST) --work build/xcheck-bad --reset-ns 0 --expect-fail
 
 # ----------------------------------------------------------------------------
 # Checks and sign-off

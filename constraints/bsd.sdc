@@ -94,25 +94,15 @@ set ahb_outputs  [get_ports -filter "direction == output" ahb_*]
 set core_inputs  [get_ports {clk rst_n scan_en test_mode}]
 set hclk_inputs  [get_ports {hclk hresetn}]
 
-# Scan ports take the clock of the chain behind them: hclk where the port
-# reaches an hclk register, else clk (also before the chains are stitched).
+# Scan ports take the clock of their chain. The flow stitches chain 15 on
+# hclk and chains 0 to 14 on clk.
 set hclk_registers [all_registers -clock hclk -cells]
-set hclk_names     [lmap cell $hclk_registers {get_full_name $cell}]
+set scan_ahb       [get_ports {scan_in[15] scan_out[15]}]
 set scan_core      {}
-set scan_ahb       {}
 foreach port [get_ports {scan_in* scan_out*}] {
-  if {[get_property $port direction] eq "input"} {
-    set reached [get_fanout -from $port -flat -only_cells -endpoints_only]
-  } else {
-    set reached [get_fanin -to $port -flat -only_cells -startpoints_only]
+  if {[get_full_name $port] ni {scan_in[15] scan_out[15]}} {
+    lappend scan_core $port
   }
-  set domain scan_core
-  foreach cell $reached {
-    if {[get_full_name $cell] in $hclk_names} {
-      set domain scan_ahb
-    }
-  }
-  lappend $domain $port
 }
 
 # ----------------------------------------------------------------------------
@@ -333,11 +323,18 @@ if {$mode eq "func"} {
 # Test inputs in the flow's run
 # ----------------------------------------------------------------------------
 # scan_en and test_mode are timed against clk and also reach hclk scan flops
-# and reset muxes. They are static in both modes, so the flow bounds those
-# paths like crossings instead of timing two asynchronous clocks together.
+# and reset muxes. They are static in the functional mode and change only
+# in shift, where both clocks run at 10 ns, so the flow bounds those paths
+# by the shift period instead of timing two asynchronous clocks together.
 if {$mode eq ""} {
   set test_inputs [get_ports {scan_en test_mode}]
-  set_max_delay $crossing_bound -ignore_clock_latency -from $test_inputs -to [get_clocks hclk]
+  set_max_delay 10000 -ignore_clock_latency -from $test_inputs -to [get_clocks hclk]
   # Static inputs keep no hold relation to the other clock.
   set_false_path -hold -from $test_inputs -to [get_clocks hclk]
+
+  # scan_en is held at 0 in the functional mode and changes only in shift,
+  # where clk runs at 10 ns, so its setup into clk is taken over 11 periods
+  # and its hold stays at the launch edge.
+  set_multicycle_path 11 -setup -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path 10 -hold  -from [get_ports scan_en] -to [get_clocks clk]
 }

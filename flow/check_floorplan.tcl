@@ -265,28 +265,32 @@ proc pass_through { inst } {
   return ""
 }
 
-# The scan flops (at their SI pin) and output ports that a net reaches.
+# The scan flops (at their SI pin) and output ports that a net reaches,
+# through every buffer on the way.
 proc chain_loads { net } {
   set found {}
-  for {set depth 0} {$net ne "" && $depth < 8} {incr depth} {
-    set next ""
-    foreach bterm [$net getBTerms] {
-      if { [$bterm getIoType] eq "OUTPUT" } {
-        lappend found [list port [$bterm getName]]
+  set nets  [list $net]
+  for {set depth 0} {[llength $nets] && $depth < 8} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if { [$bterm getIoType] eq "OUTPUT" } {
+          lappend found [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { [[$iterm getMTerm] getName] eq "SI" } {
+          lappend found [list flop [$iterm getInst]]
+        } elseif { [set out [pass_through $inst]] ne "" } {
+          lappend next $out
+        }
       }
     }
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      if { [[$iterm getMTerm] getName] eq "SI" } {
-        lappend found [list flop [$iterm getInst]]
-      } elseif { [set out [pass_through $inst]] ne "" } {
-        set next $out
-      }
-    }
-    set net $next
+    set nets $next
   }
   return $found
 }
@@ -335,6 +339,7 @@ foreach inst [$block getInsts] {
 set chains   0
 set chained  0
 set problems {}
+set chain_lengths [dict create]
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
   if { ![string match scan_in* $port] } {
@@ -369,11 +374,51 @@ foreach bterm [$block getBTerms] {
   } else {
     incr chains
     incr chained $length
+    dict lappend chain_lengths [lindex $clocks 0] $length
   }
 }
+
+# Fifteen chains on clk of equal length (one flop apart at most), one on hclk
+set core_lengths [expr {[dict exists $chain_lengths clk] ? [dict get $chain_lengths clk] : {}}]
+set ahb_lengths  [expr {[dict exists $chain_lengths hclk] ? [dict get $chain_lengths hclk] : {}}]
+if { [llength $core_lengths] != 15 || [llength $ahb_lengths] != 1 } {
+  lappend problems "[llength $core_lengths] chains on clk, [llength $ahb_lengths] on hclk"
+} elseif { [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1 } {
+  lappend problems "clk chains of $core_lengths flops"
+}
+
+# Every scan flop and clock gate takes its test enable from scan_en
+proc enable_port { net } {
+  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+set enable_faults 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [string match SDF* $master] || [string match ICG* $master] } {
+    if { [enable_port [[$inst findITerm SE] getNet]] ne "scan_en" } {
+      incr enable_faults
+    }
+  }
+}
+if { $enable_faults } {
+  lappend problems "$enable_faults test enables not on scan_en"
+}
+
 set scan_ok [expr {![llength $problems] && $chains == 16 && $chained == $scan_flops && $plain_flops == 0}]
 verdict scan_chains $scan_ok \
-  "$chains chains (target 16), $chained of $scan_flops scan flops chained, $plain_flops flops without scan; [lrange $problems 0 3]"
+  "$chains chains (target 16: 15 clk of [lsort -integer -unique $core_lengths] flops, 1 hclk of $ahb_lengths), $chained of $scan_flops scan flops chained, $plain_flops flops without scan; [lrange $problems 0 3]"
 
 # ----------------------------------------------------------------------------
 # Result

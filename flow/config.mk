@@ -74,21 +74,29 @@ export MACRO_ROWS_HALO_Y = 1.08
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.60
-export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/check_place.tcl
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/after_global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/repair_place.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
-export HOLD_SLACK_MARGIN  = 10
-export SETUP_SLACK_MARGIN = 0
-export SKIP_REPORT_METRICS = 0
+# Clock tree settings stand in a file of their own, which only the clock
+# tree stage reads.
+include $(PROJECT_DIR)/flow/cts.mk
+
+export HOLD_SLACK_MARGIN   = 10
+export SETUP_SLACK_MARGIN  = 0
+export SKIP_REPORT_METRICS = 1
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/route_pre.tcl
+
+# The SRAM views have no layout, so the merge leaves them empty.
+export GDS_ALLOW_EMPTY = fakeram.*
 
 # ----------------------------------------------------------------------------
 # Final report

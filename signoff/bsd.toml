@@ -50,7 +50,7 @@ vars = { SIGNOFF_MODE = "shift" }
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in at the floorplan and stitched after global placement, and the RTL ties scan_out low"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement; the RTL ties scan_out low"
 
 # ----------------------------------------------------------------------------
 # Crossings
@@ -117,7 +117,7 @@ reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and both of t
 [[allow]]
 what   = "unread_input"
 names  = ["scan_in"]
-reason = "scan chains are not stitched yet"
+reason = "the RTL does not read scan_in; the flow stitches the chains after global placement"
 
 # ----------------------------------------------------------------------------
 # Power

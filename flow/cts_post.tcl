@@ -1,0 +1,139 @@
+# ----------------------------------------------------------------------------
+# cts_post.tcl : SRAM clocks onto the register tree, timing repair
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Leaf nets of a clock
+# ----------------------------------------------------------------------------
+# Walks down from a clock net through the tree's buffers and inverters, not
+# through clock gates, and returns the leaf nets of the same polarity with
+# their driver's location.
+proc clock_leaves { root } {
+  set leaves {}
+  set queue  [list [list $root 0]]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue item]
+    lassign $item net inverted
+    set children {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(BUF|INV|CKINV)} $master] } {
+        set output [$inst findITerm Y]
+        if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+          set flip [expr {[string match *INV* $master] ? !$inverted : $inverted}]
+          lappend children [list [$output getNet] $flip]
+        }
+      }
+    }
+    if { [llength $children] == 0 } {
+      if { !$inverted } {
+        lappend leaves $net
+      }
+    } else {
+      lappend queue {*}$children
+    }
+  }
+  return $leaves
+}
+
+# The flop clock pins on a net, with their locations
+proc flop_sinks { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] &&
+         ![string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+      lassign [$iterm getAvgXY] found x y
+      if { $found } {
+        lappend sinks [list $x $y]
+      }
+    }
+  }
+  return $sinks
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+# Each SRAM is clocked at the level of the flops nearest to its clock pin.
+# The leaf buffer of those flops is copied beside the SRAM and drives its
+# clock pin alone, since the pin (25 fF) would slow the whole leaf.
+set dbu     [$block getDefUnits]
+set counter 0
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name net_name
+  set inst  [$block findInst $inst_name]
+  set root  [$block findNet $net_name]
+  set iterm [$inst findITerm clk]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+
+  set best ""
+  set best_distance 0
+  foreach leaf [clock_leaves $root] {
+    foreach sink [flop_sinks $leaf] {
+      lassign $sink x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if { $best eq "" || $distance < $best_distance } {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 963 "No leaf of $net_name clocks a flop, for SRAM $inst_name."
+  }
+
+  # The copy takes the leaf buffer's input, or the leaf net itself when the
+  # leaf is the clock root.
+  set leaf_driver ""
+  foreach driver_term [$best getITerms] {
+    if { [$driver_term isOutputSignal] } {
+      set leaf_driver [$driver_term getInst]
+    }
+  }
+  if { $leaf_driver eq "" || ![regexp {^BUF} [[$leaf_driver getMaster] getName]] } {
+    $iterm connect $best
+    set driven_by [$best getName]
+  } else {
+    set parent [[$leaf_driver findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] sram_clock_buffer_$counter]
+    set net    [odb::dbNet_create $block sram_clock_$counter]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    set side [expr {[[$inst getBBox] xMin] < $pin_x - 1000 ? 2 * $dbu : -4 * $dbu}]
+    $buffer setLocation [expr {$pin_x + $side}] $pin_y
+    $buffer setPlacementStatus PLACED
+    set driven_by "[$buffer getName] from [$parent getName]"
+    incr counter
+  }
+  utl::info FLW 964 [format "SRAM %s on %s, nearest flop %.1f um away." $inst_name $driven_by \
+    [expr {$best_distance / double($dbu)}]]
+}
+
+# ----------------------------------------------------------------------------
+# Timing repair on the built tree
+# ----------------------------------------------------------------------------
+# The port budgets follow the tree's mean arrival, so the constraints are
+# read again now.
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] .. constraints bsd.sdc]
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+report_tns
+report_wns
+report_worst_slack -min
