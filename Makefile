@@ -107,14 +107,38 @@ final: route
 	$(call stage,final,$(FINAL_INPUTS),$(ORFS) do-finish do-gds)
 
 # ----------------------------------------------------------------------------
-# Placement picture
+# ECO on the routed database
 # ----------------------------------------------------------------------------
-.PHONY: image
+# Timing repair on the extracted routed database, incremental routing, then
+# the final stage and GDS again, in the flow variant "eco".
+ECO_RESULTS = $(WORK_HOME)/results/asap7/bsd/eco
+ECO_INPUTS  = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/config.mk flow/eco.tcl flow/layer_rc.tcl
+
+.PHONY: eco
+eco: final
+	$(call stage,eco,$(ECO_INPUTS),\
+	  mkdir -p $(ECO_RESULTS) && \
+	  cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_in.odb && \
+	  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_in.sdc && \
+	  $(ORFS) FLOW_VARIANT=eco ECO_SPEF=$(abspath $(RESULTS)/6_final.spef) \
+	    RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_eco run && \
+	  $(ORFS) FLOW_VARIANT=eco do-finish do-gds)
+
+# ----------------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------------
+.PHONY: image images
+
+IMAGE = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads 1 -exit flow/image.tcl
 
 image: place
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_PNG=doc/images/placed.png \
-	  openroad -gui -no_init -no_splash -threads 1 -exit flow/image.tcl
+	IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_KIND=placed IMAGE_PNG=doc/images/placed.png $(IMAGE)
+
+images: final
+	mkdir -p doc/images
+	IMAGE_ODB=$(RESULTS)/6_final.odb IMAGE_KIND=routed IMAGE_PNG=doc/images/routed.png $(IMAGE)
+	IMAGE_ODB=$(RESULTS)/5_1_grt.odb IMAGE_KIND=congestion IMAGE_PNG=doc/images/congestion.png $(IMAGE)
 
 # ----------------------------------------------------------------------------
 # Clock tree figures

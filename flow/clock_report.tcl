@@ -200,8 +200,9 @@ if { [llength $bare] > 0 } {
 # ----------------------------------------------------------------------------
 # Sinks are the clock pins of every register, SRAMs included; clock gates
 # are not sinks. The insertion of a sink is its late rising arrival at SS
-# with the constraints' derates, less the arrival at the clock port itself,
-# which is the delay of the driving cell outside the block.
+# with the constraints' derates, less the arrival at the clock port itself.
+# The port's arrival is 0 in these constraints: the driving cell's delay
+# shows at the first clock buffer's input and is counted.
 set port_arrival [dict create]
 foreach clock [all_clocks] {
   set source  [lindex [get_property $clock sources] 0]
@@ -402,7 +403,7 @@ puts $report "Parasitics   $parasitics"
 puts $report "Libraries    SS (0.63 V, 100 C), RVT LVT SLVT; SRAM views typical only"
 puts $report "Constraints  constraints/bsd.sdc, flow mode, propagated clocks"
 puts $report "Insertion    late rising arrival from the clock port, with the"
-puts $report "             constraints' late derate; the driving cell outside the block left out"
+puts $report "             constraints' late derate and the port driving cell's delay"
 puts $report ""
 
 puts $report "Clocks"

@@ -120,6 +120,10 @@ foreach entry $::sram_clock_pins {
 # ----------------------------------------------------------------------------
 # Timing repair on the built tree
 # ----------------------------------------------------------------------------
+# The tree builder's delay chains and gated branches leave 130 ps of skew;
+# the balancing script brings the tree to the plan's limits.
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # The port budgets follow the tree's mean arrival, so the constraints are
 # read again now.
 set ::clock_tree_built 1

@@ -1,16 +1,40 @@
 # ----------------------------------------------------------------------------
-# image.tcl : picture of the placed block
+# image.tcl : pictures of the placed and routed block
 # ----------------------------------------------------------------------------
 
+# IMAGE_KIND is placed (cells and macros), routed (signal wiring) or
+# congestion (global routing overflow map, from a fresh global route).
 read_db $::env(IMAGE_ODB)
-
-# Cells, macros and pins, without the power grid
-gui::set_display_controls "Nets/Power"  visible false
-gui::set_display_controls "Nets/Ground" visible false
+set kind [expr {[info exists ::env(IMAGE_KIND)] ? $::env(IMAGE_KIND) : "placed"}]
 
 # save_image in a session without a window needs the area and width given
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDefUnits]
 set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+
+# The power grid hides the rest
+gui::set_display_controls "Nets/Power"  visible false
+gui::set_display_controls "Nets/Ground" visible false
+
+switch -- $kind {
+  placed {
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+  }
+  routed {
+    gui::set_display_controls "Instances/Physical/*" visible false
+  }
+  congestion {
+    # The routing layers and adjustments of the flow's global route
+    set_global_routing_layer_adjustment M2-M7 0.5
+    set_routing_layers -signal M2-M7 -clock M4-M6
+    global_route -allow_congestion
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+    gui::set_heatmap Routing ShowLegend 1
+  }
+  default {
+    error "image.tcl: unknown IMAGE_KIND '$kind'"
+  }
+}
 
 save_image -area $area -width 1200 $::env(IMAGE_PNG)

@@ -5,13 +5,20 @@
 include = "signoff/bsd.limits.toml"
 design  = "design.json"
 
+# About 100,000 cells and 19 SRAMs: every tool gets three times its time-out
+patience = 3
+
+# The flow variant whose layout is judged: base, or eco after make eco
+[vars]
+variant = "base"
+
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 [files]
 synth = "build/flow/results/asap7/bsd/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/bsd/base/6_final.odb"
-gds   = "build/flow/results/asap7/bsd/base/6_final.gds"
+odb   = "build/flow/results/asap7/bsd/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/bsd/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # SRAM macros

@@ -1,0 +1,110 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : timing repair on the routed database
+# ----------------------------------------------------------------------------
+
+# Run by make eco in the flow variant "eco". Its results folder holds a copy
+# of the base variant's 6_final.odb and 6_final.sdc as eco_in.odb and
+# eco_in.sdc. ECO_SPEF names the extracted parasitics of that database
+# (the kit has one RC set, so both corners read it). The round follows the usual order: repair
+# on extracted parasitics, legalise the new and resized cells only, reroute
+# the nets whose pins changed, refill.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_in.odb eco_in.sdc
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] .. constraints bsd.sdc]
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+if { ![info exists ::env(ECO_SPEF)] || ![file isfile $::env(ECO_SPEF)] } {
+  utl::error FLW 971 "ECO_SPEF does not name a parasitics file."
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------------
+# Locations before the repair
+# ----------------------------------------------------------------------------
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+remove_fillers
+global_route -start_incremental
+
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold  -hold_margin 5 -verbose
+
+# Only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster] &&
+       [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Nets to route again
+# ----------------------------------------------------------------------------
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set changed 1
+  if { [dict exists $before $name] } {
+    lassign [dict get $before $name] master x y
+    lassign [$inst getLocation] now_x now_y
+    set changed [expr {$master ne [$inst getMaster] || $x != $now_x || $y != $now_y}]
+  }
+  if { !$changed } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 972 "ECO: [dict size $touched] nets to route again."
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+
+# ----------------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------------
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc $::env(RESULTS_DIR)/5_route.sdc
