@@ -1,6 +1,7 @@
 run,date,tree,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,result
 place-1,2026-12-22,db77310 + uncommitted RTL,global placement,-1375 (placer estimate),,,0.194,,33488 (placer),placement and floorplan checks passed
 place-2,2026-12-22,e2da1f5,detailed placement (stopped),-365 (before repair),-173152 (before repair),,0.194,,,fenced detailed placement ran 19 min without finishing; fences removed
-place-3,2026-12-22,e2da1f5 + uncommitted lane and cfg edits,placement and setup repair,-0.2,-0.2,-6.1 (ideal clocks),0.193,,12439 (cells),superseded by place-4
-place-4,2026-12-22,1650f2d,placement and setup repair,-0.2,-0.2,-5.9 (ideal clocks),0.195,,12504 (cells),setup at SS within 5% of 909 ps
+place-3,2026-12-22,e2da1f5 + uncommitted lane and cfg edits,placement and setup repair,-0.2,-0.2,-6.1 (ideal clocks),0.193 (timing-repair trigger; final not read),,12439 (cells),superseded by place-4
+place-4,2026-12-22,1650f2d,placement and setup repair,-0.2,-0.2,-5.9 (ideal clocks),0.099 (0.195 was the timing-repair trigger),,12504 (cells),setup at SS within 5% of 909 ps
 place-5,2026-12-22,3b1d058 with inclusive regions,detailed placement (stopped),,,,0.192,,,detailed placement ran 10 min without finishing; regions not kept
+place-6,2026-12-23,fdf85f6 with lane regions (flow/regions.tcl),placement and setup repair,-104.1 (best of three set-ups),-4894,,0.098,,,regions legalise in 102-117 s; setup misses the 5% limit; regions not in the flow
