@@ -45,7 +45,7 @@ GLOBAL_INPUTS    = $(RESULTS)/2_floorplan.odb flow/config.mk flow/after_global_p
 PLACE_INPUTS     = $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/repair_place.tcl flow/report_place.tcl
 CTS_INPUTS       = $(RESULTS)/3_place.odb flow/config.mk flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl $(SDC_FILE)
 ROUTE_INPUTS     = $(RESULTS)/4_cts.odb flow/config.mk flow/route_pre.tcl
-FINAL_INPUTS     = $(RESULTS)/5_route.odb flow/config.mk flow/layer_rc.tcl
+FINAL_INPUTS     = $(RESULTS)/5_route.odb flow/config.mk flow/layer_rc.tcl flow/net_names.tcl
 
 # A stage runs again only when the content of its inputs changes. Its stamp
 # holds the hash of those inputs, written once the stage has passed.
@@ -198,5 +198,16 @@ floorplan-check: global-place
 
 ci: model-test bench synth early global-place floorplan-check
 
-signoff: final
-	$(SIGNOFF) --out build/signoff/full
+# The full sign-off run, then the project's own checks on the same layout.
+# Every part runs; the target fails when any of them fails.
+# The layout judged is the ECO variant's.
+ECO_NETLIST = $(ECO_RESULTS)/6_final.v
+
+signoff: eco
+	status=0; \
+	$(SIGNOFF) -D variant=eco -j $(NUM_CORES) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory scan-flush NETLIST=$(ECO_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory reset-xcheck NETLIST=$(ECO_NETLIST) || status=1; \
+	CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_OUT=$(REPORTS)/clock_eco \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/clock_report.tcl || status=1; \
+	exit $$status

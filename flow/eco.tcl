@@ -44,6 +44,39 @@ remove_fillers
 global_route -start_incremental
 
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Scan inputs that reach a flop with no buffer get one beside their pin
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net  [$bterm getNet]
+  if { ![string match scan_in* $name] || $net eq "NULL" } {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] != 1 || [[[lindex $loads 0] getInst] getMaster] eq $buffer_master } {
+    continue
+  }
+  set index  [string trim [string range $name 7 end] {[]\\}]
+  set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$index]
+  set inner  [odb::dbNet_create $block scan_in_$index]
+  set load   [lindex $loads 0]
+  $load disconnect
+  $load connect $inner
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [expr {[$box yMin] + 1080}]
+  $buffer setPlacementStatus PLACED
+}
+
+# Slew and capacitance first, then setup and hold
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold  -hold_margin 5 -verbose
 

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # IMAGE_KIND is placed (cells and macros), routed (signal wiring) or
-# congestion (global routing overflow map, from a fresh global route).
+# congestion (estimated routing demand).
 read_db $::env(IMAGE_ODB)
 set kind [expr {[info exists ::env(IMAGE_KIND)] ? $::env(IMAGE_KIND) : "placed"}]
 
@@ -24,13 +24,11 @@ switch -- $kind {
     gui::set_display_controls "Instances/Physical/*" visible false
   }
   congestion {
-    # The routing layers and adjustments of the flow's global route
-    set_global_routing_layer_adjustment M2-M7 0.5
-    set_routing_layers -signal M2-M7 -clock M4-M6
-    global_route -allow_congestion
+    # RUDY, the wiring demand estimated from the placed nets' boxes; a
+    # global route inside this session takes over 20 minutes
     gui::set_display_controls "Shape Types/Routing/*" visible false
-    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-    gui::set_heatmap Routing ShowLegend 1
+    gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+    gui::set_heatmap RUDY ShowLegend 1
   }
   default {
     error "image.tcl: unknown IMAGE_KIND '$kind'"

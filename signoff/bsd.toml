@@ -62,13 +62,6 @@ reason = "scan flops are swapped in at the floorplan and stitched after global p
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
-# Shift mode holds test_mode at 1, so every reset bypasses its synchroniser.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "hresetn"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronisers, and the resets are held static while the chains shift"
-
 [[crossing]]
 scheme = "synchroniser"
 from   = ["rst_n"]
@@ -121,10 +114,6 @@ what   = "unread_input"
 names  = ["ahb_htrans[0]"]
 reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and both of the latter get a zero-wait OKAY"
 
-[[allow]]
-what   = "unread_input"
-names  = ["scan_in"]
-reason = "the RTL does not read scan_in; the flow stitches the chains after global placement"
 
 # ----------------------------------------------------------------------------
 # Power
