@@ -388,7 +388,14 @@ any time and take free SRAM cycles.
   crosses by a two-flop synchroniser; ``ahb_irq`` is an hclk flop.
 * Scan: ``scan_en`` forces every SRAM ``ce_in`` low. ``test_mode`` = 1 makes
   each reset synchroniser's output follow its reset port directly.
-  Chains are stitched after placement.
+  Every flop is a mux-D scan flop (SDFH, output QN, so each stage inverts).
+  Chains are stitched by location after global placement: chains 0 to 14
+  on ``clk`` (1,041 or 1,042 flops each, in vertical strips from west to
+  east, north along a strip's west half and back south along its east
+  half) and chain 15 on ``hclk`` (125 flops). ``scan_in[i]`` drives the
+  first flop's SI; the last flop's QN drives ``scan_out[i]`` through a
+  buffer. No chain ends on a synchroniser's first stage. In shift mode
+  both clocks run at 10 ns.
 
 10. Pipeline
 ============
@@ -450,8 +457,24 @@ is fixed at RTL freeze.
 
 ``clk`` enters at the centre of the south edge. Every flop and all 19
 SRAM clock pins are sinks of one tree, with insertion delay at most 350 ps
-at SS and skew at most 80 ps. The SRAM clock pins join the register tree.
-Clock gates are inferred in synthesis (ICG cells). Their test enable is tied
-low until the scan chains are stitched, and then joins ``scan_en``.
-``hclk`` clocks the AHB slave, the crossing's ``hclk`` side and the
-interrupt flop only.
+at SS and skew at most 80 ps. Clock gates are inferred in synthesis (ICG
+cells), and their test enable is on ``scan_en``. ``hclk`` clocks the AHB
+slave, the crossing's ``hclk`` side and the interrupt flop only.
+
+The tree is built in four steps.
+
+1. The SRAM clock pins are disconnected, so that the tree builder does not
+   give the SRAMs a macro tree of their own.
+2. The tree builder runs with SLVT buffers (BUFx4f to BUFx16f, root
+   BUFx24), clock wires estimated on M5 and M6, and double spacing on the
+   root's trunks.
+3. Each SRAM is hung on a copy of the leaf buffer of its nearest flops.
+   The copy sits beside the SRAM and drives its clock pin (25 fF) alone.
+4. A balancing script removes the builder's delay chains and dummy loads,
+   buffers the port, moves the clock gates to SLVT, bypasses buffer levels
+   below them, and delays the early branches until every sink lies within
+   70 ps of the latest.
+
+Clock nets are routed on M4 to M6. Insertion, skew, hold-buffer area and
+the SLVT share are measured over every sink by the project's clock report.
+

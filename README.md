@@ -11,41 +11,72 @@ Graphs and registers load over a 32-bit AHB-Lite slave on its own clock.
 The block is flat, in ASAP7, with a 909 ps core clock (`clk`), a 2.5 ns AHB
 clock (`hclk`) and 19 SRAM macros at `NUM_LANES` = 8.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The picture shows the placed database of run place-4 (commit 1650f2d, see
-runs/place-4.rst): the macro row on the north edge (backpointer pair, then
-lanes 0 to 7, each an arc SRAM over a state SRAM, paired and mirrored around
-shared channels), the beam SRAM in the south-west corner, and the standard
-cells, placed without fences.
+The picture shows the routed database of run route-1 (runs/route-1.rst):
+the macro row on the north edge (backpointer pair, then lanes 0 to 7, each
+an arc SRAM over a state SRAM, paired and mirrored around shared
+channels), the beam SRAM in the south-west corner, and the signal wiring.
+The logic gathers in the west and centre, towards the link pins and the
+SRAM pins; the south-east quarter holds only spare-cell clusters.
+doc/images/placed.png is place-4's placement. doc/images/congestion.png is
+the estimated routing demand (RUDY) of route-1's global-route database;
+global routing itself found no overflow (22.6% usage over M2 to M7).
 
 ## Targets and results
 
+The design is not signed off. The full sign-off run on route-1 ended
+SIGNOFF FAIL with 25 checks passed and 3 failed (slack, clocks,
+electrical); the items below say which targets those are.
+
 The table below gives each target of the requirements against the latest
-measurement. "Open" means not measured yet; no figure is claimed for it.
+measurement. "route-1" figures come from the sign-off run of
+`signoff run signoff/bsd.toml --record` on the GDS of route-1 (flow of
+commit 9ffb05c, final stage of commit a3c0869), unless the source
+names the project's own clock report.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Step issue, failure-free | at most 8 cycles | 8 cycles | bench workload run, commit 1650f2d |
-| Step latency, failure-free | at most 14 cycles | 13 cycles | bench workload run, commit 1650f2d |
-| Setup at SS after placement | within 5% of 909 ps (-45 ps) | -0.2 ps WNS, -0.2 ps TNS | place-4, commit 1650f2d, placement parasitics, ideal clocks |
-| Failure loop at SS after placement | met | +2.9 ps (worst lane) | place-4 |
-| Sorter merge loop at SS after placement | met | -0.2 ps | place-4 |
-| Setup and hold, every mode, routed | met | open | no clock tree or routing yet |
-| Clock insertion delay | at most 350 ps | open | no clock tree yet |
-| Core clock skew | at most 80 ps | open | no clock tree yet |
-| Hold buffers | under 10% of cell area | open | no hold repair yet |
-| SLVT cells | at most 28% | 0.1% (placed) | place-4 |
-| Static IR drop | at most 3% per rail | open | no routed database yet |
-| Starting utilisation, outline | 53%, 3:2 | 52.9%, 296.51 x 197.64 um core | place-4 floorplan |
-| Cells | about 50,000 (ceiling 100,000) | 81,285 synthesised, 89,960 placed | place-4 |
-| Bench | every run passes | 12 of 12 | `make ci` on a clean clone of commit 3b1d058 |
-| Coverage | 90% lines and branches | 99.0% lines, 97.2% branches | `make ci`, commit 3b1d058 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 | `make ci`, commit 3b1d058 |
-| Gate simulation, synthesised netlist | every run, 4 starts | 12 of 12 from 3 random starts and all ones | `signoff run --only gatesim`, place-4 netlist, vectors of 3b1d058 |
+| Step issue, failure-free | at most 8 cycles | 8 cycles | bench workload run, route-1 sign-off |
+| Step latency, failure-free | at most 14 cycles | 13 cycles | bench workload run, route-1 sign-off |
+| Setup, func, SS | 0 ps or better | -139.4 ps; 850 of 33,669 endpoints, TNS -21.99 ns | route-1 sign-off |
+| Setup, func, TT and FF | 0 ps or better | +73.4 ps, +163.8 ps | route-1 sign-off |
+| Setup, shift, SS | 0 ps or better | +5,842.6 ps | route-1 sign-off |
+| Hold, func and shift | 0 ps or better | SS -32.4 ps (5 endpoints), TT -44.4 ps (19), FF -59.3 ps (183) | route-1 sign-off |
+| Clock insertion delay, SS | at most 350 ps | 468.1 ps | own clock report on route-1, extracted parasitics |
+| Core clock skew, SS | at most 80 ps | 176.9 ps | own clock report on route-1 |
+| Clock pin slew, TT | at most 60 ps | 290.4 ps (657 of 15,752 pins over) | route-1 sign-off, clocks |
+| Port register skew | within 45.45 ps of the mean | 58.3 ps (175 of 1,081 port registers over, FF) | route-1 sign-off, clocks |
+| Hold buffers | under 10% of cell area | 9.71% (19,772 cells, 1,442.8 um2) | own clock report on route-1 |
+| SLVT cells | at most 28% | 4.11% | own clock report on route-1 |
+| Static IR drop, TT | at most 3% per rail | VDD 2.84% (19.9 mV), VSS 1.23% | route-1 sign-off, ir |
+| Power, workload | reported | 135.0 mW (115.7 mW SRAM, 11.6 mW clock, 2.7 mW leakage) | route-1 sign-off, power |
+| Slew, data pins | Liberty and SDC limits | 295 pins over at SS (worst 558 ps, limit 320 ps) | route-1 sign-off, electrical |
+| Port buffers | a buffer at each port | 5 scan_in ports without one | route-1 sign-off, electrical |
+| Routing, DRC, LVS | no violation | 0 router violations; drc and lvs pass | route-1 sign-off |
+| Equivalence, RTL match, crossings, structure | pass | pass | route-1 sign-off |
+| Gate simulation | every run, synthesised and final netlist | 24 of 24 | route-1 sign-off |
+| Scan flush, every chain | pass | 16 of 16 chains, 1,106 shift cycles | `make scan-flush` on route-1's netlist |
+| Control outputs known after reset | pass | 7 of 7 in 375 samples | `make reset-xcheck` on route-1's netlist |
+| Starting utilisation, outline | 53%, 3:2 | 52.9%, 296.51 x 197.64 um core | floorplan, RTL freeze |
+| Cells | ceiling 100,000 synthesised | 81,266 synthesised, 106,969 placed | route-1 sign-off |
+| Coverage | 90% lines and branches | 99.0% lines, 97.2% branches | route-1 sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 | route-1 sign-off |
 
-The design is not signed off. No routed database exists yet, so most
-sign-off checks have not run.
+The clock balancing script that came after route-1 gives, in the clock
+tree stage on the same placement after timing repair (placement
+parasitics, SS): insertion 316.3 ps, skew 65.9 ps, hold buffers 4.52% of
+cell area, SLVT 2.24%. It has not been routed yet (run cts-2 in
+runs/route-1.rst).
+
+## RTL freeze
+
+The RTL is frozen at commit c8be616 (the RTL of every run in this
+session). Its synthesis gives 81,266 cells with 10,955.8 um2 of cell area;
+the 19 SRAMs take 20,023.9 um2. At 53% starting utilisation and 3:2 the
+core is 296.514 x 197.640 um (58,603 um2) and the die 300.834 x 201.960 um,
+with a 2.16 um margin. The floorplan uses this outline. Later RTL changes
+need a reason from a report, a review or a failing test.
 
 ## Status
 
@@ -54,31 +85,44 @@ Closed:
 * Specification (doc/spec.rst), design review table with the run that shows
   each finding (doc/design_review.rst), integration notes.
 * Bit-exact model, graph compiler, vector generator and 306 model tests.
-* RTL of every unit at full size, `NUM_LANES` = 8, lint clean.
+* RTL of every unit at full size, `NUM_LANES` = 8, lint clean; frozen.
 * Bench: 12 runs pass; coverage and mutants pass their bars.
-* Constraints for `func` and `shift`; the early sign-off run passes sdc,
-  constrained and exceptions on the synthesised netlist and the placed
-  database.
-* Flow through synthesis, floorplan, placement and setup repair, with
-  placed setup WNS of -0.2 ps at SS.
+* Constraints for `func` and `shift`; sdc, constrained and exceptions pass
+  on the routed database.
+* Flow from RTL to GDS (route-1): scan chains stitched by location (15 on
+  `clk`, 1 on `hclk`), 840 spare gates, clock tree with the SRAMs on the
+  register tree, global route without overflow, detailed route without
+  violations, fill, GDS. DRC, LVS, routing, IR drop, power, equivalence and
+  gate simulation pass at sign-off.
+* Own checks: scan flush of every chain, reset X check, clock report and
+  floorplan check, each shown to fail on a bad input.
 
-Open:
+Open (signoff/pending lists each failing sign-off item with its reason):
 
-* Lane clustering: exclusive fences (place-2) and inclusive regions
-  (place-5) both stalled detailed placement for 10 minutes or more
-  (runs/place-2.rst), so the flow places without them; one region per lane
-  and soft blockages in the channels are not in the flow yet.
-* Global placement ends at an overflow of 0.195; it must come down before
-  detailed routing.
-* Scan chains are not stitched (signoff/pending); clock tree, routing,
-  GDS, power, IR drop and the full sign-off run are not done.
-* Five mutants survive (listed by `make bench`): a lane's busy bit in
+* Setup at SS: -139.4 ps. The worst paths run from one lane's `done_seq`
+  to the other lanes' barrier compare and clock-gate enables, across the
+  die without a register; the SRAM read to clock-gate enable in each lane
+  is next (-95.8 ps).
+* Hold at every corner: up to -59.3 ps on scan SI pins in lane 4's input
+  FIFO, where neighbours in a chain sit under different clock gates.
+* Clock tree: insertion 468.1 ps and skew 176.9 ps after routing, clock
+  pin slew up to 290 ps at TT, port register skew 58.3 ps. The balancing
+  script fixes insertion and skew in the clock tree stage (316.3 ps,
+  65.9 ps) but has not been routed; its 80 ps slew bound is above
+  sign-off's 60 ps.
+* Data pin slew: 295 pins over at SS; 5 scan_in ports without a buffer.
+* The ECO stage (`make eco`) repairs slew, setup and hold on the routed
+  database and buffers the scan inputs; see runs/route-1.rst for its state.
+* Lane clustering: regions per lane now legalise in 102 to 117 s
+  (runs/place-6.rst) but cost 104 ps or more of setup, because `hash_seed`,
+  `done_seq` and the configuration read pick cross the channel edges
+  without a register. The flow places without regions.
+* Five mutants survive (listed by the mutants check): a lane's busy bit in
   STATUS.idle, the SRAM enable under scan_en, the commit buffer's offer
   term, the crossing's request-new condition, and one bit of the
   configuration access state's reset value. Each needs a better test.
-* The hash seed register reaches every lane's arc address across the die
-  as a single-cycle path; it is static while running, which no exception
-  uses yet.
+* Detailed routing of this design takes 1 h 44 min and 41 GB at 8 threads;
+  global routing with its repair 68 min.
 
 ## Cell count and lane count
 
@@ -113,14 +157,22 @@ KLayout and Python 3 with pytest.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests, bench, synthesis, early sign-off run, flow through global placement, floorplan check |
+| `make ci` | the test command: model tests, bench, synthesis, early sign-off run, flow through global placement (scan chains and spare cells included), floorplan and scan check |
 | `make vectors` | regenerates `tests/cases/*.hex` from the model |
 | `make model-test` | model tests |
-| `make bench` | `signoff run --only lock,design,bench` |
-| `make place` | synthesis, floorplan, global and detailed placement, setup repair |
-| `make signoff` | every stage to GDS, then the full sign-off run |
+| `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
+| `make place`, `cts`, `route`, `final` | the flow up to that stage; `final` writes the GDS |
+| `make clock-report`, `clock-report-final` | the own clock report on the tree, or on the routed database with its extraction |
+| `make clock-check-test` | shows each clock limit failing on a bad database |
+| `make scan-flush`, `scan-flush-bad` | flush of every scan chain on the final netlist, and the same on a broken chain |
+| `make reset-xcheck`, `reset-xcheck-bad` | four-state reset check of the control outputs, and the same with no reset |
+| `make images` | routed and congestion pictures |
+| `make eco` | timing and slew repair on the routed database, then final stage and GDS (variant eco) |
+| `make signoff` | every stage to GDS, the ECO, the full sign-off run and the own checks |
 
-`make ci` took 15 minutes on a clean clone of commit 3b1d058.
+`make ci` took @CITIME@ minutes on a clean clone of commit @CICOMMIT@. The
+full flow needs about 41 GB of memory in detailed routing at 8 threads
+(route-1: 3 h 18 min from synthesis to GDS).
 `build/` is a link to a folder under `/var/cache`; it is not committed. Each
 stage restarts from the database of the stage before it, and runs again only
 when the content of its inputs changes.
