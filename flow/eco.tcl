@@ -75,7 +75,8 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
 }
 
-# Slew and capacitance first, then setup and hold
+# Long clock wires, then slew and capacitance, then setup and hold
+repair_clock_nets
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold  -hold_margin 5 -verbose
@@ -117,6 +118,46 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A new or moved cell can take the pin access of an unmoved neighbour
+# (DRT-1231), so the nets of every cell within 1 um of it go too.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] ne "CORE" } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict lappend rows $y $inst
+}
+set reach 1000
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] } {
+    lassign [dict get $before $name] master x y
+    lassign [$inst getLocation] now_x now_y
+    if { $master eq [$inst getMaster] && $x == $now_x && $y == $now_y } {
+      continue
+    }
+  }
+  set box [$inst getBBox]
+  foreach row_y [list [expr {[$box yMin] - 270}] [$box yMin] [expr {[$box yMin] + 270}]] {
+    if { ![dict exists $rows $row_y] } {
+      continue
+    }
+    foreach other [dict get $rows $row_y] {
+      set other_box [$other getBBox]
+      if { [$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach } {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && ![$net isSpecial] } {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+}
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if { $wire ne "NULL" } {

@@ -170,7 +170,7 @@ KLayout and Python 3 with pytest.
 | `make eco` | timing and slew repair on the routed database, then final stage and GDS (variant eco) |
 | `make signoff` | every stage to GDS, the ECO, the full sign-off run and the own checks |
 
-`make ci` took @CITIME@ minutes on a clean clone of commit @CICOMMIT@. The
+`make ci` took 19 minutes on a clean clone of commit 019524e. The
 full flow needs about 41 GB of memory in detailed routing at 8 threads
 (route-1: 3 h 18 min from synthesis to GDS).
 `build/` is a link to a folder under `/var/cache`; it is not committed. Each
