@@ -134,7 +134,9 @@ and corner.
 
 The own checks on route-1's netlist: scan flush of all 16 chains passes
 (1,106 shift cycles, 64 s in Icarus), and fails on a copy with one SI
-broken; the reset X check passes. The clock report (extracted parasitics,
+broken (``make scan-flush-bad``: chain 7 alone wrong); the reset X check
+passes, and fails with no reset applied (``make reset-xcheck-bad``: 7
+checks wrong). The clock report (extracted parasitics,
 SS) fails: insertion 468.1 ps, skew 176.9 ps, hold buffers 9.71% of cell
 area, SLVT 4.11%.
 
@@ -149,9 +151,14 @@ Detailed routing then stopped at its pin access::
 
     [ERROR DRT-1231] Pin u_cfg/staging\[76\]$_DFFE_PP_/SE does not have access point
 
-That flop did not move; a new neighbour blocks its pin. The next step is
-to destroy the wires of such nets too and route again, in a loop in the
-script. No GDS came from the ECO, and no sign-off ran on it.
+That flop did not move. A second attempt (commit ad1c236) added
+repair_clock_nets and also routed again the nets of every unmoved cell
+within 1 um of a new or moved one (25,786 nets). Detailed routing stopped
+on the same pin, 5 minutes into its first iteration. The pin's access is
+not restored by routing its neighbours again, so the cause lies in the
+placement around it (a new cell beside it, or its own pin shapes); it was
+not found in this session. No GDS came from the ECO, and no sign-off ran
+on it.
 
 Clock tree with balancing (cts-2)
 =================================

@@ -6,5 +6,5 @@ place-4,2026-12-22,1650f2d,placement and setup repair,-0.2,-0.2,-5.9 (ideal cloc
 place-5,2026-12-22,3b1d058 with inclusive regions,detailed placement (stopped),,,,0.192,,,detailed placement ran 10 min without finishing; regions not kept
 place-6,2026-12-23,fdf85f6 with lane regions (flow/regions.tcl),placement and setup repair,-104.1 (best of three set-ups),-4894,,0.098,,,regions legalise in 102-117 s; setup misses the 5% limit; regions not in the flow
 route-1,2026-12-23,9ffb05c (final stage a3c0869),GDS and full sign-off,-139.4 (sign-off SS),-21990 (sign-off SS),-59.3 (sign-off FF),0 (global route),0 (router); drc pass,14863 (cells),SIGNOFF FAIL: slack clocks electrical; 25 checks pass
-route-1 ECO,2026-12-23,a3c0869 flow/eco.tcl,ECO repair and detailed route (stopped),-25.9 (flow extraction),,,,,,detailed route stopped on DRT-1231; no GDS
+route-1 ECO,2026-12-23,a3c0869 and ad1c236 flow/eco.tcl,ECO repair and detailed route (stopped twice),-25.9 (flow extraction),,,,,,detailed route stopped on DRT-1231 both times; no GDS
 cts-2,2026-12-23,28cc912,clock tree with balancing and repair,-3.25 (placement parasitics),-7.05,-23.5,,,13662 (cells),insertion 316.3 ps skew 65.9 ps hold buffers 4.52%

@@ -111,8 +111,11 @@ Open (signoff/pending lists each failing sign-off item with its reason):
   65.9 ps) but has not been routed; its 80 ps slew bound is above
   sign-off's 60 ps.
 * Data pin slew: 295 pins over at SS; 5 scan_in ports without a buffer.
-* The ECO stage (`make eco`) repairs slew, setup and hold on the routed
-  database and buffers the scan inputs; see runs/route-1.rst for its state.
+* The ECO stage (`make eco`) repairs setup to -25.9 ps and hold on the
+  routed database (flow extraction) and buffers the scan inputs, but its
+  detailed routing stops on one pin without an access point (DRT-1231, two
+  attempts, runs/route-1.rst). `make signoff`, which judges the ECO
+  variant, therefore does not complete yet.
 * Lane clustering: regions per lane now legalise in 102 to 117 s
   (runs/place-6.rst) but cost 104 ps or more of setup, because `hash_seed`,
   `done_seq` and the configuration read pick cross the channel edges
