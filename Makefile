@@ -40,11 +40,14 @@ SIGNOFF = signoff run signoff/bsd.toml
 SYNTH_INPUTS     = $(VERILOG_FILES) $(SDC_FILE) flow/config.mk flow/synth.tcl flow/outline.tcl
 FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(WORK_HOME)/outline.mk $(SDC_FILE) flow/config.mk \
                    flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl
-GLOBAL_INPUTS    = $(RESULTS)/2_floorplan.odb flow/config.mk flow/after_global_place.tcl \
-                   flow/scan_stitch.tcl flow/spares.tcl flow/check_place.tcl
-PLACE_INPUTS     = $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/repair_place.tcl flow/report_place.tcl
-CTS_INPUTS       = $(RESULTS)/3_place.odb flow/config.mk flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl $(SDC_FILE)
-ROUTE_INPUTS     = $(RESULTS)/4_cts.odb flow/config.mk flow/route_pre.tcl
+REGION_INPUTS    = flow/region_legalise.tcl flow/region_members.tcl
+GLOBAL_INPUTS    = $(RESULTS)/2_floorplan.odb flow/config.mk flow/place_pre.tcl flow/regions.tcl \
+                   flow/after_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/check_place.tcl
+PLACE_INPUTS     = $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/repair_place.tcl flow/report_place.tcl \
+                   $(REGION_INPUTS)
+CTS_INPUTS       = $(RESULTS)/3_place.odb flow/config.mk flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl \
+                   flow/clock_balance.tcl $(REGION_INPUTS) $(SDC_FILE)
+ROUTE_INPUTS     = $(RESULTS)/4_cts.odb flow/config.mk flow/route_pre.tcl $(REGION_INPUTS)
 FINAL_INPUTS     = $(RESULTS)/5_route.odb flow/config.mk flow/layer_rc.tcl flow/net_names.tcl
 
 # A stage runs again only when the content of its inputs changes. Its stamp
@@ -112,7 +115,8 @@ final: route
 # Timing repair on the extracted routed database, incremental routing, then
 # the final stage and GDS again, in the flow variant "eco".
 ECO_RESULTS = $(WORK_HOME)/results/asap7/bsd/eco
-ECO_INPUTS  = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/config.mk flow/eco.tcl flow/layer_rc.tcl
+ECO_INPUTS  = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/config.mk flow/eco.tcl flow/layer_rc.tcl \
+              $(REGION_INPUTS)
 
 .PHONY: eco
 eco: final

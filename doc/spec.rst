@@ -413,6 +413,15 @@ it finished). A sorter group therefore never holds two steps, and the sorter
 keeps one running list: the merge that closes a step writes the best register
 and empties the list.
 
+The barrier reads the other lanes' registers across the die, so it gates only
+the FIFO pointers and the compare stage's busy flag. The head entry's SRAM
+reads are issued whether the barrier is open or not, and a read under a
+closed barrier is repeated in the next cycle. HASH_SEED, WALK_LIMIT and SCALE
+reach each lane through a register of its own, one cycle after the
+configuration unit's. A write while the decoder runs is allowed, and the
+candidates of a step in flight may see the old or the new value.
+A lane window read picks its 32-bit part in the lane, beside the SRAMs.
+
 The bench measures two figures on the workload run:
 
 * step issue: clk cycles from the first to the eighth candidate beat accepted,

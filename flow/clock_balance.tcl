@@ -14,7 +14,9 @@ set balance_clock   clk
 set insertion_limit 350
 set skew_limit      80
 set skew_aim        70
-set slew_limit      80
+# Sign-off holds clock pins to 60 ps at TT. The flow times at SS, where
+# slews are longer, so the same figure there leaves margin.
+set slew_limit      60
 set port_cells      {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set gate_cells      {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
 set delay_cells     {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}

@@ -57,7 +57,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# DIE_AREA and CORE_AREA come from the synthesised area (flow/outline.tcl).
+# DIE_AREA and CORE_AREA of the frozen outline (flow/outline.tcl)
 -include $(WORK_HOME)/outline.mk
 
 export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/pins.tcl
@@ -76,6 +76,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.60
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/after_global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/repair_place.tcl
+
+# One placement region per lane (flow/regions.tcl) from global placement on,
+# members renewed before every legalisation (flow/region_legalise.tcl)
+export LANE_REGIONS                 ?= 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(PROJECT_DIR)/flow/place_pre.tcl
+export PRE_DETAIL_PLACE_TCL          = $(PROJECT_DIR)/flow/region_legalise.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair

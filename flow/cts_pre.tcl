@@ -25,3 +25,6 @@ utl::info FLW 962 "Clock pins of [llength $::sram_clock_pins] SRAMs taken off th
 # Clock wires are estimated on M5 and M6, where the trunks run. The
 # platform's default is 51 ohm/um, M5 has 19.
 set_wire_rc -clock -layers {M5 M6}
+
+# Lane regions at every legalisation of the stage
+source [file join [file dirname [info script]] region_legalise.tcl]

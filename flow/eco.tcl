@@ -91,6 +91,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+source [file join [file dirname [info script]] region_legalise.tcl]
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

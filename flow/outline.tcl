@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# outline.tcl : die and core from the synthesised area
+# outline.tcl : die and core of the frozen outline
 # ----------------------------------------------------------------------------
 
 # Run by make on the synthesised database. Writes DIE_AREA and CORE_AREA.
@@ -26,18 +26,19 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Core at 53% utilisation, 3:2 width to height
+# Core, fixed at RTL freeze
 # ----------------------------------------------------------------------------
-set utilisation 0.53
+# The synthesis of commit c8be616 gave 10,955.8 um2 of cells and 20,023.9 um2
+# of SRAM. At 53% utilisation and 3:2 width to height that made a core of
+# 732 rows of 0.270 um by 5,491 sites of 0.054 um. The outline stays there
+# after later RTL changes, and the utilisation below is the new one.
 set row_height  0.270
 set site_width  0.054
 set margin      2.160
-
-set core_area [expr {($cell_area + $macro_area) / $utilisation}]
-set rows      [expr {2 * int(ceil(sqrt($core_area / 1.5) / $row_height / 2.0))}]
-set height    [expr {$rows * $row_height}]
-set sites     [expr {int(ceil(1.5 * $height / $site_width))}]
-set width     [expr {$sites * $site_width}]
+set rows        732
+set sites       5491
+set height      [expr {$rows * $row_height}]
+set width       [expr {$sites * $site_width}]
 
 set core_urx [expr {$margin + $width}]
 set core_ury [expr {$margin + $height}]

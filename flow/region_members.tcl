@@ -32,6 +32,35 @@ foreach inst [$block getInsts] {
   incr added
 }
 
+# A top-level cell that the tools placed inside a lane's box, such as a
+# clock buffer or a repeater, joins that lane's group. Wires between lanes
+# and the lane leaves of the clock tree can then be buffered in the
+# channels, and only the other units' logic is kept out.
+set adopted 0
+set kept    [list]
+foreach inst $others {
+  if { [string first "/" [$inst getName]] >= 0 } {
+    lappend kept $inst
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set home ""
+  dict for {name group} $groups {
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
+      set home $group
+      break
+    }
+  }
+  if { $home eq "" } {
+    lappend kept $inst
+    continue
+  }
+  $home addInst $inst
+  incr adopted
+}
+set others $kept
+
 # A member outside its box is pulled to the nearest point inside it. The
 # legaliser places a group by local search first and falls back to brick
 # placement, which fails on cells far outside the region.
@@ -51,7 +80,7 @@ dict for {name group} $groups {
     }
   }
 }
-utl::info FLW 977 "Region members: $added added, $pulled pulled into their region, $members in [dict size $groups] groups."
+utl::info FLW 977 "Region members: $added added, $adopted top-level cells adopted, $pulled pulled into their region, $members in [dict size $groups] groups."
 
 # ----------------------------------------------------------------------------
 # Other cells onto free rows

@@ -191,7 +191,18 @@ puts $report [format "%-6s %-5s %7s  %s" chain clock length "first .. last"]
 
 set index 0
 foreach chain $chains {
-  set previous [port_net scan_in\[$index\]]
+  # The scan input enters through a buffer beside its pin, so that the
+  # port meets a buffer and not the first flop.
+  set in_net   [port_net scan_in\[$index\]]
+  set in_box   [[$block findBTerm scan_in\[$index\]] getBBox]
+  set buffer   [odb::dbInst_create $block $out_master scan_in_buffer_$index]
+  set net      [odb::dbNet_create $block scan_in_$index]
+  [$buffer findITerm A] connect $in_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [$in_box xMin] [expr {[[$block getCoreArea] yMin] + 1080}]
+  $buffer setPlacementStatus PLACED
+
+  set previous $net
   foreach inst $chain {
     set si [$inst findITerm SI]
     set se [$inst findITerm SE]

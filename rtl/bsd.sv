@@ -189,7 +189,8 @@ module bsd
   logic [7:0]                        lane_mem_addr;
   logic [127:0]                      lane_mem_wdata;
   logic [NUM_LANES-1:0]              lane_mem_ack;
-  logic [NUM_LANES-1:0][127:0]       lane_mem_rdata;
+  logic [3:0]                        lane_mem_part;
+  logic [NUM_LANES-1:0][31:0]        lane_mem_rdata;
   logic                              commit_mem_req;
   logic                              commit_mem_write;
   logic [1:0]                        commit_mem_sel;
@@ -226,6 +227,7 @@ module bsd
     .lane_mem_sel_state (lane_mem_sel_state),
     .lane_mem_addr      (lane_mem_addr),
     .lane_mem_wdata     (lane_mem_wdata),
+    .lane_mem_part      (lane_mem_part),
     .lane_mem_ack       (lane_mem_ack),
     .lane_mem_rdata     (lane_mem_rdata),
     .commit_mem_req     (commit_mem_req),
@@ -304,6 +306,7 @@ module bsd
       .mem_sel_state (lane_mem_sel_state),
       .mem_addr      (lane_mem_addr),
       .mem_wdata     (lane_mem_wdata),
+      .mem_part      (lane_mem_part),
       .mem_ack       (lane_mem_ack[i]),
       .mem_rdata     (lane_mem_rdata[i]),
       .result        (lane_result[i]),

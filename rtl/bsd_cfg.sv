@@ -32,8 +32,9 @@ module bsd_cfg
   output logic                 lane_mem_sel_state,
   output logic [7:0]           lane_mem_addr,
   output logic [127:0]         lane_mem_wdata,
+  output logic [3:0]           lane_mem_part,  // one-hot 32-bit part to read
   input  logic [NUM_LANES-1:0] lane_mem_ack,
-  input  logic [NUM_LANES-1:0][127:0] lane_mem_rdata,
+  input  logic [NUM_LANES-1:0][31:0] lane_mem_rdata,
 
   // commit memories
   output logic                 commit_mem_req,
@@ -385,6 +386,7 @@ module bsd_cfg
         lane_part_select[i] <= part_mask & {4{lane_select_mask[i] & window_lane}};
       end
       commit_part_select <= part_mask & {4{window_commit}};
+      lane_mem_part      <= part_mask;
     end
   end
 
@@ -410,16 +412,13 @@ module bsd_cfg
   // lanes still to answer
   assign lane_wait_next = lane_wait & ~lane_mem_ack;
 
-  // The lanes lie across the die, so each lane's part is registered beside
-  // it and the eight parts meet in read_data one cycle later. Lane and
-  // commit read words stay held after their acknowledge until the next
+  // Each lane picks its 32-bit part beside its SRAMs. The parts are
+  // registered here on arrival and meet in read_data one cycle later. Lane
+  // and commit read words stay held after their acknowledge until the next
   // access, and unselected lanes register 0.
   always_comb begin
     for (int i = 0; i < NUM_LANES; i++) begin
-      lane_pick[i] = '0;
-      for (int p = 0; p < 4; p++) begin
-        lane_pick[i] = lane_pick[i] | (lane_mem_rdata[i][32*p +: 32] & {32{lane_part_select[i][p]}});
-      end
+      lane_pick[i] = lane_mem_rdata[i] & {32{|lane_part_select[i]}};
     end
   end
 

@@ -31,8 +31,9 @@ module bsd_lane
   input  logic                 mem_sel_state,  // 0 arc SRAM, 1 state SRAM
   input  logic [7:0]           mem_addr,
   input  logic [127:0]         mem_wdata,      // state SRAM uses bits 63:0
+  input  logic [3:0]           mem_part,       // one-hot 32-bit part of the read word
   output logic                 mem_ack,        // pulse, read data valid with it
-  output logic [127:0]         mem_rdata,
+  output logic [31:0]          mem_rdata,
 
   // result to the sorter (cycle 7 register)
   output lane_out_t            result,
@@ -69,6 +70,22 @@ module bsd_lane
     mixed     = rotate_left(state_key, seed[2:0]) ^ token_key ^ {seed[7:3], 3'b000};
     return mixed ^ (rotate_left(mixed, 3'd1) & rotate_left(mixed, 3'd2));
   endfunction
+
+  // --------------------------------------------------------------------------
+  // Configuration copies
+  // --------------------------------------------------------------------------
+  // The configuration registers lie across the die and are static while the
+  // decoder runs. The lane registers its own copy, so that the wire does not
+  // reach the hash on the failure loop.
+  logic [7:0] lane_seed;
+  logic [3:0] lane_walk_limit;
+  logic [7:0] lane_scale;
+
+  always_ff @(posedge clk) begin
+    lane_seed       <= hash_seed;
+    lane_walk_limit <= walk_limit;
+    lane_scale      <= scale;
+  end
 
   // --------------------------------------------------------------------------
   // Entry FIFO (cycle 1)
@@ -168,11 +185,11 @@ module bsd_lane
       compare_can_hop <= 1'b0;
     end
     else if (reprobe) begin
-      compare_can_hop <= (fail_state != '0) & ((compare_hops + 4'd1) != walk_limit);
+      compare_can_hop <= (fail_state != '0) & ((compare_hops + 4'd1) != lane_walk_limit);
     end
     else begin
       compare_busy    <= take;
-      compare_can_hop <= take & head_lookup & (head.pstate != '0) & (walk_limit != 4'd0);
+      compare_can_hop <= take & head_lookup & (head.pstate != '0) & (lane_walk_limit != 4'd0);
     end
   end
 
@@ -181,7 +198,7 @@ module bsd_lane
       compare_state <= fail_state;
       compare_hops  <= compare_hops + 4'd1;
     end
-    else if (take) begin
+    else if (head_present) begin
       compare_lookup    <= head_lookup;
       compare_blank_eou <= head_blank_eou;
       compare_candidate <= head_candidate;
@@ -218,9 +235,12 @@ module bsd_lane
   logic         issue_state_read;
 
   // Lookups and the memory port never meet: the port is used only while idle.
-  assign issue_arc_read   = head_present & barrier_open & head_lookup;
-  assign issue_state_read = head_present & barrier_open & (head_lookup | head_blank_eou);
-  assign issue_arc_addr   = mem_req ? mem_addr : arc_hash(head.pstate, head.token, hash_seed);
+  // The head's reads do not wait for the barrier, whose peer wires cross the
+  // die. A read under a closed barrier is repeated in the next cycle, and the
+  // compare stage ignores its data because compare_busy stays low.
+  assign issue_arc_read   = head_present & head_lookup;
+  assign issue_state_read = head_present & (head_lookup | head_blank_eou);
+  assign issue_arc_addr   = mem_req ? mem_addr : arc_hash(head.pstate, head.token, lane_seed);
   assign issue_state_addr = mem_req ? mem_addr : head.pstate[STATE_W-1:1];
 
   assign arc_ce     = reprobe | issue_arc_read | (mem_req & ~mem_sel_state);
@@ -284,13 +304,13 @@ module bsd_lane
   assign fail_state   = state_record.fail;
 
   assign at_root      = (compare_state == '0);
-  assign at_limit     = (compare_hops == walk_limit);
+  assign at_limit     = (compare_hops == lane_walk_limit);
   assign compare_walk = compare_busy & compare_lookup;
   assign miss_left    = compare_walk & ~hit & ~at_root;
   assign reprobe      = compare_can_hop & ~hit;
   assign walk_end     = compare_busy & ~reprobe;
 
-  assign reprobe_arc_addr = arc_hash(fail_state, compare_token, hash_seed);
+  assign reprobe_arc_addr = arc_hash(fail_state, compare_token, lane_seed);
 
   // Step done
   always_ff @(posedge clk) begin
@@ -491,7 +511,7 @@ module bsd_lane
   // Partial products and base
   always_comb begin
     for (int bit_index = 0; bit_index < 8; bit_index++) begin
-      operand[bit_index] = (scale[bit_index] & scale_bias) ? (WIDE_W'(scale_delta) << bit_index) : '0;
+      operand[bit_index] = (lane_scale[bit_index] & scale_bias) ? (WIDE_W'(scale_delta) << bit_index) : '0;
     end
     operand[8] = WIDE_W'(scale_base) << 4;
   end
@@ -669,8 +689,11 @@ module bsd_lane
   // --------------------------------------------------------------------------
   // Memory port
   // --------------------------------------------------------------------------
-  logic mem_pending;
-  logic mem_pending_state;
+  logic         mem_pending;
+  logic         mem_pending_state;
+  logic [3:0]   mem_pending_part;
+  logic [127:0] mem_word;
+  logic [31:0]  mem_pick;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -686,12 +709,24 @@ module bsd_lane
   always_ff @(posedge clk) begin
     if (mem_req) begin
       mem_pending_state <= mem_sel_state;
+      mem_pending_part  <= mem_part;
+    end
+  end
+
+  // The 32-bit part is picked here, beside the SRAMs, so that only 32 bits a
+  // lane cross the die to the configuration unit.
+  assign mem_word = mem_pending_state ? {64'd0, state_rdata} : arc_rdata;
+
+  always_comb begin
+    mem_pick = '0;
+    for (int part = 0; part < 4; part++) begin
+      mem_pick = mem_pick | (mem_word[32*part +: 32] & {32{mem_pending_part[part]}});
     end
   end
 
   always_ff @(posedge clk) begin
     if (mem_pending) begin
-      mem_rdata <= mem_pending_state ? {64'd0, state_rdata} : arc_rdata;
+      mem_rdata <= mem_pick;
     end
   end
 
