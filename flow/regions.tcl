@@ -147,17 +147,3 @@ foreach lane $lanes {
   make_region lane$lane [dict get $lane_cells lane$lane] [dict get $lane_area lane$lane] \
     $xmin $lane_bottom $xmax [$core yMax]
 }
-
-# ----------------------------------------------------------------------------
-# Soft blockages
-# ----------------------------------------------------------------------------
-# Trial only: a soft blockage over every lane box, to see whether global
-# placement keeps the other units' cells out and lets the members in.
-if { [info exists ::env(LANE_SOFT_BLOCKAGES)] && $::env(LANE_SOFT_BLOCKAGES) } {
-  foreach lane $lanes {
-    lassign [dict get $lane_box $lane] xmin xmax
-    set blockage [odb::dbBlockage_create $block $xmin $lane_bottom $xmax [$core yMax]]
-    $blockage setSoft
-  }
-  utl::info FLW 973 "Soft blockages over [llength $lanes] lane boxes."
-}
