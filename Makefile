@@ -165,6 +165,17 @@ clock-check-test: cts
 	  CLOCK_TEST_WORK=$(WORK_HOME)/clock-check-test python3 -m pytest -q tests/flow
 
 # ----------------------------------------------------------------------------
+# Loops and macro row
+# ----------------------------------------------------------------------------
+# Placed slack of the lane failure loop and the sorter merge loop at SS, and
+# the macro row's fit in the core.
+.PHONY: loop-report
+
+loop-report: place
+	LOOP_ODB=$(RESULTS)/3_place.odb LOOP_OUT=$(REPORTS)/3_loops.rpt \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/loop_report.tcl
+
+# ----------------------------------------------------------------------------
 # Netlist simulations
 # ----------------------------------------------------------------------------
 # Scan flush of every chain and the four-state reset check, on the final

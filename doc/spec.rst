@@ -122,7 +122,10 @@ Link errors set the sticky protocol error (STATUS bit 8):
 
 A hypothesis beat is admitted when CONTROL.run is 1, the output buffer has
 room for the step's BEAM and TOKEN beats, and the stream has no traceback
-pending. Until then ``cand_ready`` stays low. The traceback-pending bit of a
+pending. The link enters a three-beat input buffer, and admission is decided
+at its head. A held hypothesis beat therefore stops the link once the buffer
+is full, so up to three beats are accepted behind it before ``cand_ready``
+falls. The traceback-pending bit of a
 stream is set when a step with eou = 1 is admitted, and cleared when its
 TRACE beats have been queued for output or the step is dropped.
 
@@ -418,8 +421,11 @@ the FIFO pointers and the compare stage's busy flag. The head entry's SRAM
 reads are issued whether the barrier is open or not, and a read under a
 closed barrier is repeated in the next cycle. HASH_SEED, WALK_LIMIT and SCALE
 reach each lane through a register of its own, one cycle after the
-configuration unit's. A write while the decoder runs is allowed, and the
-candidates of a step in flight may see the old or the new value.
+configuration unit's. A write while the decoder runs is allowed. The
+candidates of a step in flight may then see the old or the new value, and
+one walk may use both, since each hop reads them again. A walk whose hop
+count has passed a lowered WALK_LIMIT runs on to the root or to its 16th
+hop. Software changes these registers while CONTROL.run is 0.
 A lane window read picks its 32-bit part in the lane, beside the SRAMs.
 
 The bench measures two figures on the workload run:

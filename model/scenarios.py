@@ -13,6 +13,7 @@ from model.traffic import Decoder, contact_graph
 
 RST_CLK_CYCLES  = 28    # 25.5 ns of clk, above the 25 ns minimum
 RST_HCLK_CYCLES = 10    # 25 ns of hclk
+SCAN_CLK_CYCLES = 2400  # bound of a scan window, about three times its 32 writes
 
 
 # ----------------------------------------------------------------------------
@@ -453,7 +454,53 @@ def ahb():
     # Steps on the second graph
     run.start()
     decode(run, Decoder(second, others, rng), rng, [1, 2, 3], 18, 0.3, (5, 7))
-    return finish(run)
+    finish(run)
+    scan_shift(run, rng)
+    return run
+
+
+def scan_shift(run, rng):
+    # Memory words written while scan_en is high must keep their contents.
+    # In a netlist the flops shift in the window, so the first clk edge after
+    # scan_en falls can make one SRAM access from the shifted state: of the
+    # two words of each SRAM, one may change.
+    memories = (
+        (registers.arc_address, 4, (0x3C, 0xC3)),
+        (registers.state_address, 2, (0x5A, 0xA5)),
+        (registers.beam_address, 2, (0x11, 0x6E)),
+        (lambda word, part: registers.bp_address(0, word, part), 4, (0x2D, 0xD2)),
+        (lambda word, part: registers.bp_address(1, word, part), 4, (0x4B, 0xB4)),
+    )
+    run.link_to_bus()
+    run.write(registers.CONTROL, 0)
+    run.poll_idle()
+    run.staging_known = False
+    writes = []
+    for address_of, parts, words in memories:
+        for word in words:
+            value = rng.getrandbits(32 * parts)
+            run.write_word(address_of, parts, word, value)
+            inverse = value ^ ((1 << (32 * parts)) - 1)
+            writes += [(address_of(word, part), inverse >> (32 * part)) for part in range(parts)]
+    run.bus_to_link()
+    run.scan_window(writes, SCAN_CLK_CYCLES, RST_CLK_CYCLES, RST_HCLK_CYCLES)
+
+    # Readback after both resets
+    run.link_to_bus()
+    run.bus_idle(12)
+    run.read(registers.STATUS)
+    for lane in range(run.core.num_lanes):
+        run.write(registers.LANE_SEL, lane)
+        for address_of, _, words in memories[:2]:
+            for word in words:
+                run.read_kept(address_of(word, 0))
+            run.changed_at_most(1)
+    run.write(registers.LANE_SEL, 0)
+    for address_of, _, words in memories[2:]:
+        for word in words:
+            run.read_kept(address_of(word, 0))
+        run.changed_at_most(1)
+    run.bus_to_link()
 
 
 # ----------------------------------------------------------------------------

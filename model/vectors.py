@@ -6,7 +6,7 @@ import os
 import sys
 
 from model.scenarios import RUNS
-from model.script import AHB_WRITE, AHB_WRITE_E, AHB_READ, AHB_READ_E, AHB_READ_X, LINK_BEAT
+from model.script import AHB_WRITE, AHB_WRITE_E, AHB_READ, AHB_READ_E, AHB_READ_K, AHB_READ_X, LINK_BEAT
 
 HCLK_NS      = 2.5
 CLK_NS       = 0.909
@@ -23,7 +23,7 @@ def main():
         run.write_files(directory)
         beats = sum(1 for line in run.link if line[0] == LINK_BEAT)
         transfers = sum(1 for line in run.bus
-                        if line[0] in (AHB_WRITE, AHB_WRITE_E, AHB_READ, AHB_READ_E, AHB_READ_X))
+                        if line[0] in (AHB_WRITE, AHB_WRITE_E, AHB_READ, AHB_READ_E, AHB_READ_X, AHB_READ_K))
         results = sum(1 for kind, _ in run.res if kind < 8)
         estimate = int(transfers * HCLK_PER_BUS * HCLK_NS / CLK_NS + beats)
         print(f"{run.name:<12} {beats:>6} {transfers:>6} {results:>8} {estimate:>8}")

@@ -23,18 +23,21 @@ module bsd_tb;
   localparam int SYNC_MARGIN    = 4;        // hclk edges for rst_n low to reach the AHB slave
   localparam int RELEASE_MARGIN = 8;        // hclk edges after rst_n rises with the response free
   localparam int DRAIN_CYCLES   = 64;       // clk cycles that catch stray beats at the end
+  localparam int SCAN_QUIET     = 4;        // clk cycles after scan_en falls before the ports are judged
   localparam real HCLK_HALF_NS  = 1.25;
   localparam real HCLK_PHASE_NS = 0.373;
 
   // Script commands
-  localparam logic [3:0] LINK_END     = 4'h0;
-  localparam logic [3:0] LINK_BEAT    = 4'h1;
-  localparam logic [3:0] LINK_WAIT    = 4'h2;
-  localparam logic [3:0] LINK_RAISE   = 4'h3;
-  localparam logic [3:0] LINK_AWAIT   = 4'h4;
-  localparam logic [3:0] LINK_RESET   = 4'h5;
-  localparam logic [3:0] LINK_HRESET  = 4'h6;
-  localparam logic [3:0] LINK_DRAIN   = 4'h7;
+  localparam logic [3:0] LINK_END      = 4'h0;
+  localparam logic [3:0] LINK_BEAT     = 4'h1;
+  localparam logic [3:0] LINK_WAIT     = 4'h2;
+  localparam logic [3:0] LINK_RAISE    = 4'h3;
+  localparam logic [3:0] LINK_AWAIT    = 4'h4;
+  localparam logic [3:0] LINK_RESET    = 4'h5;
+  localparam logic [3:0] LINK_HRESET   = 4'h6;
+  localparam logic [3:0] LINK_DRAIN    = 4'h7;
+  localparam logic [3:0] LINK_SCAN_ON  = 4'h8;
+  localparam logic [3:0] LINK_SCAN_OFF = 4'h9;
 
   localparam logic [3:0] BUS_END      = 4'h0;
   localparam logic [3:0] BUS_WRITE    = 4'h1;
@@ -47,6 +50,9 @@ module bsd_tb;
   localparam logic [3:0] BUS_AWAIT    = 4'h8;
   localparam logic [3:0] BUS_IRQ      = 4'h9;
   localparam logic [3:0] BUS_READ_X   = 4'hA;
+  localparam logic [3:0] BUS_READ_K   = 4'hB;
+  localparam logic [3:0] BUS_CHANGED  = 4'hC;
+  localparam logic [3:0] BUS_SCAN_END = 4'hD;
 
   localparam logic [1:0] TYPE_BEAM    = 2'd0;
   localparam logic [1:0] TYPE_TOKEN   = 2'd1;
@@ -147,6 +153,7 @@ module bsd_tb;
   bit           link_done     = 1'b0;
   bit           bus_done      = 1'b0;
   bit           finished      = 1'b0;
+  bit           scan_active   = 1'b0;
 
   bit           link_event    [256];
   bit           bus_event     [256];
@@ -203,6 +210,13 @@ module bsd_tb;
   int unsigned  transfer_errors;
   int unsigned  transfers_free;
   int unsigned  transfers_cut;
+
+  // Scan window
+  int unsigned  scan_end_event;
+  int unsigned  scan_transfers;
+  int unsigned  changed_words;
+  int           changed_line;
+  logic [31:0]  changed_data;
 
   // Result monitor
   int unsigned  core_low_edges = 0;
@@ -445,6 +459,11 @@ module bsd_tb;
     transfer_errors    = 0;
     transfers_free     = 0;
     transfers_cut      = 0;
+    scan_end_event     = 0;
+    scan_transfers     = 0;
+    changed_words      = 0;
+    changed_line       = 0;
+    changed_data       = '0;
     previous_rst_n     = 1'b0;
     result_held        = 1'b0;
     held_type          = '0;
@@ -636,6 +655,61 @@ module bsd_tb;
     end
   endtask
 
+  // Scan shift window: in a netlist every flop shifts while scan_en is high,
+  // so the result monitor and the AHB master judge nothing until both resets
+  // have acted with scan_en low.
+  task automatic scan_on();
+    scan_active = 1'b1;
+    scan_en     = 1'b1;
+    test_mode   = 1'b1;
+  endtask
+
+  // Both resets fall while the flops still shift. With test_mode high,
+  // rst_n then resets the core from the first clk edge after scan_en falls,
+  // and test_mode returns low only once the synchronisers hold the reset.
+  task automatic scan_off(input logic [255:0] data);
+    int unsigned waited;
+    int unsigned cut;
+    real         offset;
+
+    scan_end_event = data[39:32];
+    waited         = 0;
+    while (!bus_event[data[39:32]] && waited < data[31:0]) begin
+      @(negedge clk);
+      waited++;
+      progress++;
+    end
+
+    offset = period_ns * (0.05 + 0.4 * real'(random_word() % 1000) / 1000.0);
+    #(offset);
+    rst_n = 1'b0;
+    discard_section();
+    cut = transfers_cut;
+    bus_reset(data[79:64]);
+    cut = transfers_cut - cut;
+    @(negedge clk);
+    scan_en = 1'b0;
+
+    repeat (SCAN_QUIET) begin
+      @(negedge clk);
+      progress++;
+    end
+    scan_active = 1'b0;
+    repeat (data[63:48]) begin
+      @(negedge clk);
+      progress++;
+    end
+    test_mode = 1'b0;
+    repeat (2) @(negedge clk);
+
+    offset = period_ns * (0.05 + 0.4 * real'(random_word() % 1000) / 1000.0);
+    #(offset);
+    rst_n = 1'b1;
+    @(negedge clk);
+    $display("SCAN window: %0d clk cycles with scan_en high, %0d AHB transfers ended in it, %0d cut by hresetn",
+             waited, scan_transfers, cut);
+  endtask
+
   task automatic drain_section();
     while (section_open[next_section] != 0) begin
       @(negedge clk);
@@ -685,6 +759,12 @@ module bsd_tb;
         end
         LINK_DRAIN: begin
           drain_section();
+        end
+        LINK_SCAN_ON: begin
+          scan_on();
+        end
+        LINK_SCAN_OFF: begin
+          scan_off(data);
         end
         default: begin
           fail($sformatf("link script line %0d: unknown command %0h", link_line + 1, command));
@@ -742,6 +822,13 @@ module bsd_tb;
     if (command == BUS_READ && sampled_hrdata !== expected) begin
       fail($sformatf("%s: expected read data %08h, received %08h", bus_text(data_line), expected, sampled_hrdata));
     end
+    if (command == BUS_READ_K && sampled_hrdata !== expected) begin
+      if (changed_words == 0) begin
+        changed_line = data_line;
+        changed_data = sampled_hrdata;
+      end
+      changed_words++;
+    end
     if (command == BUS_POLL) begin
       poll_pending = 1'b0;
       if (sampled_hrdata[expected[4:0]] == expected[8]) begin
@@ -754,7 +841,14 @@ module bsd_tb;
   endtask
 
   task automatic bus_response();
-    if (data_busy) begin
+    if (scan_active) begin
+      // A scan window ends a transfer at hreadyout and judges no response.
+      if (data_busy && sampled_hreadyout === 1'b1) begin
+        data_busy = 1'b0;
+        scan_transfers++;
+        progress++;
+      end
+    end else if (data_busy) begin
       if (rst_n) begin
         data_core_held = 1'b0;
       end else begin
@@ -845,7 +939,7 @@ module bsd_tb;
             bus_present(bus_line, 1'b1);
             bus_line++;
           end
-          BUS_READ, BUS_READ_E, BUS_READ_X: begin
+          BUS_READ, BUS_READ_E, BUS_READ_X, BUS_READ_K: begin
             bus_present(bus_line, 1'b0);
             bus_line++;
           end
@@ -863,7 +957,22 @@ module bsd_tb;
               end
             end
           end
-          BUS_RAISE: begin
+          BUS_CHANGED: begin
+            if (!data_busy) begin
+              if (changed_words > data) begin
+                fail($sformatf("%s: %0d words written while scan_en was high read back changed, at most %0d expected; the first: %s, received %08h",
+                               bus_text(bus_line), changed_words, data, bus_text(changed_line), changed_data));
+              end else if (changed_words != 0) begin
+                $display("SCAN readback: %0d word changed, %0d allowed: %s, received %08h",
+                         changed_words, data, bus_text(changed_line), changed_data);
+              end
+              changed_words = 0;
+              bus_line++;
+              progress++;
+              stalled = 1'b0;
+            end
+          end
+          BUS_RAISE, BUS_SCAN_END: begin
             if (!data_busy) begin
               bus_event[data[7:0]] = 1'b1;
               bus_line++;
@@ -931,7 +1040,7 @@ module bsd_tb;
 
     if (bus_reset_left != 0) begin
       // hresetn low since the last rising edge: the slave must not stall the fabric
-      if (hclk_cycle != 0 && ahb_hreadyout !== 1'b1) begin
+      if (hclk_cycle != 0 && !scan_active && ahb_hreadyout !== 1'b1) begin
         fail("ahb_hreadyout is 0 while hresetn is low");
       end
       bus_reset_left--;
@@ -954,6 +1063,12 @@ module bsd_tb;
         bus_reset_left    = bus_reset_request;
         bus_reset_request = 0;
         transfers_cut    += (address_busy ? 1 : 0) + (data_busy ? 1 : 0);
+        // Window lines not reached in a scan window are skipped.
+        if (scan_active && !bus_event[scan_end_event]) begin
+          while (bus_line < BUS_LINES - 1 && bus_script[bus_line][55:52] != BUS_SCAN_END) begin
+            bus_line++;
+          end
+        end
         address_busy      = 1'b0;
         data_busy         = 1'b0;
         poll_pending      = 1'b0;
@@ -991,7 +1106,7 @@ module bsd_tb;
 
     // Core reset: link ports quiet from 3 clk cycles after rst_n falls
     // A packet cut by the reset ends once the ports are quiet.
-    if (!rst_n && core_low_edges >= PORT_RESET) begin
+    if (!scan_active && !rst_n && core_low_edges >= PORT_RESET) begin
       judging = 1'b1;
       if (cand_ready !== 1'b0) begin
         fail("cand_ready is 1 while rst_n is low");
@@ -1008,7 +1123,9 @@ module bsd_tb;
     end
 
     ready_next = 1'b0;
-    if (judging) begin
+    if (scan_active) begin
+      result_held = 1'b0;
+    end else if (judging) begin
       // Result beat held stable until taken
       if (result_held && rst_n && previous_rst_n) begin
         if (res_valid !== 1'b1 || res_type !== held_type || res_last !== held_last || res_data !== held_data) begin
