@@ -456,6 +456,14 @@ is fixed at RTL freeze.
   clock pins meet at the column's middle. Lanes are paired and mirrored, so
   each pair's pins face one shared channel. The row needs 277.2 um at 8
   lanes.
+* Placement regions: one a lane, the half of its pair's channel that its
+  SRAM pins face (9.78 um wide), from the core top 5 um into the band
+  (1,283 um2, 50% filled by the lane's 639 um2 of cells). The lane's cells
+  are its members. A top-level cell that the tools place in a lane box, or
+  nearer to one than to any free row, such as a tree buffer or a repeater,
+  joins that lane. Other units' cells are moved out of the boxes before
+  every legalisation. No soft blockage is used, because global placement
+  counts one over a lane box as fixed area of the region under it.
 * South band, 72 um: ingress and result registers along the west edge,
   the commit unit and the beam SRAM in the west, the sorter at the centre,
   configuration and the crossing by their pins.

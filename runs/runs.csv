@@ -8,3 +8,6 @@ place-6,2026-12-23,fdf85f6 with lane regions (flow/regions.tcl),placement and se
 route-1,2026-12-23,9ffb05c (final stage a3c0869),GDS and full sign-off,-139.4 (sign-off SS),-21990 (sign-off SS),-59.3 (sign-off FF),0 (global route),0 (router); drc pass,14863 (cells),SIGNOFF FAIL: slack clocks electrical; 25 checks pass
 route-1 ECO,2026-12-23,a3c0869 and ad1c236 flow/eco.tcl,ECO repair and detailed route (stopped twice),-25.9 (flow extraction),,,,,,detailed route stopped on DRT-1231 both times; no GDS
 cts-2,2026-12-23,28cc912,clock tree with balancing and repair,-3.25 (placement parasitics),-7.05,-23.5,,,13662 (cells),insertion 316.3 ps skew 65.9 ps hold buffers 4.52%
+place-7,2026-12-23,9af7efa and 9dcd509 (A: LANE_REGIONS=0; B: regions),placement and setup repair,A -0.3; B -24.5,A -0.3; B -241.2,A -3.8; B +0.1 (ideal clocks),,,A 12322 (cells); B 12780 (cells),regions meet the 5% limit after the RTL register changes; failure loop +0.7 and merge loop -2.2 ps with regions
+route-2,2026-12-23,9dcd509,clock tree (stopped in global route),-106.1 (after the tree stage),-2250.1,-144.4 (RSZ-0064),,,,insertion 546.2 ps skew 262.6 ps after balancing; tree buffers moved off SRAM columns to the band; stopped
+cts-3,2026-12-23,9dcd509 + trials E1 to E6 (E5 = d240efc),clock tree trials without repair,,,,,,,E5 insertion 339.4 ps skew 66.6 ps; no regions 322.8 and 68.2 ps; E5 worst clock pin slew at TT 57.2 ps
