@@ -37,29 +37,36 @@ scripts without the soft-blockage trial below). Figures are at SS with
 placement parasitics and ideal clocks; loop slacks come from
 ``make loop-report`` (flow/loop_report.tcl).
 
-The table compares the two placements.
+Placement C is the placement stage of run route-3 (commit d240efc, 8
+threads), after cts-3 changed ``region_members.tcl``: a top-level cell
+that is nearer to a lane box than to any free row joins that lane
+instead of moving to the band. C starts from B's global placement, whose
+inputs did not change. The table compares the three placements.
 
-=========================================  ============  ============
-Figure                                     A, no region  B, regions
-=========================================  ============  ============
-Global placement (s)                       n/a (4 thr.)  195
-Cells moved onto free rows before DPL      none          1,168 (30.7 mm)
-Legaliser failures                         0             0
-HPWL after legalisation (um)               653,909       856,304
-Timing repair after placement (s)          231           514
-Setup WNS after repair (ps)                -0.3          -24.5
-Setup TNS after repair (ps)                -0.3          -241.2
-Failure loop slack (ps)                    +0.5          +0.7
-Merge loop slack (ps)                      +0.2          -2.2
-Cell area after repair (um2)               12,321.8      12,780.3
-Utilisation                                55.2%         56.0%
-=========================================  ============  ============
+=========================================  ============  ============  ============
+Figure                                     A, no region  B, regions    C, regions
+=========================================  ============  ============  ============
+Global placement (s)                       n/a (4 thr.)  195           B's
+Top-level cells joined to a lane           none          678           1,127
+Cells moved onto free rows before DPL      none          1,168         719
+Distance of those moves                    none          30.7 mm       6.3 mm
+Legaliser failures                         0             0             0
+HPWL after legalisation (um)               653,909       856,304       836,167
+Timing repair after placement (s)          231           514           244
+Setup WNS after repair (ps)                -0.3          -24.5         -0.2
+Setup TNS after repair (ps)                -0.3          -241.2        -0.3
+Failure loop slack (ps)                    +0.5          +0.7          -0.0
+Merge loop slack (ps)                      +0.2          -2.2          +2.9
+Cell area after repair (um2)               12,321.8      12,780.3      12,773.7
+Utilisation                                55.2%         56.0%         56.0%
+=========================================  ============  ============  ============
 
 The macro row takes 296.01 um of the 296.51 um core in both. With regions
 the worst setup paths run from the other lanes' ``done_seq`` through the
 barrier to a lane's FIFO count and ``compare_can_hop`` (-24.5 ps in lane 1),
-then lane 5 and 6 FIFO data inputs (-9.6 ps). Placement with regions meets
-the issue's limit of -45 ps.
+then lane 5 and 6 FIFO data inputs (-9.6 ps). In C the repeaters of
+those wires stay in the channels, and the worst slack is -0.2 ps. Both
+placements with regions are within 5% of the period (-45 ps).
 
 Soft blockages over the lane boxes
 ==================================
