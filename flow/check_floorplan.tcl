@@ -248,6 +248,66 @@ verdict keepouts [expr {$halo_x > 0 && $halo_y > 0 && ![llength $intruders]}] \
     [um $halo_x] [um $halo_y] [llength $intruders]]
 
 # ----------------------------------------------------------------------------
+# Lane regions
+# ----------------------------------------------------------------------------
+# One region a lane, a single box between the lane's SRAM column and its
+# partner's, and every member of the lane's group in it. Buffers that the
+# resizer adds in global placement join their lane's group at
+# legalisation, so they are counted but not held to the box here.
+set region_faults {}
+set unjoined      0
+set lane_groups   [dict create]
+foreach group [$block getGroups] {
+  if { [regexp {^lane(\d+)$} [$group getName] -> lane] } {
+    dict set lane_groups $lane $group
+  }
+}
+foreach lane [lsort -integer [dict keys $arc_rams]] {
+  if { ![dict exists $lane_groups $lane] } {
+    lappend region_faults "lane $lane has no region"
+    continue
+  }
+  set region [[dict get $lane_groups $lane] getRegion]
+  set boxes  [$region getBoundaries]
+  if { [llength $boxes] != 1 } {
+    lappend region_faults "lane $lane region has [llength $boxes] boxes"
+    continue
+  }
+  set box [lindex $boxes 0]
+  set arc [[dict get $arc_rams $lane] getBBox]
+  set partner [expr {$lane % 2 == 0 ? $lane + 1 : $lane - 1}]
+  if { [dict exists $arc_rams $partner] } {
+    set other [[dict get $arc_rams $partner] getBBox]
+    set channel_xmin [expr {min([$arc xMax], [$other xMax])}]
+    set channel_xmax [expr {max([$arc xMin], [$other xMin])}]
+  } else {
+    set channel_xmin [$arc xMax]
+    set channel_xmax [$core xMax]
+  }
+  if { [$box xMin] < $channel_xmin || [$box xMax] > $channel_xmax || [$box yMax] != [$core yMax] } {
+    lappend region_faults "lane $lane region outside its channel"
+  }
+  set outside 0
+  foreach inst [[dict get $lane_groups $lane] getInsts] {
+    lassign [$inst getLocation] x y
+    if { $x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax] } {
+      incr outside
+    }
+  }
+  if { $outside > 0 } {
+    lappend region_faults "lane $lane has $outside members outside its region"
+  }
+  foreach inst [$block getInsts] {
+    if { [$inst getGroup] eq "NULL" && [string match CORE* [[$inst getMaster] getType]] &&
+         [regexp "^g_lane\\\\?\\\[$lane\\\\?\\\]" [$inst getName]] } {
+      incr unjoined
+    }
+  }
+}
+verdict regions [expr {[dict size $lane_groups] == [dict size $arc_rams] && [dict size $arc_rams] > 0 && ![llength $region_faults]}] \
+  "[dict size $lane_groups] lane regions for [dict size $arc_rams] lanes, $unjoined lane cells not yet in a group; [llength $region_faults] faults [lrange $region_faults 0 3]"
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 # Each scan_in reaches a scan_out through scan flops (SDF*) on one clock,
