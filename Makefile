@@ -165,6 +165,28 @@ clock-check-test: cts
 	  CLOCK_TEST_WORK=$(WORK_HOME)/clock-check-test python3 -m pytest -q tests/flow
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, abstract, timing views at SS and FF (one session each), netlist,
+# parasitics and constraints of the routed block, in build/handoff. The
+# timing views are written from a copy of the SDC without port drivers.
+HANDOFF_DIR     = build/handoff
+HANDOFF_RESULTS ?= $(RESULTS)
+
+.PHONY: handoff
+
+handoff: final
+	mkdir -p $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' $(SDC_FILE) > $(HANDOFF_DIR)/bsd_views.sdc
+	for corner in SS FF; do \
+	  HANDOFF_ODB=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF_RESULTS)/6_final.spef \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/bsd_views.sdc HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
+	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/handoff.tcl || exit 1; \
+	done
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/bsd.gds
+	cp $(SDC_FILE) $(HANDOFF_DIR)/bsd.sdc
+
+# ----------------------------------------------------------------------------
 # Loops and macro row
 # ----------------------------------------------------------------------------
 # Placed slack of the lane failure loop and the sorter merge loop at SS, and

@@ -9,8 +9,11 @@ Integration notes
 1. Hand-off views
 =================
 
-The block is handed over as one flat hard macro. ``make signoff`` builds the
-views listed below from a clean checkout.
+The block is handed over as one flat hard macro. ``make handoff`` builds the
+views listed below in ``build/handoff`` from the routed database. The
+timing views are written one corner a session, from a copy of the SDC
+without its port drivers, so that no arc carries a driver's delay. The
+kit has one RC set, so one SPEF file serves both corners.
 
 ==============  ===============================================================
 View            Contents
@@ -18,10 +21,11 @@ View            Contents
 GDS             the routed layout, fill included
 LEF             the abstract: outline, pins, obstructions on M1 to M7, supply
                 pins on the M9 straps
-Liberty         timing models at SS and FF, one corner per file
+Liberty         timing models at SS and FF, one corner per file, mode func
 Netlist         the scan-inserted netlist of the routed layout
-SPEF            extracted parasitics, one file per corner
-SDC             the constraints by mode (func and shift)
+SPEF            extracted parasitics of the routed layout
+SDC             the constraints of both modes; SIGNOFF_MODE selects func
+                or shift
 ==============  ===============================================================
 
 2. Placement beside the accelerator
