@@ -168,7 +168,64 @@ dict for {name net} $touched {
 utl::info FLW 972 "ECO: [dict size $touched] nets to route again."
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+
+# Detailed routing can stop on a pin without an access point (DRT-1231) of
+# a net that was not touched. The wires of every net on that cell and on
+# its neighbours within 2 um are then taken off and routing runs again,
+# three times at most.
+proc cell_nets { inst reach } {
+  set block [ord::get_db_block]
+  set box   [$inst getBBox]
+  set nets  [dict create]
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if { [$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
+         [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach } {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+set routed 0
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 } message]
+  set output [utl::teeStringEnd]
+  if { !$failed } {
+    set routed 1
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if { [llength $pins] == 0 } {
+    utl::error FLW 973 "ECO: detailed routing failed: $message"
+  }
+  set again [dict create]
+  foreach {match pin} $pins {
+    set inst_name [string range $pin 0 [expr {[string last "/" $pin] - 1}]]
+    set inst      [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      utl::error FLW 974 "ECO: no cell $inst_name for pin $pin."
+    }
+    set again [dict merge $again [cell_nets $inst 2000]]
+  }
+  dict for {name net} $again {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::warn FLW 975 "ECO: attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access; [dict size $again] more nets to route again."
+}
+if { !$routed } {
+  utl::error FLW 976 "ECO: detailed routing failed three times."
+}
 
 # ----------------------------------------------------------------------------
 # Fill and supplies
