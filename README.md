@@ -71,12 +71,19 @@ runs/route-1.rst).
 
 ## RTL freeze
 
-The RTL is frozen at commit c8be616 (the RTL of every run in this
-session). Its synthesis gives 81,266 cells with 10,955.8 um2 of cell area;
-the 19 SRAMs take 20,023.9 um2. At 53% starting utilisation and 3:2 the
-core is 296.514 x 197.640 um (58,603 um2) and the die 300.834 x 201.960 um,
-with a 2.16 um margin. The floorplan uses this outline. Later RTL changes
-need a reason from a report, a review or a failing test.
+The outline was fixed at RTL freeze, commit c8be616: 10,955.8 um2 of cells
+and 20,023.9 um2 of SRAM at 53% and 3:2 give a core of 296.514 x
+197.640 um (58,603 um2) and a die of 300.834 x 201.960 um, with a 2.16 um
+margin. `flow/outline.tcl` writes that outline.
+
+Commit 9af7efa changed the RTL after the freeze, for the reason that
+runs/place-6.rst gives: with lane regions, `hash_seed`, the other lanes'
+`done_seq` and the 128-bit read pick of `u_cfg` crossed a channel's edge
+without a register. Each lane now registers its own HASH_SEED, WALK_LIMIT
+and SCALE, picks its read part beside its SRAMs, and issues its SRAM reads
+without waiting for the barrier. Its synthesis gives 78,847 cells and
+10,656.0 um2 of cells, so the frozen outline starts at 52.4%. The bench
+gives the same step issue (8 cycles) and latency (13 cycles).
 
 ## Status
 
@@ -129,18 +136,19 @@ Open (signoff/pending lists each failing sign-off item with its reason):
 
 ## Cell count and lane count
 
-The synthesis of place-4 at 8 lanes gave 81,285 cells. The table below
-gives the placed count by unit after repair (place-4, commit 1650f2d).
+The synthesis of commit 9af7efa at 8 lanes gives 78,847 cells. The table
+below gives the placed count by unit after repair (run route-3, commit
+d240efc, placement stage), with the architecture's estimate.
 
 | Unit | Cells | Estimate |
 |---|---|---|
-| bsd_lane, 8 lanes | 36,068 | 28,000 |
-| bsd_sorter | 17,270 | 9,000 |
-| bsd_commit (with output buffer and traceback) | 16,473 | 5,000 |
-| bsd_ingress | 6,097 | 3,000 |
-| bsd_cfg, bsd_ahb, bsd_cdc, synchronisers | 3,683 | 3,000 |
-| top level (taps, ties, repair buffers) | 10,369 | |
-| Total | 89,960 | 48,000 |
+| bsd_lane, 8 lanes | 32,924 | 28,000 |
+| bsd_sorter | 18,173 | 9,000 |
+| bsd_commit (with output buffer and traceback) | 16,562 | 5,000 |
+| bsd_ingress | 6,193 | 3,000 |
+| bsd_cfg, bsd_ahb, bsd_cdc, synchronisers | 3,545 | 3,000 |
+| top level (taps, ties, spares, repair buffers) | 13,026 | |
+| Total | 90,423 | 48,000 |
 
 The specification's step issue of 8 cycles needs 8 lanes: 6 lanes give 11
 cycles and 7 lanes give 10, because a step's 64 candidates issue in
@@ -170,10 +178,13 @@ KLayout and Python 3 with pytest.
 | `make scan-flush`, `scan-flush-bad` | flush of every scan chain on the final netlist, and the same on a broken chain |
 | `make reset-xcheck`, `reset-xcheck-bad` | four-state reset check of the control outputs, and the same with no reset |
 | `make images` | routed and congestion pictures |
+| `make loop-report` | placed slack of the failure loop and the merge loop at SS, and the macro row's fit |
+| `make handoff` | GDS, abstract LEF, timing views at SS and FF, netlist, SPEF and SDC in `build/handoff` |
 | `make eco` | timing and slew repair on the routed database, then final stage and GDS (variant eco) |
 | `make signoff` | every stage to GDS, the ECO, the full sign-off run and the own checks |
 
-`make ci` took 19 minutes on a clean clone of commit 019524e. The
+`make ci` took 14.7 minutes on a clean clone of commit ef6050b with an
+empty HOME (`NUM_CORES=4`). The
 full flow needs about 41 GB of memory in detailed routing at 8 threads
 (route-1: 3 h 18 min from synthesis to GDS).
 `build/` is a link to a folder under `/var/cache`; it is not committed. Each
