@@ -11,3 +11,4 @@ cts-2,2026-12-23,28cc912,clock tree with balancing and repair,-3.25 (placement p
 place-7,2026-12-23,9af7efa and 9dcd509 (A: LANE_REGIONS=0; B: regions),placement and setup repair,A -0.3; B -24.5,A -0.3; B -241.2,A -3.8; B +0.1 (ideal clocks),,,A 12322 (cells); B 12780 (cells),regions meet the 5% limit after the RTL register changes; failure loop +0.7 and merge loop -2.2 ps with regions
 route-2,2026-12-23,9dcd509,clock tree (stopped in global route),-106.1 (after the tree stage),-2250.1,-144.4 (RSZ-0064),,,,insertion 546.2 ps skew 262.6 ps after balancing; tree buffers moved off SRAM columns to the band; stopped
 cts-3,2026-12-23,9dcd509 + trials E1 to E6 (E5 = d240efc),clock tree trials without repair,,,,,,,E5 insertion 339.4 ps skew 66.6 ps; no regions 322.8 and 68.2 ps; E5 worst clock pin slew at TT 57.2 ps
+route-3,2026-12-23,d240efc,global route repair (stopped),-65.6 (global route parasitics after setup repair),-13580.7,-103.0 (FF; TNS -14.9 ns when stopped),0 (29.35% usage),,12774 (cells after placement),tree balanced to 345.9 ps and 68.8 ps at the tree stage; global-route parasitics gave -521 ps setup and -119 ps hold before repair; stopped
