@@ -87,14 +87,17 @@ ordinary operation, limits and errors, and the budgets.
      - A rank count by adders in the sorter's merge loop misses 909 ps.
      - High
      - Two-cycle group sort; merge by position from thermometer codes.
-     - Placed slack of the merge loop at SS; bench step latency figure.
+     - Placed slack of the merge loop at SS (``make loop-report``, +2.9 ps
+       on route-3's placement); bench step latency figure (13 cycles).
    * - DR-10
      - The lane-count rule did not fit the macro row at 9 lanes, and the
        failure loop took the SRAM's typical delay without derate.
      - Medium
      - The floorplan is derived again for the chosen lane count; the failure
        loop is budgeted at 240 ps of SRAM clock-to-output.
-     - Floorplan run (macro-row fit); placed slack of the failure loop at SS.
+     - Floorplan run and ``make loop-report`` (macro row 296.01 of 296.51
+       um); placed slack of the failure loop at SS (-0.0 ps on route-3's
+       placement, 240 ps SRAM clock-to-output with the 10% derate).
 
 2. Second review
 ================

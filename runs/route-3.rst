@@ -57,3 +57,62 @@ The repair at global route did not move that endpoint's slack (-103.0 ps)
 in three passes. The clock wire estimate on M5 and M6 and the signal
 estimate of the platform are both shorter than the global routes in the
 lane channels.
+
+The clock tree against global routes
+====================================
+
+Four analyses ran on route-3's clock tree database (``4_cts.odb``) at 6
+or 8 threads, without repair. "Latest sink" is the latest rising arrival
+at a flop clock pin at SS; hold is at FF.
+
+=====  ============================================  ============  ==========  ============
+Trial  Parasitics                                    Latest sink   Hold WNS    Hold TNS
+=====  ============================================  ============  ==========  ============
+tree   placement, clock wires on M5 and M6 (the      345.9 ps      -4.2 ps     (repaired)
+       tree stage's own estimate)
+X1     placement, the platform's clock wire RC       466.4 ps      -89.8 ps    -58.3 ns
+X1     global routes, clocks on M4 to M6 (the flow)  497.9 ps      -137.2 ps   -76.8 ns
+X2     global routes, clocks on M2 to M7             532.7 ps      -196.2 ps   -100.8 ns
+=====  ============================================  ============  ==========  ============
+
+Trial F1 built and balanced the tree of route-3's placement with the
+platform's clock wire RC (51 ohm/um) in place of M5 and M6. The balancing
+script then reports 514.5 ps of insertion and 233.5 ps of skew::
+
+    [INFO FLW-0966] after            sinks 15074  min  281.0  mean  385.1  max  514.5  skew  233.5 ps
+
+The tree stage's estimate of clock wires on M5 and M6 is therefore about
+150 ps short of the global routes, and the balanced tree meets 350 ps
+only under that estimate. The latest sink under global routes
+(``u_ingress/next_cand[135]``) hangs on a trunk net that the tree builder's
+wire repair made, 286 um long over M2 to M7, from lane 0's channel to
+the west register column::
+
+     9   28.6   25.9   30.5  141.3 ^ clkbuf_2_1_0_clk/Y (BUFx16f_ASAP7_75t_SL)
+     3   47.4   18.5   41.6  182.8 ^ max_length24086/Y (BUFx16f_ASAP7_75t_SL)
+     4   11.1   32.0  146.3  329.1 ^ clkbuf_leaf_17_clk/Y (BUFx16f_ASAP7_75t_SL)
+
+    [INFO GRT-0237] Net net24085 global route wire length: 286.14um
+            Layer M2   :  6.27um   M3 58.71um   M4 58.71um   M5 84.36um   M6 31.35um   M7 46.74um
+
+Every one of the 1,636 nets of the clock network carries the CLOCK type,
+yet this one uses M2, M3 and M7. The tree builder's H-tree spans the die
+around the macro row, and its trunks and the balancing script's delay
+buffers share nets across units.
+
+Conclusion
+==========
+
+The clock tree that the flow builds does not meet 350 ps once its wires
+are routed. The next run needs the clock plan of the architecture: one
+horizontal trunk on M6 along the SRAM column middles, fed by a vertical
+trunk on M5 from the clock pin, with a tap buffer in each lane channel and
+in the band, and the tree builder run below the taps only
+(``clock_tree_synthesis -clk_nets``). Its balance must be judged with
+global-route parasitics, not with the M5 and M6 estimate.
+
+Not run
+=======
+
+Detailed routing, extraction, the final stage and sign-off of route-3.
+The trials X1, X2 and F1 were not repaired.

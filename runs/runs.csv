@@ -12,3 +12,4 @@ place-7,2026-12-23,9af7efa and 9dcd509 (A: LANE_REGIONS=0; B: regions),placement
 route-2,2026-12-23,9dcd509,clock tree (stopped in global route),-106.1 (after the tree stage),-2250.1,-144.4 (RSZ-0064),,,,insertion 546.2 ps skew 262.6 ps after balancing; tree buffers moved off SRAM columns to the band; stopped
 cts-3,2026-12-23,9dcd509 + trials E1 to E6 (E5 = d240efc),clock tree trials without repair,,,,,,,E5 insertion 339.4 ps skew 66.6 ps; no regions 322.8 and 68.2 ps; E5 worst clock pin slew at TT 57.2 ps
 route-3,2026-12-23,d240efc,global route repair (stopped),-65.6 (global route parasitics after setup repair),-13580.7,-103.0 (FF; TNS -14.9 ns when stopped),0 (29.35% usage),,12774 (cells after placement),tree balanced to 345.9 ps and 68.8 ps at the tree stage; global-route parasitics gave -521 ps setup and -119 ps hold before repair; stopped
+clock-grt,2026-12-23,d240efc (route-3 4_cts.odb) trials X1 X2 F1,clock tree against global routes (no repair),-985.4 (X1 global routes),,-137.2 (X1 global routes; TNS -76.8 ns),0,,,latest sink 497.9 ps with global routes against 345.9 ps at the tree stage; F1 with the platform clock RC balances to 514.5 ps

@@ -19,15 +19,18 @@ an arc SRAM over a state SRAM, paired and mirrored around shared
 channels), the beam SRAM in the south-west corner, and the signal wiring.
 The logic gathers in the west and centre, towards the link pins and the
 SRAM pins; the south-east quarter holds only spare-cell clusters.
-doc/images/placed.png is place-4's placement. doc/images/congestion.png is
+doc/images/placed.png is route-3's placement (commit d240efc), with one
+region a lane in the lane channels (grey boxes). doc/images/congestion.png is
 the estimated routing demand (RUDY) of route-1's global-route database;
 global routing itself found no overflow (22.6% usage over M2 to M7).
 
 ## Targets and results
 
-The design is not signed off. The full sign-off run on route-1 ended
-SIGNOFF FAIL with 25 checks passed and 3 failed (slack, clocks,
-electrical); the items below say which targets those are.
+The design is not signed off. The last full sign-off run, on route-1,
+ended SIGNOFF FAIL with 25 checks passed and 3 failed (slack, clocks,
+electrical). Runs route-2 and route-3 (lane regions, RTL of commit
+9af7efa) were stopped before detailed routing, so no later sign-off run
+exists. The section after the table gives their figures.
 
 The table below gives each target of the requirements against the latest
 measurement. "route-1" figures come from the sign-off run of
@@ -63,11 +66,27 @@ names the project's own clock report.
 | Coverage | 90% lines and branches | 99.0% lines, 97.2% branches | route-1 sign-off |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 | route-1 sign-off |
 
-The clock balancing script that came after route-1 gives, in the clock
-tree stage on the same placement after timing repair (placement
-parasitics, SS): insertion 316.3 ps, skew 65.9 ps, hold buffers 4.52% of
-cell area, SLVT 2.24%. It has not been routed yet (run cts-2 in
-runs/route-1.rst).
+### Since route-1
+
+The table below gives the figures of the runs after route-1, at SS for
+setup and FF for hold, with each stage's own parasitics.
+
+| Figure | Limit | Measured | Source |
+|---|---|---|---|
+| Setup after placement, lane regions | -45 ps or better | -0.2 ps (TNS -0.3 ps) | route-3 placement, runs/place-7.rst |
+| Failure loop, merge loop after placement | 0 ps or better | -0.0 ps, +2.9 ps | `make loop-report` on route-3's placement |
+| Macro row fit | within the core | 296.01 of 296.51 um | `make loop-report` |
+| Clock tree, tree-stage estimate (clock wires on M5 and M6) | 350 ps, 80 ps | 345.9 ps insertion, 68.8 ps skew | route-3 clock tree stage |
+| Clock tree, global routes | 350 ps | latest sink 497.9 ps | trial X1 on route-3's tree, runs/route-3.rst |
+| Clock pin slew, tree-stage estimate, TT | at most 60 ps | 57.2 ps, 0 of 15,348 pins over | trial E5, runs/cts-3.rst |
+| Setup at global route before and after repair | 0 ps | -521.3 ps, then -65.6 ps | route-3 |
+| Hold at global route, FF | 0 ps | -119.2 ps (3,473 endpoints), -103.0 ps when stopped | route-3 |
+| Mutants, control | 70% | 17 of 20 (85%) | mutants run on 9dcd509 with the bench of de888e6 |
+
+The clock tree meets its limits only under the tree stage's estimate of
+clock wires on M5 and M6. With global routes its latest sink is 150 ps
+later, and hold misses by up to 119 ps. The planned trunk along the SRAM
+column middles is the next work (runs/route-3.rst).
 
 ## RTL freeze
 
@@ -89,50 +108,59 @@ gives the same step issue (8 cycles) and latency (13 cycles).
 
 Closed:
 
-* Specification (doc/spec.rst), design review table with the run that shows
-  each finding (doc/design_review.rst), integration notes.
+* Specification (doc/spec.rst), interface (doc/interface.rst: ports,
+  registers, and every case where two requests meet on one resource),
+  design review table with the run that shows each finding
+  (doc/design_review.rst), integration notes.
 * Bit-exact model, graph compiler, vector generator and 306 model tests.
-* RTL of every unit at full size, `NUM_LANES` = 8, lint clean; frozen.
-* Bench: 12 runs pass; coverage and mutants pass their bars.
+* RTL of every unit at full size, `NUM_LANES` = 8, lint clean.
+* Bench: 12 runs pass (step issue 8, latency 13 cycles); coverage and
+  mutants pass their bars.
 * Constraints for `func` and `shift`; sdc, constrained and exceptions pass
-  on the routed database.
+  on the routed database of route-1.
+* Floorplan with one placement region a lane in its channel
+  (flow/regions.tcl, flow/region_members.tcl before every legalisation).
+  Placement meets -45 ps at SS with regions (-0.2 ps, route-3).
 * Flow from RTL to GDS (route-1): scan chains stitched by location (15 on
   `clk`, 1 on `hclk`), 840 spare gates, clock tree with the SRAMs on the
   register tree, global route without overflow, detailed route without
   violations, fill, GDS. DRC, LVS, routing, IR drop, power, equivalence and
   gate simulation pass at sign-off.
-* Own checks: scan flush of every chain, reset X check, clock report and
-  floorplan check, each shown to fail on a bad input.
+* `make handoff` writes GDS, abstract, timing views at SS and FF, netlist,
+  SPEF and SDC (tried on route-1's database).
+* Own checks: scan flush of every chain, reset X check, clock report,
+  loop report and floorplan check (lane regions included); each check is
+  shown to fail on a bad input.
 
 Open (signoff/pending lists each failing sign-off item with its reason):
 
-* Setup at SS: -139.4 ps. The worst paths run from one lane's `done_seq`
-  to the other lanes' barrier compare and clock-gate enables, across the
-  die without a register; the SRAM read to clock-gate enable in each lane
-  is next (-95.8 ps).
-* Hold at every corner: up to -59.3 ps on scan SI pins in lane 4's input
-  FIFO, where neighbours in a chain sit under different clock gates.
-* Clock tree: insertion 468.1 ps and skew 176.9 ps after routing, clock
-  pin slew up to 290 ps at TT, port register skew 58.3 ps. The balancing
-  script fixes insertion and skew in the clock tree stage (316.3 ps,
-  65.9 ps) but has not been routed; its 80 ps slew bound is above
-  sign-off's 60 ps.
-* Data pin slew: 295 pins over at SS; 5 scan_in ports without a buffer.
-* The ECO stage (`make eco`) repairs setup to -25.9 ps and hold on the
-  routed database (flow extraction) and buffers the scan inputs, but its
-  detailed routing stops on one pin without an access point (DRT-1231, two
-  attempts, runs/route-1.rst). `make signoff`, which judges the ECO
-  variant, therefore does not complete yet.
-* Lane clustering: regions per lane now legalise in 102 to 117 s
-  (runs/place-6.rst) but cost 104 ps or more of setup, because `hash_seed`,
-  `done_seq` and the configuration read pick cross the channel edges
-  without a register. The flow places without regions.
-* Five mutants survive (listed by the mutants check): a lane's busy bit in
-  STATUS.idle, the SRAM enable under scan_en, the commit buffer's offer
-  term, the crossing's request-new condition, and one bit of the
-  configuration access state's reset value. Each needs a better test.
-* Detailed routing of this design takes 1 h 44 min and 41 GB at 8 threads;
-  global routing with its repair 68 min.
+* No sign-off run since route-1. route-2 and route-3 were stopped at the
+  clock tree and at the global-route repair (runs/cts-3.rst,
+  runs/route-3.rst).
+* Clock tree: the balanced tree meets 350 ps and 80 ps only under the tree
+  stage's estimate of clock wires on M5 and M6. With global routes the
+  latest sink is at 497.9 ps and hold misses by up to 119 ps at FF. The
+  trunk of the clock plan (one M6 trunk along the SRAM column middles, an
+  M5 spine from the pin, a tap in each channel) is not built.
+* Setup: the barrier path from the other lanes' `done_seq` to a lane's
+  FIFO count stays the worst path (-65.6 ps at global route in route-3).
+  Route-1's sign-off read -139.4 ps before the RTL change.
+* The ECO (`make eco`) now retries detailed routing on DRT-1231 with the
+  nets around the cell without pin access; it has not run on a routed
+  database since. `make signoff` judges the ECO variant.
+* Soft blockages are not used. Global placement counts a soft blockage
+  over a lane box as fixed area of the region under it and diverges
+  (runs/place-7.rst); the regions keep other units' logic out of the
+  channels instead.
+* Four mutants survive: a lane's busy bit in STATUS.idle, the crossing's
+  capture condition and one bit of the configuration access state's reset
+  value cannot change a port under legal inputs (reasoned, not proved),
+  and the commit buffer's offer term changes `res_type`, `res_last` and
+  `res_data` only while `res_valid` is 0, where the specification gives
+  them no value.
+* Detailed routing of this design takes 1 h 44 min and 41 GB at 8 threads
+  (route-1); the global-route repair of route-3 ran 80 minutes before it
+  was stopped.
 
 ## Cell count and lane count
 
