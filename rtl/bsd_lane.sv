@@ -74,9 +74,8 @@ module bsd_lane
   // --------------------------------------------------------------------------
   // Configuration copies
   // --------------------------------------------------------------------------
-  // The configuration registers lie across the die and are static while the
-  // decoder runs. The lane registers its own copy, so that the wire does not
-  // reach the hash on the failure loop.
+  // The configuration registers lie across the die. The lane registers its
+  // own copy, so that their wires do not reach the hash on the failure loop.
   logic [7:0] lane_seed;
   logic [3:0] lane_walk_limit;
   logic [7:0] lane_scale;
