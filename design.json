@@ -4,6 +4,7 @@
     "rtl/bsd_pkg.sv",
     "rtl/bsd.sv",
     "rtl/bsd_ahb.sv",
+    "rtl/bsd_barrier.sv",
     "rtl/bsd_cdc.sv",
     "rtl/bsd_cfg.sv",
     "rtl/bsd_commit.sv",

@@ -10,6 +10,7 @@ RES_BEAM  = 0
 RES_TOKEN = 1
 RES_TRACE = 2
 
+NUM_LANES  = 6
 STREAMS    = 8
 BEAM       = 8
 BEATS      = 8
@@ -129,7 +130,7 @@ class StepResult:
 # Core clock domain
 # ----------------------------------------------------------------------------
 class Core:
-    def __init__(self, num_lanes=8):
+    def __init__(self, num_lanes=NUM_LANES):
         self.num_lanes = num_lanes
         self.arc = [0] * 256
         self.state = [0] * 256

@@ -6,7 +6,7 @@ import copy
 import random
 
 from model import ahb as registers
-from model.decoder import pack_beat, pack_hyp
+from model.decoder import NUM_LANES, pack_beat, pack_hyp
 from model.graph import compile_graph
 from model.script import Run, beam_of, cand_beats, hyp_records
 from model.traffic import Decoder, contact_graph
@@ -141,6 +141,19 @@ def walks():
         # Last beat walks
         first = [slot for slot, (state, _) in enumerate(hypotheses) if state == deep[0]][0]
         candidates += [(first, rng.choice((X, G)), -rng.randint(1, 30)) for _ in range(8)]
+
+        # Candidate i goes to lane i mod 6, so 60 to 63 end lanes 0 to 3. On
+        # odd steps the last three candidates of lane 4 or lane 5 walk from the
+        # deepest state and every other candidate from 42 on is a blank, so
+        # that this lane finishes the step last.
+        if number % 2 == 1:
+            lane = NUM_LANES - 2 + (number // 2) % 2
+            for index in range(42, 64):
+                parent, token, logprob = candidates[index]
+                if index % NUM_LANES == lane:
+                    candidates[index] = (first, X, logprob)
+                else:
+                    candidates[index] = (parent, 0, logprob)
         run.step(stream, hypotheses, candidates, sou=int(number < 3))
     return finish(run)
 
@@ -217,6 +230,12 @@ def blanks_ties():
     ]
     run.step(0, hypotheses, candidates, sou=1)
 
+    # Ties across dispatch rows: tokens off the graph miss at the root, so
+    # every candidate of a block fuses to the same score and the index decides.
+    for first, second in ((-7, -7), (-9, -7)):
+        candidates = [(0, 0xE00 + index, first if index < 32 else second) for index in range(64)]
+        run.step(1, [(0, 0)], candidates, sou=1)
+
     # Fewer than eight valid
     run.step(1, [(0, 0), (ab, -1)], [(0, A, -3), (1, 0, -3), (0, 0, -2)], sou=1)
 
@@ -227,9 +246,14 @@ def blanks_ties():
     run.step(2, hypotheses, candidates, sou=1)
 
     # Biasing off on stream 3
+    # The link pauses before stream 3's step, so each lane takes its first
+    # candidate in the cycle it arrives, while its compare register still holds
+    # stream 2's bias enable. Lane 4's candidate is a direct hit.
     for stream in (2, 3):
+        if stream == 3:
+            run.link_wait(20)
         run.step(stream, [(0, 0), (graph.state_of([A]), -2)],
-                 [(0, A, -4), (1, B, -4), (1, C, -4), (0, D, -4), (1, X, -4), (0, B, -4)])
+                 [(0, A, -4), (1, B, -4), (1, C, -4), (0, D, -4), (0, C, -4), (0, B, -4), (1, X, -4)])
 
     # End of utterance
     run.step(0, [(graph.state_of([A]), 0), (graph.state_of([B, C]), -1), (0, -2)],

@@ -5,7 +5,7 @@
 module bsd
   import bsd_pkg::*;
 #(
-  parameter int NUM_LANES = 8
+  parameter int NUM_LANES = 6
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -283,13 +283,21 @@ module bsd
   // Lanes
   // --------------------------------------------------------------------------
   logic [NUM_LANES-1:0][SEQ_W-1:0]   done_seq;
+  logic [(1<<SEQ_W)-1:0]             step_open;
   lane_out_t [NUM_LANES-1:0]         lane_result;
   logic [NUM_LANES-1:0]              lane_busy;
 
+  bsd_barrier #(
+    .NUM_LANES (NUM_LANES)
+  ) u_barrier (
+    .clk       (clk),
+    .rst       (rst_core),
+    .done_seq  (done_seq),
+    .step_open (step_open)
+  );
+
   for (genvar i = 0; i < NUM_LANES; i++) begin : g_lane
-    bsd_lane #(
-      .NUM_LANES (NUM_LANES)
-    ) u_lane (
+    bsd_lane u_lane (
       .clk           (clk),
       .rst           (rst_core),
       .scan_en       (scan_en),
@@ -297,7 +305,7 @@ module bsd
       .entry         (lane_entry[i]),
       .pop           (lane_pop[i]),
       .done_seq      (done_seq[i]),
-      .peer_done_seq (done_seq),
+      .step_open     (step_open),
       .hash_seed     (hash_seed),
       .walk_limit    (walk_limit),
       .scale         (scale),

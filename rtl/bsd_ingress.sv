@@ -5,7 +5,7 @@
 module bsd_ingress
   import bsd_pkg::*;
 #(
-  parameter int NUM_LANES = 8
+  parameter int NUM_LANES = 6
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -102,19 +102,39 @@ module bsd_ingress
   logic [SLOTS-1:0][LINK_W-1:0] slot_data;
   logic                         accept;
   logic                         pop;
+  logic [2:0]                   fill;
+  logic [2:0]                   candidate_beats;
+  logic                         eighth_next;
 
   assign accept     = cand_valid & cand_ready;
   assign write_slot = count - 2'(pop);
 
+  // Candidate beats taken since the last hypothesis beat, modulo 8
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      candidate_beats <= '0;
+    end else if (accept) begin
+      candidate_beats <= cand_sop ? 3'd0 : candidate_beats + 3'd1;
+    end
+  end
+
   // A beat may arrive in every cycle that cand_ready was high, so ready
   // counts that beat as taken whether or not it came.
+  assign fill = 3'(count) + 3'(cand_ready) - 3'(pop);
+
+  // A step's eighth candidate beat is taken only while at most one beat is
+  // held ahead of it. Its candidates fill two dispatch rows at 6 lanes, so
+  // at most one row is then left ahead of them, and the step's result comes
+  // within 14 cycles of the beat.
+  assign eighth_next = (candidate_beats == 3'd7) | ((candidate_beats == 3'd6) & cand_ready);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       count      <= '0;
       cand_ready <= 1'b0;
     end else begin
       count      <= count - 2'(pop) + 2'(accept);
-      cand_ready <= (3'(count) + 3'(cand_ready) - 3'(pop)) < 3'(SLOTS);
+      cand_ready <= fill < (eighth_next ? 3'(SLOTS - 1) : 3'(SLOTS));
     end
   end
 

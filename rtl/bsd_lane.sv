@@ -4,9 +4,7 @@
 
 module bsd_lane
   import bsd_pkg::*;
-#(
-  parameter int NUM_LANES = 8
-) (
+(
   input  logic                 clk,
   input  logic                 rst,            // synchronous, active high
   input  logic                 scan_en,
@@ -18,7 +16,7 @@ module bsd_lane
 
   // step barrier
   output logic [SEQ_W-1:0]     done_seq,       // registered, seq of the last finished step
-  input  logic [NUM_LANES-1:0][SEQ_W-1:0] peer_done_seq,
+  input  logic [(1<<SEQ_W)-1:0] step_open,     // registered by the collector, bit s: step s may start
 
   // configuration (static while run)
   input  logic [7:0]           hash_seed,
@@ -126,21 +124,10 @@ module bsd_lane
   // --------------------------------------------------------------------------
   // Issue (cycle 2)
   // --------------------------------------------------------------------------
-  // Step barrier: every lane has finished step seq-1. The peer registers sit
-  // across the die, so only a two-bit compare and an AND tree follow them.
-  logic [SEQ_W-1:0]     head_seq_previous;
-  logic [NUM_LANES-1:0] peer_ready;
-  logic                 barrier_open;
+  // Step barrier: every lane has finished step seq-1
+  logic barrier_open;
 
-  assign head_seq_previous = head.seq - 2'd1;
-
-  always_comb begin
-    for (int lane = 0; lane < NUM_LANES; lane++) begin
-      peer_ready[lane] = (peer_done_seq[lane] == head.seq) | (peer_done_seq[lane] == head_seq_previous);
-    end
-  end
-
-  assign barrier_open = &peer_ready;
+  assign barrier_open = step_open[head.seq];
 
   // Entry kinds
   logic head_candidate;

@@ -5,7 +5,7 @@
 module bsd_sorter
   import bsd_pkg::*;
 #(
-  parameter int NUM_LANES = 8
+  parameter int NUM_LANES = 6
 ) (
   input  logic                 clk,
   input  logic                 rst,

@@ -82,8 +82,16 @@ load_ff = 8
 # Throughput and latency, from the bench's workload run on its failure-free steps.
 [[goal]]
 figure = "bench_step_issue_cycles"     # FIGURE step_issue_cycles: cycles to issue a step's 64 candidates
-max = 8
+max = 11                               # ceil(64 / NUM_LANES) at NUM_LANES = 6, the count nearest 50,000 cells
 
 [[goal]]
 figure = "bench_step_latency_cycles"   # FIGURE step_latency_cycles: last candidate accepted to new beam valid
 max = 14
+
+# Outline, fixed at RTL freeze: 53% starting utilisation at 3:2 width to height.
+# A synthesis at NUM_LANES = 6 gave 9,217.0 um2 of cells and 15 SRAMs of 15,810.4 um2:
+# core 266.2 x 177.4 um, die 270.5 x 181.7 um (49,151 um2) with a 2.16 um margin;
+# the bound allows 2% for the RTL changes that closure calls for.
+[[goal]]
+figure = "die_area_um2"
+max = 50100

@@ -24,6 +24,7 @@ module bsd_tb;
   localparam int RELEASE_MARGIN = 8;        // hclk edges after rst_n rises with the response free
   localparam int DRAIN_CYCLES   = 64;       // clk cycles that catch stray beats at the end
   localparam int SCAN_QUIET     = 4;        // clk cycles after scan_en falls before the ports are judged
+  localparam int LATENCY_BOUND  = 14;       // clk cycles from a measured step's eighth candidate beat to its BEAM beat
   localparam real HCLK_HALF_NS  = 1.25;
   localparam real HCLK_PHASE_NS = 0.373;
 
@@ -1145,6 +1146,9 @@ module bsd_tb;
           if (clk_cycle - step_edge[beams_seen] > latency_max) begin
             latency_max = clk_cycle - step_edge[beams_seen];
           end
+          assert (clk_cycle - step_edge[beams_seen] <= LATENCY_BOUND)
+            else fail($sformatf("step %0d: BEAM beat %0d clk cycles after the edge that accepted its eighth candidate beat, at most %0d",
+                                beams_seen, clk_cycle - step_edge[beams_seen], LATENCY_BOUND));
         end
         beams_seen++;
       end

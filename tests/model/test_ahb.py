@@ -6,11 +6,11 @@ import pytest
 
 from model import ahb as registers
 from model.ahb import Ahb
-from model.decoder import Core
+from model.decoder import NUM_LANES, Core
 
 RESETS = {
     registers.CONTROL: 0, registers.STATUS: 1, registers.SCALE: 0x10, registers.WALK_LIMIT: 0xF,
-    registers.HASH_SEED: 0, registers.BIAS_EN: 0xFF, registers.LANE_SEL: 0, registers.PARAM: 8,
+    registers.HASH_SEED: 0, registers.BIAS_EN: 0xFF, registers.LANE_SEL: 0, registers.PARAM: NUM_LANES,
     registers.STEP_COUNT: 0, registers.HOP_COUNT: 0, registers.LIMIT_COUNT: 0,
 }
 
@@ -59,7 +59,7 @@ def test_errors(case, bad):
     elif case == "unaligned":
         okay = bus.write(registers.SCALE + 1, 0)
     elif case == "lane_sel":
-        bus.write(registers.LANE_SEL, 8)
+        bus.write(registers.LANE_SEL, NUM_LANES)
         okay = bus.read(registers.arc_address(0, 0))[0]
     else:
         bus.write(registers.CONTROL, 1)
