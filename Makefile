@@ -41,13 +41,15 @@ SYNTH_INPUTS     = $(VERILOG_FILES) $(SDC_FILE) flow/config.mk flow/synth.tcl fl
 FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(WORK_HOME)/outline.mk $(SDC_FILE) flow/config.mk \
                    flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl
 REGION_INPUTS    = flow/region_legalise.tcl flow/region_members.tcl
-GLOBAL_INPUTS    = $(RESULTS)/2_floorplan.odb flow/config.mk flow/place_pre.tcl flow/regions.tcl \
-                   flow/after_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/check_place.tcl
+RC_INPUTS        = flow/wire_rc.tcl flow/wire_rc_fit.tcl
+GLOBAL_INPUTS    = $(RESULTS)/2_floorplan.odb flow/config.mk flow/place_pre.tcl flow/regions.tcl flow/place_density.tcl \
+                   flow/after_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/check_place.tcl \
+                   $(RC_INPUTS)
 PLACE_INPUTS     = $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/repair_place.tcl flow/report_place.tcl \
-                   $(REGION_INPUTS)
+                   $(REGION_INPUTS) $(RC_INPUTS)
 CTS_INPUTS       = $(RESULTS)/3_place.odb flow/config.mk flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl \
-                   flow/clock_balance.tcl $(REGION_INPUTS) $(SDC_FILE)
-ROUTE_INPUTS     = $(RESULTS)/4_cts.odb flow/config.mk flow/route_pre.tcl $(REGION_INPUTS)
+                   flow/clock_balance.tcl flow/route_layers.tcl $(REGION_INPUTS) $(RC_INPUTS) $(SDC_FILE)
+ROUTE_INPUTS     = $(RESULTS)/4_cts.odb flow/config.mk flow/route_pre.tcl flow/route_layers.tcl $(REGION_INPUTS)
 FINAL_INPUTS     = $(RESULTS)/5_route.odb flow/config.mk flow/layer_rc.tcl flow/net_names.tcl
 
 # A stage runs again only when the content of its inputs changes. Its stamp
@@ -196,6 +198,18 @@ handoff: final
 loop-report: place
 	LOOP_ODB=$(RESULTS)/3_place.odb LOOP_OUT=$(REPORTS)/3_loops.rpt \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/loop_report.tcl
+
+# ----------------------------------------------------------------------------
+# Signal wire RC fit
+# ----------------------------------------------------------------------------
+# The placement estimate's signal RC fitted to a trial global route of the
+# placed database (flow/rc_fit.tcl). Writes flow/wire_rc_fit.tcl, committed, and the
+# net-by-net comparison into the reports. rc-fit is run by hand, not by the stages.
+.PHONY: rc-fit
+
+rc-fit: place
+	RC_FIT_ODB=$(RESULTS)/3_place.odb RC_FIT_OUT=flow/wire_rc_fit.tcl RC_FIT_REPORT=$(REPORTS)/rc_fit_nets.txt \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/rc_fit.tcl | tee $(LOGS)/rc_fit.log
 
 # ----------------------------------------------------------------------------
 # Netlist simulations

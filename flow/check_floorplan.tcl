@@ -216,8 +216,11 @@ foreach inst [concat [dict values $arc_rams] [dict values $state_rams] $others] 
 }
 
 set macro_count [expr {[dict size $arc_rams] + [dict size $state_rams] + [llength $others]}]
-verdict macros [expr {![llength $faults] && $macro_count == 19}] \
-  "$macro_count macros (target 19), [dict size $arc_rams] lanes; [llength $faults] faults [lrange $faults 0 4]"
+# The block is built with NUM_LANES = 6: 2 SRAMs a lane and 3 in the commit.
+set lane_target  6
+set macro_target [expr {2 * $lane_target + 3}]
+verdict macros [expr {![llength $faults] && $macro_count == $macro_target && [dict size $arc_rams] == $lane_target}] \
+  "$macro_count macros (target $macro_target), [dict size $arc_rams] lanes (target $lane_target); [llength $faults] faults [lrange $faults 0 4]"
 
 # ----------------------------------------------------------------------------
 # Keep-outs
@@ -306,6 +309,65 @@ foreach lane [lsort -integer [dict keys $arc_rams]] {
 }
 verdict regions [expr {[dict size $lane_groups] == [dict size $arc_rams] && [dict size $arc_rams] > 0 && ![llength $region_faults]}] \
   "[dict size $lane_groups] lane regions for [dict size $arc_rams] lanes, $unjoined lane cells not yet in a group; [llength $region_faults] faults [lrange $region_faults 0 3]"
+
+# ----------------------------------------------------------------------------
+# Sorter region
+# ----------------------------------------------------------------------------
+# One box in the band, under the lane regions, its centre within 10 um of
+# the middle of the lane row, holding every sorter and barrier-collector
+# cell that global placement put in a group.
+set sorter_faults {}
+set sorter_group  [$block findGroup sorter]
+set lane_bottom   [$core yMax]
+set row_xmin      ""
+set row_xmax      ""
+dict for {lane group} $lane_groups {
+  set lane_box    [lindex [[$group getRegion] getBoundaries] 0]
+  set lane_bottom [expr {min($lane_bottom, [$lane_box yMin])}]
+}
+dict for {lane arc} $arc_rams {
+  set arc_box  [$arc getBBox]
+  set row_xmin [expr {$row_xmin eq "" ? [$arc_box xMin] : min($row_xmin, [$arc_box xMin])}]
+  set row_xmax [expr {$row_xmax eq "" ? [$arc_box xMax] : max($row_xmax, [$arc_box xMax])}]
+}
+if { $sorter_group eq "NULL" } {
+  lappend sorter_faults "no sorter region"
+} else {
+  set boxes [[$sorter_group getRegion] getBoundaries]
+  if { [llength $boxes] != 1 } {
+    lappend sorter_faults "sorter region has [llength $boxes] boxes"
+  } else {
+    set box [lindex $boxes 0]
+    set centre_gap [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - ($row_xmin + $row_xmax) / 2.0)}]
+    if { $centre_gap > 10 * $dbu } {
+      lappend sorter_faults [format "centre %.1f um off the lane row's middle" [um $centre_gap]]
+    }
+    if { [$box yMax] > $lane_bottom } {
+      lappend sorter_faults "box reaches into the lane regions"
+    }
+    set outside 0
+    set members 0
+    foreach inst [$sorter_group getInsts] {
+      incr members
+      set name [$inst getName]
+      if { ![string match u_sorter/* $name] && ![string match u_barrier/* $name] && [regexp {(^|[^\\])/} $name] } {
+        lappend sorter_faults "$name is not a sorter or collector cell"
+      }
+      lassign [$inst getLocation] x y
+      if { $x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax] } {
+        incr outside
+      }
+    }
+    if { $members == 0 } {
+      lappend sorter_faults "sorter region has no members"
+    }
+    if { $outside > 0 } {
+      lappend sorter_faults "$outside members outside the box"
+    }
+  }
+}
+verdict sorter_region [expr {![llength $sorter_faults]}] \
+  "[llength $sorter_faults] faults [lrange $sorter_faults 0 3]"
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -5,7 +5,8 @@
 # The flow sources this file inside a proc, and the procs below share
 # these settings and results.
 global db balance_clock delay_cells slew_limit clock_source edited_nets sink_pins \
-  removed_cells balance_count window_low window_high fit_margin shortest_delay
+  removed_cells balance_count window_low window_high fit_margin shortest_delay \
+  balance_parasitics
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -273,11 +274,40 @@ proc take_out { inst buffers } {
 }
 
 # ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# With balance_parasitics set to global_route, every net is routed globally
+# once, and the arrivals come from the parasitics of those routes. After
+# each round of edits the changed nets are routed again incrementally. A
+# net edited since the last round has its placement estimate meanwhile.
+if { ![info exists balance_parasitics] } {
+  set balance_parasitics placement
+}
+
+proc refresh_parasitics {} {
+  if { $::balance_parasitics eq "global_route" } {
+    global_route -end_incremental
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+  set ::edited_nets [dict create]
+}
+
+# ----------------------------------------------------------------------------
 # Starting point
 # ----------------------------------------------------------------------------
 set removed_cells [dict create]
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if { $balance_parasitics eq "global_route" } {
+  global_route -congestion_iterations 30
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+utl::info FLW 966 "Clock balance on $balance_parasitics parasitics."
 set network        [clock_network $balance_clock]
 set original_sinks [dict get $network sinks]
 set before         [sink_arrivals $network]
@@ -423,7 +453,7 @@ foreach gate $gates {
 set text [lmap name [lsort [dict keys $gate_sizes]] {format "%s %d" $name [dict get $gate_sizes $name]}]
 utl::info FLW 966 "[llength $bypassed] buffers bypassed below [llength $gates] clock gates; gates now [join $text {, }]."
 
-estimate_parasitics -placement
+refresh_parasitics
 set network [clock_network $balance_clock]
 lassign [summary [sink_arrivals $network] "gated branches"] early late
 
@@ -535,7 +565,7 @@ foreach pass {1 2 3} {
     break
   }
   set chains [dict merge $chains [step_chains $steps]]
-  estimate_parasitics -placement
+  refresh_parasitics
   set network [clock_network $balance_clock]
   summary [sink_arrivals $network] "delay pass $pass"
 }
@@ -593,8 +623,14 @@ foreach {label counts} [list added $added removed $removed_cells] {
   set text [lmap name [lsort [dict keys $counts]] {format "%s %d" $name [dict get $counts $name]}]
   utl::info FLW 966 "Cells $label: [tcl::mathop::+ 0 {*}[dict values $counts]] ([join $text {, }])."
 }
-if { $late > $insertion_limit || $late - $early > $skew_limit } {
-  utl::warn FLW 969 [format "Clock balance: insertion %.1f ps, skew %.1f ps, limits %d and %d ps." \
-    $late [expr {$late - $early}] $insertion_limit $skew_limit]
+if { $balance_parasitics eq "global_route" } {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
 }
 utl::info FLW 966 [format "Clock balance took %.1f s." [expr {([clock milliseconds] - $balance_start) / 1000.0}]]
+
+# A tree that misses either limit stops the flow.
+if { $late > $insertion_limit || $late - $early > $skew_limit } {
+  utl::error FLW 969 [format "Clock balance: insertion %.1f ps, skew %.1f ps, limits %d and %d ps." \
+    $late [expr {$late - $early}] $insertion_limit $skew_limit]
+}

@@ -69,9 +69,19 @@ set ::clock_tree_built 1
 read_sdc $project/constraints/bsd.sdc
 set_propagated_clock [all_clocks]
 
+set global_routes [expr {[info exists ::env(CLOCK_GLOBAL_ROUTE)] && $::env(CLOCK_GLOBAL_ROUTE) eq "1"}]
 if { $spef ne "" } {
   read_spef $spef
   set parasitics "read_spef [file normalize $spef]"
+} elseif { $global_routes } {
+  # A trial global route of every net, with the flow's layers and the
+  # platform's layer adjustment, and the parasitics of its routes.
+  source $platform/setRC.tcl
+  set_global_routing_layer_adjustment M2-M7 0.25
+  source $project/flow/route_layers.tcl
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
+  set parasitics "estimate_parasitics -global_routing on a trial global route, platform layer RC"
 } else {
   # Clock wires as the tree was built: trunks on M5 and M6.
   source $platform/setRC.tcl
@@ -381,6 +391,55 @@ if { $slvt_pct > $slvt_limit_pct } {
 # ----------------------------------------------------------------------------
 # clock_figures.txt
 # ----------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
+# Clock nets by wire delay
+# ----------------------------------------------------------------------------
+# Each clock net's wire delay: its latest load pin against its driver pin,
+# late rising arrivals. The 40 slowest go to clock_nets.txt with their
+# loads and the half perimeter of their pins' box.
+set net_rows {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver ""
+  set loads  {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { $driver eq "" || [llength $loads] == 0 } {
+    continue
+  }
+  set driver_arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+  if { $driver_arrival eq "" } {
+    continue
+  }
+  set latest $driver_arrival
+  set box    [$net getTermBBox]
+  foreach iterm $loads {
+    set value [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    if { $value ne "" && $value > $latest } {
+      set latest $value
+    }
+  }
+  set hpwl [expr {([$box dx] + [$box dy]) / double([$block getDefUnits])}]
+  lappend net_rows [list [expr {$latest - $driver_arrival}] [$net getName] [llength $loads] $hpwl \
+    [[[$driver getInst] getMaster] getName]]
+}
+set net_file [open $::env(CLOCK_OUT)/clock_nets.txt w]
+puts $net_file "# Clock nets by wire delay (latest load pin minus driver pin, late rise, ps)"
+puts $net_file "# Parasitics: $parasitics"
+puts $net_file [format "%-10s %-40s %6s %9s %s" wire_ps net loads hpwl_um driver]
+foreach row [lrange [lsort -real -decreasing -index 0 $net_rows] 0 39] {
+  lassign $row delay name count hpwl master
+  puts $net_file [format "%-10.1f %-40s %6d %9.1f %s" $delay $name $count $hpwl $master]
+}
+close $net_file
+
 set figures [open $::env(CLOCK_OUT)/clock_figures.txt w]
 puts $figures [format "%-26s %8.1f ps" insertion_ps $insertion]
 puts $figures [format "%-26s %8d ps" insertion_limit_ps $insertion_limit_ps]

@@ -73,9 +73,17 @@ export MACRO_ROWS_HALO_Y = 1.08
 # ----------------------------------------------------------------------------
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Stock density for the first placement (IO pins); the main global
+# placement takes its density from the band's fill (flow/place_density.tcl).
 export PLACE_DENSITY          = 0.60
+export PRE_GLOBAL_PLACE_TCL   = $(PROJECT_DIR)/flow/place_density.tcl
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/after_global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/repair_place.tcl
+# Resizing estimates signal wires with the RC fitted to global route.
+export PRE_RESIZE_TCL         = $(PROJECT_DIR)/flow/wire_rc.tcl
+# Setup margin of the placement repair for the skew and clock transition
+# that the tree brings (ps)
+export PLACE_SETUP_MARGIN     = 20
 
 # One placement region per lane (flow/regions.tcl) from global placement on,
 # members renewed before every legalisation (flow/region_legalise.tcl)

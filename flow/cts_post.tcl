@@ -118,16 +118,59 @@ foreach entry $::sram_clock_pins {
 }
 
 # ----------------------------------------------------------------------------
-# Timing repair on the built tree
+# Trunk wires
+# ----------------------------------------------------------------------------
+# A clock net that drives only tree cells (buffers, inverters and clock
+# gates) is a trunk or branch; leaf nets drive registers and SRAMs. Trunks
+# get double width and double spacing on M4 to M7, which halves their
+# resistance and keeps neighbours' coupling off them.
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+set trunk_count 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set loads 0
+  set trunk 1
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    incr loads
+    if { ![regexp {^(BUF|INV|CKINV|ICG)} [[[$iterm getInst] getMaster] getName]] } {
+      set trunk 0
+      break
+    }
+  }
+  if { $trunk && $loads > 0 } {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_count
+  }
+}
+utl::info FLW 1024 "Clock trunk rule on $trunk_count nets."
+
+# ----------------------------------------------------------------------------
+# Balance on global routes
 # ----------------------------------------------------------------------------
 # The tree builder's delay chains and gated branches leave 130 ps of skew;
-# the balancing script brings the tree to the plan's limits.
+# the balancing script brings the tree to the plan's limits. It times the
+# tree on a trial global route of every net (the flow's layers and the
+# platform's layer adjustment), so that the limits hold for the routes
+# and not only for the wire estimate the tree was built on.
+set_global_routing_layer_adjustment M2-M7 0.25
+source [file join [file dirname [info script]] route_layers.tcl]
+set ::balance_parasitics [expr {[info exists ::env(CTS_BALANCE_PARASITICS)] ? $::env(CTS_BALANCE_PARASITICS) : "global_route"}]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 # The port budgets follow the tree's mean arrival, so the constraints are
 # read again now.
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. constraints bsd.sdc]
+# Repair on the placement estimate with the signal RC fitted to global
+# route. Repair on the trial route's parasitics stopped with EST-0104
+# (inconsistent parasitics state) after the incremental routes of the
+# balance (runs/cts-4.rst).
+source [file join [file dirname [info script]] wire_rc.tcl]
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold

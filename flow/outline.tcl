@@ -28,15 +28,18 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Core, fixed at RTL freeze
 # ----------------------------------------------------------------------------
-# The synthesis of commit c8be616 gave 10,955.8 um2 of cells and 20,023.9 um2
-# of SRAM. At 53% utilisation and 3:2 width to height that made a core of
-# 732 rows of 0.270 um by 5,491 sites of 0.054 um. The outline stays there
-# after later RTL changes, and the utilisation below is the new one.
+# RTL freeze at NUM_LANES = 6: the flow's synthesis of commit ef68b35 with
+# NUM_LANES = 6 gave 9,217.0 um2 of cells and 15 SRAMs of 15,810.4 um2.
+# At 53% utilisation and 3:2 width to height that makes a core of 657 rows
+# of 0.270 um by 4,929 sites of 0.054 um (266.166 x 177.390 um), and a die
+# of 270.486 x 181.710 um (49,150 um2) with the 2.160 um margin. The outline
+# stays there after later RTL changes, and the utilisation below is the
+# new one.
 set row_height  0.270
 set site_width  0.054
 set margin      2.160
-set rows        732
-set sites       5491
+set rows        657
+set sites       4929
 set height      [expr {$rows * $row_height}]
 set width       [expr {$sites * $site_width}]
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# region_members.tcl : lane members renewed, other cells off the regions
+# region_members.tcl : lane and sorter members renewed, other cells off the regions
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -24,12 +24,15 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if { ![regexp {^g_lane\\?\[(\d+)\\?\]} $name -> lane] || ![dict exists $groups lane$lane] } {
+  if { [regexp {^g_lane\\?\[(\d+)\\?\]} $name -> lane] && [dict exists $groups lane$lane] } {
+    [dict get $groups lane$lane] addInst $inst
+    incr added
+  } elseif { ([string match u_sorter/* $name] || [string match u_barrier/* $name]) && [dict exists $groups sorter] } {
+    [dict get $groups sorter] addInst $inst
+    incr added
+  } else {
     lappend others $inst
-    continue
   }
-  [dict get $groups lane$lane] addInst $inst
-  incr added
 }
 
 # ----------------------------------------------------------------------------

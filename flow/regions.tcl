@@ -147,3 +147,52 @@ foreach lane $lanes {
   make_region lane$lane [dict get $lane_cells lane$lane] [dict get $lane_area lane$lane] \
     $xmin $lane_bottom $xmax [$core yMax]
 }
+
+# ----------------------------------------------------------------------------
+# Sorter
+# ----------------------------------------------------------------------------
+# The sorter takes every lane's results and hands the survivors to the
+# commit in the west; the step-barrier collector takes every lane's step
+# number and returns the open steps to all lanes. Both share one region. Its region spans the band under the middle of the
+# lane row, so that no lane is farther from it than half the row, and
+# the commit and its result pins lie west of it.
+set sorter_cells {}
+set sorter_area  0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![string match CORE* [$master getType]] || [$inst isFixed] } {
+    continue
+  }
+  if { [string match u_sorter/* [$inst getName]] || [string match u_barrier/* [$inst getName]] } {
+    lappend sorter_cells $inst
+    incr sorter_area [expr {[$master getWidth] * [$master getHeight]}]
+  }
+}
+if { [llength $sorter_cells] == 0 } {
+  utl::error FLW 1021 "No sorter cells (u_sorter/*) for the sorter region."
+}
+
+set row_xmin ""
+set row_xmax ""
+foreach lane $lanes {
+  foreach ram [list [dict get $arc_rams $lane] [dict get $state_rams $lane]] {
+    set box [$ram getBBox]
+    set row_xmin [expr {$row_xmin eq "" ? [$box xMin] : min($row_xmin, [$box xMin])}]
+    set row_xmax [expr {$row_xmax eq "" ? [$box xMax] : max($row_xmax, [$box xMax])}]
+  }
+}
+# The sorter's merge loop (+2.9 ps at route-3's placement) needs the sorter
+# compact: at the region fill of the lanes it placed at 0.0 ps; in a box
+# sized for 0.36 fill its repair stalled at -54 ps on u_sorter/best (both
+# at 6 lanes, runs/place-8.rst).
+set sorter_fill   $fill_target
+set sorter_top    $lane_bottom
+set sorter_bottom $grid_y
+set sorter_height [expr {$sorter_top - $sorter_bottom}]
+set sorter_width  [expr {$growth * $sorter_area / $sorter_fill / double($sorter_height)}]
+set sorter_centre [expr {($row_xmin + $row_xmax) / 2.0}]
+set sorter_xmin   [expr {$grid_x + int(($sorter_centre - $sorter_width / 2.0 - $grid_x) / $site_width) * $site_width}]
+set sorter_xmax   [expr {$grid_x + int(($sorter_centre + $sorter_width / 2.0 - $grid_x) / $site_width + 1) * $site_width}]
+set sorter_xmin   [expr {max($sorter_xmin, [$core xMin])}]
+set sorter_xmax   [expr {min($sorter_xmax, [$core xMax])}]
+make_region sorter $sorter_cells $sorter_area $sorter_xmin $sorter_bottom $sorter_xmax $sorter_top
