@@ -6,10 +6,12 @@
 Design review
 =============
 
-The plan was reviewed twice before RTL. Each finding below gives the failing
-case, its severity, the fix taken into the specification, and the bench run,
-assertion or flow run that shows it. A row stays open until that test exists
-and passes; the status column says where each one stands.
+The plan was reviewed twice before RTL. The scripts and records of the
+landed flow were read once more before closure. Each finding below gives
+the failing case, its severity, the fix taken into the specification or
+the flow, and the bench run, assertion or flow run that shows it. A row
+stays open until that test exists and passes; the status column says where
+each one stands.
 
 1. First review
 ===============
@@ -88,7 +90,8 @@ ordinary operation, limits and errors, and the budgets.
      - High
      - Two-cycle group sort; merge by position from thermometer codes.
      - Placed slack of the merge loop at SS (``make loop-report``, +2.9 ps
-       on route-3's placement); bench step latency figure (13 cycles).
+       on route-3's placement, 8 lanes); bench step latency figure (13
+       cycles at 8 lanes, 13 cycles at 6 lanes, commit 1084540).
    * - DR-10
      - The lane-count rule did not fit the macro row at 9 lanes, and the
        failure loop took the SRAM's typical delay without derate.
@@ -96,8 +99,10 @@ ordinary operation, limits and errors, and the budgets.
      - The floorplan is derived again for the chosen lane count; the failure
        loop is budgeted at 240 ps of SRAM clock-to-output.
      - Floorplan run and ``make loop-report`` (macro row 296.01 of 296.51
-       um); placed slack of the failure loop at SS (-0.0 ps on route-3's
-       placement, 240 ps SRAM clock-to-output with the 10% derate).
+       um at 8 lanes; 225.76 of 266.17 um at 6 lanes, floorplan log FLW-0903
+       of 5d52de1); placed slack of the failure loop at SS
+       (-0.0 ps on route-3's placement, 8 lanes, 240 ps SRAM
+       clock-to-output with the 10% derate).
 
 2. Second review
 ================
@@ -161,3 +166,163 @@ held for the plan; the specification now carries the fixes.
      - On an end-of-utterance step the delta subtracts u of the new state
        (dst_u in the arc's spare bits; a blank reads its state record).
      - Bench run ``names``; model test of the end-of-utterance case.
+
+3. Review of the landed flow
+============================
+
+The third review read the flow scripts, the run records and the layout
+pictures of route-1's sign-off, route-3, cts-3 and place-7. It ran one
+synthesis, the flow's own on commit ef68b35 with ``NUM_LANES`` = 6 (PD-1).
+Each row below is open until the run in its last column exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - PD-1
+     - The lane count was not set by the sizing rule (requirements, sections
+       Scope and Function: about 50,000 cells, 6 to 10 lanes after trial
+       synthesis). The synthesis of commit 9af7efa at 8 lanes gives 78,847
+       cells. The review's synthesis of commit ef68b35 at 6 lanes gives
+       68,158 cells, 9,217.0 um2 of cells and 15 SRAMs of 15,810.4 um2,
+       nearer 50,000. The statement that 6 lanes would still be near 80,000
+       cells had no run behind it.
+     - High
+     - ``NUM_LANES`` = 6. Step issue at most 11 cycles (ceil(64 / 6)).
+       Step latency stays at most 14 cycles from the edge that accepts the
+       eighth candidate beat, with the admission rule of the specification,
+       section 3.4, for that beat's two dispatch rows. Specification,
+       interface, model, vectors, review table and integration notes at 6
+       lanes. RTL freeze again, with the outline and the die-area limit
+       from the 6-lane synthesis.
+     - Closed. The flow's synthesis of ef68b35 with NUM_LANES set to 6, 7
+       and 8: 68,158, 75,996 and 78,847 cells (README, cells by unit).
+       Bench on 1084540 (signoff --only lock,design,bench,coverage,mutants):
+       step issue 11 cycles, step latency 13 cycles, twelve runs pass; the
+       bench asserts at most 14 cycles on every marked failure-free step,
+       and fails with a bound of 12. RTL freeze on 1084540: 9,220.1 um2 of
+       cells, 15 SRAMs of 15,810.4 um2, core 266.166 x 177.390 um at 53.0%.
+   * - PD-2
+     - Placement estimates did not predict global route. Run route-3 read
+       -0.2 ps at placement, -37.4 ps after the clock tree and -521.3 ps at
+       global route (runs/route-3.rst). Placement repair closes on the
+       platform's single signal RC, with ideal clocks, no clock transition
+       and no margin. Lane nets detour on M2 and M3 through route-3's
+       9.78 um lane regions.
+     - High
+     - Signal wire RC fitted by layer to global-route extraction, from
+       estimated against extracted delay on a sample of nets. Placement
+       repair with margin for the skew budget and the clock transition
+       still to come, and repair again on a trial global route before the
+       clock tree.
+     - Open. runs/place-8.rst: 2,778 sampled nets, placed against trial
+       global route (capacitance x1.18, wire delay x1.10); fitted R 48.6
+       ohm/um, C 0.2046 fF/um, with 20 ps of placement margin. Trial global
+       route after placement: -88.3 ps before the fit, -23.9 ps after it
+       (placed figure +19.4 ps, 43 ps apart, about 5% of the period). Run
+       route-4 (commit 5d52de1): -2.19 ps after the tree's repair,
+       -82.0 ps at global route before repair (runs/cts-4.rst). The 10%
+       goal is not met; repair on a trial global route inside the tree
+       stage stopped with EST-0104 and is not in the flow.
+   * - PD-3
+     - The clock tree is balanced on clock RC averaged over M5 and M6
+       without vias, but its nets route on M4 to M6 and its leaves on M2
+       and M3. The non-default rule is on the root net only, trunk
+       repeaters have no layer plan, and a tree that misses its limits only
+       warns (FLW-969). Run route-3: 345.9 ps insertion at the tree stage,
+       497.9 ps latest sink at global route, hold from -4.2 ps to
+       -119.2 ps, trunk net24085 286 um long on M2 to M7
+       (runs/route-3.rst). The tree settings state that SLVT takes about
+       40 ps off the insertion delay, with no run behind it.
+     - High
+     - A spine on the upper signal layers from the clock pin at the
+       centre of the south edge, with a double-width, double-spacing rule;
+       a trunk along the macro row's pin line; one tap buffer a lane
+       channel; the tree builder only below the taps. Trunk and tap nets
+       get their layers and rule. The clock nets are global-routed inside
+       the tree stage and balanced on those parasitics. A tree that misses
+       350 ps or 80 ps stops the flow. The SLVT figure is measured or
+       removed.
+     - Open. Built: the trunk rule (double width and spacing, M4 to M7,
+       420 nets), balance on the parasitics of a trial global route inside
+       the tree stage, and the stop on a miss (runs/cts-4.rst: 345.9 ps,
+       64.2 ps on those parasitics; 361.4 ps and 80.0 ps in the clock
+       report on a trial route after the repair). Not built: the spine
+       from the pin, the trunk along the pin line and a tap a channel.
+       The routed figures are in the README (run route-4). The SLVT
+       statement is removed from the tree settings; it was not measured.
+   * - PD-4
+     - The link pins, the register column, the backpointer pair and the
+       beam SRAM are all in the west, and the lanes run 277 um east. No
+       region places the sorter at the centre that the specification,
+       section 11, gives it. The band logic packs into the west at the
+       stock placement density, and route-1's south-east quarter is empty.
+       The worst paths are lane-to-lane barrier paths, because every lane's
+       ``done_seq`` reaches every other lane in one cycle: -139.4 ps at
+       route-1's sign-off (runs/route-1.rst), -985.4 ps before repair in
+       route-3 (runs/route-3.rst). signoff/pending gives route-3 -65.6 ps
+       on the barrier path to ``fifo_count``, and runs/route-3.rst names no
+       such endpoint.
+     - High
+     - In the 6-lane outline, the sorter and a barrier collector in a
+       region under the middle of the lane row, and the commit unit between
+       it and the result pins. The barrier is pipelined through the
+       collector without a change to the issue and latency figures.
+       Placement density from the band's own fill. Every figure in
+       signoff/pending and the README names the record that holds it.
+     - Open. Built: the sorter region under the lane row's middle, the
+       barrier collector in it (rtl/bsd_barrier.sv, commit 1084540), the
+       band density from its fill (0.55, floor of the densest region), and
+       the floorplan check's sorter item, which fails on a placement
+       without it. Bench: issue 11, latency 13 cycles, sorter assertions
+       in; the collector costs one cycle a step at full rate (workload
+       step period 13 cycles against 12). Placed picture
+       (doc/images/placed.png, runs/place-8.rst): the band east of the
+       sorter region, under lanes 4 and 5, holds little logic.
+   * - PD-5
+     - Scan chains are west-to-east strips stitched after global
+       placement, blind to clock gates. Chain neighbours sit on different
+       gated branches, so each SI pin is a hold path across real skew.
+       Run route-1: hold -59.3 ps at FF on
+       ``g_lane[4].u_lane/fifo[3][0]`` SI (runs/route-1.rst). Run route-3:
+       ``u_cfg/staging[61]`` SI at -99.4 ps with global routes, and
+       -103.0 ps after 61 minutes of repair (runs/route-3.rst).
+     - High
+     - Chains stitched again after the clock tree. Segments under one
+       clock gate or leaf buffer, ordered by clock arrival, with lengths
+       still balanced, 15 chains on ``clk`` and 1 on ``hclk``.
+     - Open. Hold at FF and SS in both modes at sign-off; ``make
+       scan-flush`` passes on the new netlist and ``make scan-flush-bad``
+       still fails on a broken chain.
+   * - PD-6
+     - DRT-1231 on ``u_cfg/staging[76]`` SE stopped both ECO attempts on
+       route-1, although the flop did not move and the second attempt
+       routed 25,786 nets again (runs/route-1.rst). The error is raised
+       before any wire exists, so routing the neighbours again cannot
+       restore the access point. Commit 42458d2 adds a third retry of the
+       same kind. ECO cells are legalised next to locked flops without
+       padding.
+     - Medium
+     - ECO cells padded, pin access checked after legalisation, and the
+       cause removed where an access point is lost. The ECO finishes on
+       the routed database as a scripted stage.
+     - Open. flow/eco.tcl (commit 5d52de1): ECO cells padded one site,
+       ``pin_access`` after legalisation, ECO cells near a pin without
+       access padded by 3 and 5 sites and placed again. Not run on a
+       routed database yet.
+   * - PD-7
+     - Figures without a record. signoff/pending gave route-3 -65.6 ps on
+       the barrier path to ``fifo_count``; runs/route-3.rst names no such
+       endpoint. The tree settings said that SLVT takes about 40 ps off
+       the insertion delay, with no run behind it.
+     - Medium
+     - Every figure in signoff/pending and the README names the record
+       that holds it; the SLVT statement is measured or removed.
+     - Closed for the documents of commit 5d52de1 and later: the SLVT
+       statement is removed from flow/cts.mk; signoff/pending and the
+       README name a run for each figure.

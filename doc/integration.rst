@@ -31,14 +31,22 @@ SDC             the constraints of both modes; SIGNOFF_MODE selects func
 2. Placement beside the accelerator
 ===================================
 
-The link ports lie on the west edge, so the accelerator sits to the west.
-AHB, the core clock, the resets and the scan ports lie on the south edge.
-The north and east edges have no pins.
+The block is built with 6 lookup lanes and 15 SRAM macros. Its die is
+270.486 x 181.710 um, 3:2 width to height. The link ports lie on the west edge, so the accelerator sits to
+the west. AHB, the core clock, the resets and the scan ports lie on the
+south edge. The north and east edges have no pins.
 
 The link port budgets are taken from the mean clock arrival at the port
 registers. Inputs arrive 360 ps after that edge and outputs are required
 410 ps before the next one. The accelerator's interface registers are
 clocked with an insertion delay of 350 ps, which the block's tree matches.
+
+The 6 lanes take 6 candidates a cycle and a link beat carries 8, so the
+block lowers ``cand_ready`` within a step in sustained traffic. A
+failure-free step takes its eight candidate beats in at most 11 cycles.
+With ``res_ready`` high, its BEAM beat is valid at most 14 cycles after the
+eighth candidate beat is accepted (specification, section 10). Each failure
+hop adds a cycle to its lane.
 
 3. Clocks and resets
 ====================

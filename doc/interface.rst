@@ -16,8 +16,8 @@ at the end of each utterance, the best path (``res_``). At its south edge a
 32-bit AHB-Lite slave on its own clock (``ahb_``) loads the graph, sets the
 parameters and reads status, counters and every SRAM. An interrupt, the scan
 ports and two resets complete the port list. Record formats, the walk, the
-ranking and the reset rules are those of the specification (doc/spec.rst),
-cited below by section.
+ranking and the reset rules are those of the specification, cited below by
+section.
 
 2. Ports
 ========
@@ -85,6 +85,14 @@ whatever its stream. Admission depends on CONTROL.run only for hypothesis
 beats, so a step admitted before run is cleared takes its candidate beats
 and completes. Steps may follow each other without idle cycles.
 
+The block has 6 lanes, which take 6 candidates a cycle against 8 in a beat.
+In sustained traffic ``cand_ready`` therefore also falls within a step. A
+failure-free step takes its eight candidate beats in at most 11 cycles
+(specification, section 10). ``cand_ready`` is 0 for a step's eighth
+candidate beat while the lane FIFOs hold more than one dispatch row ahead of
+it (specification, section 3.4). Each failure hop holds its lane for one
+cycle and can hold the link with it.
+
 ``rst_n`` passes two synchroniser flops in ``clk``. ``cand_ready`` is
 therefore 0 no later than the third rising ``clk`` edge after ``rst_n``
 falls, and stays 0 while the synchronised reset lasts. A beat accepted
@@ -144,7 +152,8 @@ listed below.
 * ``ahb_hsize`` is not 2, or ``ahb_haddr[1:0]`` is not 0.
 * An arc or state window access is made while CONTROL.run is 1 or
   STATUS.idle is 0.
-* An arc or state window read is made while LANE_SEL is NUM_LANES or more.
+* An arc or state window read is made while LANE_SEL is 6 (NUM_LANES) or
+  more.
 * A beam, bp0 or bp1 window write is made while CONTROL.run is 1 or
   STATUS.idle is 0.
 * The core reset is seen in ``hclk`` (section 9).
@@ -154,10 +163,10 @@ access changes no register, SRAM word or staging part.
 
 The wait states of each kind of access are listed in the table below. A
 wait state is a data-phase cycle with ``ahb_hreadyout`` 0 and ``ahb_hresp``
-0. The counts were measured on commit 9dcd509 by a simulation monitor beside the bench's
-runs, with ``clk`` at 909 ps, ``hclk`` at 2.5 ns and the bench's one clock
-phase. The count depends on that phase and on how the synchronisers resolve,
-so a checker must accept any count.
+0. The counts were measured on commit 9dcd509, at 8 lanes, by a simulation
+monitor beside the bench's runs, with ``clk`` at 909 ps, ``hclk`` at 2.5 ns
+and the bench's one clock phase. The count depends on that phase and on
+how the synchronisers resolve, so a checker must accept any count.
 
 ========================================  =====================================
 Access                                    Wait states                  
@@ -195,9 +204,9 @@ Offset  Name         Acc    Reset  Function and side effects
 0x0C    WALK_LIMIT   RW     0xF    bits 3:0, see 10.4
 0x10    HASH_SEED    RW     0      bits 7:0, see 10.4
 0x14    BIAS_EN      RW     0xFF   bit n for stream n, see 10.4
-0x18    LANE_SEL     RW     0      bits 3:0, lane read by the arc and state
-                                   windows
-0x1C    PARAM        RO     N      bits 3:0 NUM_LANES (8), a write is ignored
+0x18    LANE_SEL     RW     0      bits 3:0, lane 0 to 5 read by the arc and
+                                   state windows
+0x1C    PARAM        RO     6      bits 3:0 NUM_LANES (6), a write is ignored
 0x20    STEP_COUNT   RC     0      adds 1 per committed step
 0x24    HOP_COUNT    RC     0      adds the failure hops of every lane
 0x28    LIMIT_COUNT  RC     0      adds 1 per walk ended by WALK_LIMIT
@@ -280,7 +289,8 @@ in section 9 of the specification. Seen at the ports they are these:
 Each case below names requests that can meet on one address or resource,
 gives the outcome or states that the order is free, and says what the
 bench checks. The bench and its generated scripts were read on commit
-9dcd509, where all twelve runs pass.
+9dcd509, at 8 lanes, where all twelve runs pass. At 6 lanes, on commit
+1084540, all twelve runs pass.
 
 10.1 AHB transfers against each other
 -------------------------------------

@@ -2,9 +2,9 @@
 .. spec.rst : bsd decoder specification
 .. ---------------------------------------------------------------------------
 
-=====================================================
+======================================================
 bsd: contextual-biasing transducer beam-search decoder
-=====================================================
+======================================================
 
 1. Overview
 ===========
@@ -17,10 +17,20 @@ At the end of an utterance it returns the best path's tokens (TRACE).
 Configuration and graph loading use a 32-bit AHB-Lite slave on its own clock.
 
 The sizing parameter ``NUM_LANES`` (6 to 10) sets the number of lookup lanes.
+The block is built with 6 lanes. The requirements (sections Scope and
+Function) estimate about 50,000 cells and fix the lane count by trial
+synthesis, and 6 is the count whose synthesis comes nearest that size. The
+flow's synthesis gives 68,158 cells at
+6 lanes, 75,996 at 7 lanes and
+78,847 at 8 lanes, on commit
+ef68b35 with NUM_LANES set at synthesis (a later commit adds the barrier collector and the admission rule: 68,215 cells at 6 lanes on 1084540).
+
 Each lane holds a private copy of the graph in one arc SRAM
 (``fakeram_256x128``) and one state SRAM (``fakeram_256x64``). The commit unit
 holds the beam SRAM (``fakeram7_128x64``) and two backpointer SRAMs
-(``fakeram_256x128``). At 8 lanes the block has 19 SRAMs.
+(``fakeram_256x128``). At 6 lanes the block has 15 SRAMs: 12 in the lanes
+and 3 in the commit unit. They are 8 ``fakeram_256x128``, 6
+``fakeram_256x64`` and 1 ``fakeram7_128x64``.
 
 Clocks: ``clk`` (core, 909 ps) and ``hclk`` (AHB, 2.5 ns), asynchronous.
 
@@ -128,6 +138,24 @@ is full, so up to three beats are accepted behind it before ``cand_ready``
 falls. The traceback-pending bit of a
 stream is set when a step with eou = 1 is admitted, and cleared when its
 TRACE beats have been queued for output or the step is dropped.
+
+Candidates go to the lanes in dispatch rows of 6, in index order, one row a
+cycle. A step's 64 candidates take 11 rows (ceil(64 / 6)), 10 rows of 6 and
+a last row of 4. Row r holds candidates 6r to 6r + 5, and candidate i goes
+to lane i mod 6, so the last row uses lanes 0 to 3. Each lane has a
+four-entry input FIFO. A row is dispatched only when every lane that it
+uses has a free entry. The ingress counts the free entries of each lane,
+and a lane's pops reach that count one cycle late, because they cross the
+die. A beat carries 8 candidates and the lanes take 6 a cycle, so in
+sustained traffic the input buffer fills and ``cand_ready`` falls within a
+step.
+
+The eighth candidate beat (candidates 56 to 63) takes two rows: row 9
+(candidates 54 to 59) and row 10 (candidates 60 to 63). The ingress does
+not accept a step's eighth candidate beat while the lane FIFOs hold more
+than one row ahead of it. The beat's two rows then follow its acceptance
+without a wait, and the step latency of section 10 holds when the link
+sends beats back to back.
 
 4. Graph
 ========
@@ -325,22 +353,23 @@ refuses.
 8.2 Registers
 -------------
 
-=======  ===========  ====  =======  ==========================================
-Offset   Name         Acc   Reset    Function
-=======  ===========  ====  =======  ==========================================
-0x00     CONTROL      RW    0        bit 0 run
-0x04     STATUS       R/W1C 1        bit 0 idle (RO), bit 8 protocol error,
-                                     bit 9 walk-limit error, bit 10 access error
-0x08     SCALE        RW    0x10     bits 7:0
-0x0C     WALK_LIMIT   RW    0xF      bits 3:0
-0x10     HASH_SEED    RW    0        bits 7:0
-0x14     BIAS_EN      RW    0xFF     bit n enables biasing for stream n
-0x18     LANE_SEL     RW    0        bits 3:0, lane read by the arc and state windows
-0x1C     PARAM        RO    N        bits 3:0 NUM_LANES
-0x20     STEP_COUNT   RC    0        committed steps; a write clears it
-0x24     HOP_COUNT    RC    0        failure hops; a write clears it
-0x28     LIMIT_COUNT  RC    0        walks ended by WALK_LIMIT; a write clears it
-=======  ===========  ====  =======  ==========================================
+=======  ===========  =====  =======  ==========================================
+Offset   Name         Acc    Reset    Function
+=======  ===========  =====  =======  ==========================================
+0x00     CONTROL      RW     0        bit 0 run
+0x04     STATUS       R/W1C  1        bit 0 idle (RO), bit 8 protocol error,
+                                      bit 9 walk-limit error, bit 10 access error
+0x08     SCALE        RW     0x10     bits 7:0
+0x0C     WALK_LIMIT   RW     0xF      bits 3:0
+0x10     HASH_SEED    RW     0        bits 7:0
+0x14     BIAS_EN      RW     0xFF     bit n enables biasing for stream n
+0x18     LANE_SEL     RW     0        bits 3:0, lane 0 to 5 read by the arc and
+                                      state windows
+0x1C     PARAM        RO     6        bits 3:0 NUM_LANES
+0x20     STEP_COUNT   RC     0        committed steps; a write clears it
+0x24     HOP_COUNT    RC     0        failure hops; a write clears it
+0x28     LIMIT_COUNT  RC     0        walks ended by WALK_LIMIT; a write clears it
+=======  ===========  =====  =======  ==========================================
 
 idle = no step admitted and not yet committed or dropped, no commit SRAM write
 outstanding, no traceback pending or running, output buffer empty and no beat
@@ -363,8 +392,8 @@ Part 0 is word bits 31:0. A write stores its part in a 128-bit staging
 register; the write to the top part (3 for 128-bit words, 1 for 64-bit words)
 writes the whole word to the memory, with the other parts from the staging
 register. Arc and state writes go to every lane whatever LANE_SEL holds;
-reads come from LANE_SEL's lane (a read with LANE_SEL of NUM_LANES or more
-gets ERROR). Arc and state accesses, and
+reads come from LANE_SEL's lane (a read with LANE_SEL of 6 or more gets
+ERROR). Arc and state accesses, and
 beam and backpointer writes, are allowed only while CONTROL.run is 0 and
 STATUS.idle is 1; otherwise ERROR. Beam and backpointer reads are allowed at
 any time and take free SRAM cycles.
@@ -393,22 +422,24 @@ any time and take free SRAM cycles.
   each reset synchroniser's output follow its reset port directly.
   Every flop is a mux-D scan flop (SDFH, output QN, so each stage inverts).
   Chains are stitched by location after global placement: chains 0 to 14
-  on ``clk`` (1,041 or 1,042 flops each, in vertical strips from west to
-  east, north along a strip's west half and back south along its east
-  half) and chain 15 on ``hclk`` (125 flops). ``scan_in[i]`` drives the
-  first flop's SI; the last flop's QN drives ``scan_out[i]`` through a
-  buffer. No chain ends on a synchroniser's first stage. In shift mode
-  both clocks run at 10 ns.
+  on ``clk`` (867 or 868 flops each,
+  in vertical strips from west to east, north along a strip's west half
+  and back south along its east half) and chain 15 on ``hclk`` (125
+  flops). ``scan_in[i]`` drives the first flop's SI; the last flop's QN
+  drives ``scan_out[i]`` through a buffer. No chain ends on a
+  synchroniser's first stage. In shift mode both clocks run at 10 ns.
 
 10. Pipeline
 ============
 
-Cycles after the last candidate beat is accepted (failure-free, res_ready
-high): 1 dispatch into the lane FIFO; 2 hash and SRAM issue; 3 tag compare and
-way select (a miss re-issues here); 4 graph delta; 5 scale to a carry-save sum;
-6 fuse add; 7 saturate; 8 sorter input register; 9 and 10 group sort; 11
-merge; 12 normalise and format; 13 result register, ``res_valid``. Budget 13
-of 14 cycles.
+Cycles after the eighth candidate beat is accepted (failure-free, res_ready
+high, at most one row ahead in the lane FIFOs): 1 dispatch of row 9; 2
+dispatch of row 10, the step's last row; 3 hash and SRAM issue; 4 tag
+compare and way select (a miss re-issues here); 5 graph delta; 6 scale to a
+carry-save sum; 7 fuse add; 8 saturate; 9 sorter input register; 10 and 11
+group sort; 12 merge; 13 normalise and format; 14 result register,
+``res_valid``. Budget 14 of 14 cycles. The second dispatch row of the eighth
+beat takes the cycle that was left at 8 lanes, where the beat took one row.
 
 Lanes start a step's candidates only when every lane has finished the previous
 step, walks included (each lane registers the sequence number of the last step
@@ -431,7 +462,7 @@ A lane window read picks its 32-bit part in the lane, beside the SRAMs.
 The bench measures two figures on the workload run:
 
 * step issue: clk cycles from the first to the eighth candidate beat accepted,
-  inclusive; at most 8.
+  inclusive; at most 11 (ceil(64 / 6)).
 * step latency: clk cycles from the edge that accepts the eighth candidate
   beat to the first cycle of ``res_valid`` with that step's BEAM beat; at most
   14.
@@ -444,29 +475,54 @@ barrier, so that step's issue includes the walk's cycles.
 =============
 
 The outline is a rectangle of 3:2 width to height. Its core is sized at
-53% utilisation from the synthesised cell area and the macro area. At 8
-lanes the synthesis of commit 1650f2d gave 10,956 um2 of cells and
-20,024 um2 of SRAM, so the core is 296.51 x 197.64 um (52.9%). The outline
-is fixed at RTL freeze.
+53% utilisation from the synthesised cell area and the macro area. Every
+SRAM is 16.72 um wide in its LEF abstract. The 15 SRAMs at 6 lanes take
+15,810.4 um2: 8 of 16.72 x 84.00 um, 6 of 16.72 x 42.00 um and 1 of
+16.72 x 21.60 um. The synthesis of commit 1084540 gives 9,220.1 um2 of
+cells, so the core is 266.166 x 177.390 um
+(53.0%). The outline is fixed at
+RTL freeze.
 
 * Macro row: flush with the north core edge, 126 um tall. West to east: a
-  20 um column for the link registers, the backpointer pair, lanes 0 to 7.
+  20 um column for the link registers, the backpointer pair, lanes 0 to 5.
   Each lane is a column with its arc SRAM (84 um) over its state SRAM
   (42 um); the arc SRAM is flipped so that both SRAMs' address, enable and
-  clock pins meet at the column's middle. Lanes are paired and mirrored, so
-  each pair's pins face one shared channel. The row needs 277.2 um at 8
-  lanes.
-* Placement regions: one a lane, the half of its pair's channel that its
-  SRAM pins face (9.78 um wide), from the core top 5 um into the band
-  (1,283 um2, 50% filled by the lane's 639 um2 of cells). The lane's cells
-  are its members. A top-level cell that the tools place in a lane box, or
-  nearer to one than to any free row, such as a tree buffer or a repeater,
-  joins that lane. Other units' cells are moved out of the boxes before
-  every legalisation. No soft blockage is used, because global placement
-  counts one over a lane box as fixed area of the region under it.
-* South band, 72 um: ingress and result registers along the west edge,
-  the commit unit and the beam SRAM in the west, the sorter at the centre,
-  configuration and the crossing by their pins.
+  clock pins meet at the column's middle. Lanes are paired and mirrored
+  (0 and 1, 2 and 3, 4 and 5), so each pair's pins face one shared
+  channel. The backpointer pair faces a channel of its own. The row
+  therefore holds 8 SRAM columns and 4 channels. With each channel at its
+  18 um minimum it needs 20 + 8 x 16.72 + 4 x 18 = 225.76 um. The core's
+  spare width widens the 4 channels evenly, to 27.98 um each.
+* Lane regions: six, one a lane, the half of its pair's channel that
+  its SRAM pins face (12.85 to 12.91 um
+  wide), from the core top 5.22 um into the band (1,686 to 1,694 um2,
+  0.37 to 0.38 filled by the lane's 629 to 636 um2 of cells at global
+  placement, flow of commit 1084540).
+  The lane's cells are its members. A top-level cell that the tools place
+  in a lane box, or nearer to one than to any free row, such as a tree
+  buffer or a repeater, joins that lane. Other units' cells are moved out
+  of the boxes before every legalisation. No soft blockage is used,
+  because global placement counts one over a lane box as fixed area of the
+  region under it.
+* Sorter region: one box across the band under the middle of the lane
+  row, from the core's south edge to the lane regions (128.36 to 223.07 um
+  in x, 4,373 um2), for the sorter and the step-barrier collector (2,186
+  um2 of cells at global placement, 0.50 filled). The sorter takes every
+  lane's results and the collector every lane's step number, so no lane is
+  more than half the row from either. The merge loop needs the sorter
+  compact: a box sized for 0.36 fill stalled the placement repair at
+  -54 ps (runs/place-8.rst).
+* Placement density: the cells outside the regions, over the free rows,
+  give the band's fill; global placement takes that fill over 0.80, and
+  never less than the densest region's fill plus 0.05 (0.55 at 1084540,
+  band fill 0.274).
+* Signal wires in placement are estimated with an RC fitted to a trial
+  global route (``make rc-fit``, ``flow/wire_rc_fit.tcl``): R 48.6 ohm/um,
+  C 0.2046 fF/um, against the platform's 32.3 ohm/um and 0.1733 fF/um.
+  The placement repair keeps 20 ps of setup margin for the tree.
+* South band, the core height less the macro row, 51.39 um: ingress and result registers along the west
+  edge, the commit unit and the beam SRAM in the west, the sorter at the
+  centre, configuration and the crossing by their pins.
 * Pins: ``cand_*`` and ``res_*`` on the west edge; ``clk`` at the centre
   of the south edge, the AHB port, ``hclk`` and the resets west of it, the
   scan and test ports east of it. No pins on the north and east edges.
@@ -478,26 +534,37 @@ is fixed at RTL freeze.
 12. Clocking
 ============
 
-``clk`` enters at the centre of the south edge. Every flop and all 19
+``clk`` enters at the centre of the south edge. Every flop and all 15
 SRAM clock pins are sinks of one tree, with insertion delay at most 350 ps
-at SS and skew at most 80 ps. Clock gates are inferred in synthesis (ICG
+at SS and skew at most 80 ps. Each lane gives the tree 2 SRAM clock pins
+and 850 flops. The commit
+unit gives 3 SRAM clock pins. The tree has 13,024 sinks in all (clock tree stage of commit 5d52de1).
+Clock gates are inferred in synthesis (ICG
 cells), and their test enable is on ``scan_en``. ``hclk`` clocks the AHB
 slave, the crossing's ``hclk`` side and the interrupt flop only.
 
-The tree is built in four steps.
+The tree is built in five steps (``flow/cts_pre.tcl``, ``flow/cts.mk``,
+``flow/cts_post.tcl``, ``flow/clock_balance.tcl``).
 
 1. The SRAM clock pins are disconnected, so that the tree builder does not
    give the SRAMs a macro tree of their own.
 2. The tree builder runs with SLVT buffers (BUFx4f to BUFx16f, root
-   BUFx24), clock wires estimated on M5 and M6, and double spacing on the
-   root's trunks.
+   BUFx24) and clock wires estimated on M5 and M6, and groups clock gates
+   within 20 um.
 3. Each SRAM is hung on a copy of the leaf buffer of its nearest flops.
    The copy sits beside the SRAM and drives its clock pin (25 fF) alone.
-4. A balancing script removes the builder's delay chains and dummy loads,
-   buffers the port, moves the clock gates to SLVT, bypasses buffer levels
-   below them, and delays the early branches until every sink lies within
-   70 ps of the latest.
+4. Every clock net that drives only tree cells (buffers, inverters, clock
+   gates) is a trunk: it gets a rule of double width and double spacing
+   on M4 to M7.
+5. Every net is routed globally (a trial route with the flow's layers),
+   and a balancing script times the tree on the parasitics of those
+   routes: it removes the builder's delay chains and dummy loads, buffers
+   the port, moves the clock gates to SLVT, bypasses buffer levels below
+   them, and delays the early branches until every sink lies within 70 ps
+   of the latest. Changed nets are routed again after each round. A tree
+   whose latest sink is over 350 ps or whose skew is over 80 ps on those
+   parasitics stops the flow.
 
-Clock nets are routed on M4 to M6. Insertion, skew, hold-buffer area and
+Clock nets are routed on M4 to M6 (``flow/route_layers.tcl``). Insertion, skew, hold-buffer area and
 the SLVT share are measured over every sink by the project's clock report.
 

@@ -19,21 +19,21 @@ The flow's synthesis (``make synth`` with ``VERILOG_TOP_PARAMS="NUM_LANES N"``)
 of commit ef68b35, cells by ``flow/outline.tcl`` (every cell but the SRAMs)
 and by unit from Yosys's hierarchy table (which counts each unit's SRAMs):
 
-======================  ======  ======  ======  ===========================
-Unit                    6       7       8       1084540 at 6 (freeze)
-======================  ======  ======  ======  ===========================
-lanes (all)             24,621  28,400  32,780  24,399
-sorter                  14,505  16,450  18,196  15,027
-commit                   8,575   8,575   8,408   8,575
-ingress                  7,823   9,877   6,688   7,561
-configuration            2,803   2,835   2,964   2,797
-AHB, crossing, sync.       673     673     673     673
-barrier collector            0       0       0      26
-top level                9,173   9,203   9,157   9,172
-cells, no SRAMs         68,158  75,996  78,847  68,215
-cell area (um2)          9,217.0 10,181.0 10,656.0 9,220.1
-SRAMs                       15      17      19      15
-======================  ======  ======  ======  ===========================
+======================  ========  ========  ========  ======================
+Unit                    6         7         8         1084540 at 6 (freeze)
+======================  ========  ========  ========  ======================
+lanes (all)             24,621    28,400    32,780    24,399
+sorter                  14,505    16,450    18,196    15,027
+commit                  8,575     8,575     8,408     8,575
+ingress                 7,823     9,877     6,688     7,561
+configuration           2,803     2,835     2,964     2,797
+AHB, crossing, sync.    673       673       673       673
+barrier collector       0         0         0         26
+top level               9,173     9,203     9,157     9,172
+cells, no SRAMs         68,158    75,996    78,847    68,215
+cell area (um2)         9,217.0   10,181.0  10,656.0  9,220.1
+SRAMs                   15        17        19        15
+======================  ========  ========  ========  ======================
 
 6 lanes come nearest the requirements' 50,000 cells. Commit 1084540 is the
 RTL freeze: 9,220.1 um2 of cells and 15,810.4 um2 of SRAM in a core of
