@@ -90,8 +90,9 @@ ordinary operation, limits and errors, and the budgets.
      - High
      - Two-cycle group sort; merge by position from thermometer codes.
      - Placed slack of the merge loop at SS (``make loop-report``, +2.9 ps
-       on route-3's placement, 8 lanes); bench step latency figure (13
-       cycles at 8 lanes, 13 cycles at 6 lanes, commit 1084540).
+       on route-3's placement, 8 lanes; +44.1 ps on route-4's, 6 lanes);
+       bench step latency figure (13 cycles at 8 lanes, 13 cycles at 6
+       lanes, commit 1084540).
    * - DR-10
      - The lane-count rule did not fit the macro row at 9 lanes, and the
        failure loop took the SRAM's typical delay without derate.
@@ -101,7 +102,8 @@ ordinary operation, limits and errors, and the budgets.
      - Floorplan run and ``make loop-report`` (macro row 296.01 of 296.51
        um at 8 lanes; 225.76 of 266.17 um at 6 lanes, floorplan log FLW-0903
        of 5d52de1); placed slack of the failure loop at SS
-       (-0.0 ps on route-3's placement, 8 lanes, 240 ps SRAM
+       (-0.0 ps on route-3's placement, 8 lanes; +40.5 ps on route-4's,
+       6 lanes; 240 ps SRAM
        clock-to-output with the 10% derate).
 
 2. Second review
@@ -254,8 +256,12 @@ Each row below is open until the run in its last column exists.
        64.2 ps on those parasitics; 361.4 ps and 80.0 ps in the clock
        report on a trial route after the repair). Not built: the spine
        from the pin, the trunk along the pin line and a tap a channel.
-       The routed figures are in the README (run route-4). The SLVT
-       statement is removed from the tree settings; it was not measured.
+       Run route-4 stopped in detailed routing: the trunk rule's double
+       width on M4 and M5 breaks their rectangles-only rule (373
+       violations after 13 passes, runs/route-4.rst); the rule now doubles
+       the width on M6 and M7 only, not run yet. No routed clock figure
+       at 6 lanes. The SLVT statement is removed from the tree settings;
+       it was not measured.
    * - PD-4
      - The link pins, the register column, the backpointer pair and the
        beam SRAM are all in the west, and the lanes run 277 um east. No

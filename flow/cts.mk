@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # SLVT clock buffers, a strong root and a double-spacing rule on the root's
-# trunks. SLVT takes about 40 ps off the insertion delay against LVT.
+# trunks.
 # The tree builder takes clock gates for macro sinks and groups them four
 # at a time over up to 168 um; 20 um keeps each gate's leaf local.
 # SRAM clock pins are off during the build (cts_pre.tcl) and join the

@@ -17,19 +17,20 @@ Synthesis by lane count
 
 The flow's synthesis (``make synth`` with ``VERILOG_TOP_PARAMS="NUM_LANES N"``)
 of commit ef68b35, cells by ``flow/outline.tcl`` (every cell but the SRAMs)
-and by unit from Yosys's hierarchy table (which counts each unit's SRAMs):
+and by unit from Yosys's per-module statistics summed by unit (each unit's
+SRAMs and submodule instances counted):
 
 ======================  ========  ========  ========  ======================
 Unit                    6         7         8         1084540 at 6 (freeze)
 ======================  ========  ========  ========  ======================
-lanes (all)             24,621    28,400    32,780    24,399
-sorter                  14,505    16,450    18,196    15,027
-commit                  8,575     8,575     8,408     8,575
-ingress                 7,823     9,877     6,688     7,561
-configuration           2,803     2,835     2,964     2,797
-AHB, crossing, sync.    673       673       673       673
-barrier collector       0         0         0         26
-top level               9,173     9,203     9,157     9,172
+lanes (all)             24,651    28,435    32,820    24,429
+sorter                  14,504    16,449    18,195    15,026
+commit                  17,689    17,714    17,496    17,689
+ingress                 7,822     9,876     6,687     7,560
+configuration           2,802     2,834     2,963     2,796
+AHB, crossing, sync.    675       675       675       675
+barrier collector       0         0         0         25
+top level               30        30        30        30
 cells, no SRAMs         68,158    75,996    78,847    68,215
 cell area (um2)         9,217.0   10,181.0  10,656.0  9,220.1
 SRAMs                   15        17        19        15

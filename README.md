@@ -3,189 +3,174 @@
 `bsd` is the transducer beam-search decoder of a phone SoC's speech
 coprocessor. It takes one decode step at a time from the neural accelerator
 over a 256-bit valid/ready link, looks up each of 64 candidate tokens in a
-compiled contact-name graph held in eight lookup lanes, adds the scaled graph
+compiled contact-name graph held in six lookup lanes, adds the scaled graph
 bonus to the candidate's log-probability, keeps the best 8 and returns the
 new beam. At the end of an utterance it returns the best path's tokens.
 Graphs and registers load over a 32-bit AHB-Lite slave on its own clock.
 
 The block is flat, in ASAP7, with a 909 ps core clock (`clk`), a 2.5 ns AHB
-clock (`hclk`) and 19 SRAM macros at `NUM_LANES` = 8.
+clock (`hclk`) and 15 SRAM macros at `NUM_LANES` = 6, on a die of
+270.486 x 181.710 um.
 
-![Routed layout](doc/images/routed.png)
+![Placed layout](doc/images/placed.png)
 
-The picture shows the routed database of run route-1 (runs/route-1.rst):
-the macro row on the north edge (backpointer pair, then lanes 0 to 7, each
-an arc SRAM over a state SRAM, paired and mirrored around shared
-channels), the beam SRAM in the south-west corner, and the signal wiring.
-The logic gathers in the west and centre, towards the link pins and the
-SRAM pins; the south-east quarter holds only spare-cell clusters.
-doc/images/placed.png is route-3's placement (commit d240efc), with one
-region a lane in the lane channels (grey boxes). doc/images/congestion.png is
-the estimated routing demand (RUDY) of route-1's global-route database;
-global routing itself found no overflow (22.6% usage over M2 to M7).
+The picture is the placement of run route-4 (flow of commit 5d52de1, RTL of
+1084540; runs/place-8.rst): the macro row on the north edge (backpointer
+pair, then lanes 0 to 5, each an arc SRAM over a state SRAM, paired and
+mirrored around shared channels), one region a lane in the channels (grey
+boxes), the sorter and barrier-collector region in the band under the
+middle of the lane row, the commit, ingress and configuration in the west,
+and the beam SRAM in the south-west corner. The band east of the sorter
+region holds little logic.
 
 ## Targets and results
 
-The design is not signed off. The last full sign-off run, on route-1,
-ended SIGNOFF FAIL with 25 checks passed and 3 failed (slack, clocks,
-electrical). Runs route-2 and route-3 (lane regions, RTL of commit
-9af7efa) were stopped before detailed routing, so no later sign-off run
-exists. The section after the table gives their figures.
+The design is not signed off. Run route-4 (6 lanes) is the current full
+run; the rows below name, for each target, the run that measured it.
+Route-1 (8 lanes, the last full sign-off run, SIGNOFF FAIL) figures stand
+only where route-4 has no figure yet; they are marked "route-1, 8 lanes".
 
-The table below gives each target of the requirements against the latest
-measurement. "route-1" figures come from the sign-off run of
-`signoff run signoff/bsd.toml --record` on the GDS of route-1 (flow of
-commit 9ffb05c, final stage of commit a3c0869), unless the source
-names the project's own clock report.
-
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Step issue, failure-free | at most 8 cycles | 8 cycles | bench workload run, route-1 sign-off |
-| Step latency, failure-free | at most 14 cycles | 13 cycles | bench workload run, route-1 sign-off |
-| Setup, func, SS | 0 ps or better | -139.4 ps; 850 of 33,669 endpoints, TNS -21.99 ns | route-1 sign-off |
-| Setup, func, TT and FF | 0 ps or better | +73.4 ps, +163.8 ps | route-1 sign-off |
-| Setup, shift, SS | 0 ps or better | +5,842.6 ps | route-1 sign-off |
-| Hold, func and shift | 0 ps or better | SS -32.4 ps (5 endpoints), TT -44.4 ps (19), FF -59.3 ps (183) | route-1 sign-off |
-| Clock insertion delay, SS | at most 350 ps | 468.1 ps | own clock report on route-1, extracted parasitics |
-| Core clock skew, SS | at most 80 ps | 176.9 ps | own clock report on route-1 |
-| Clock pin slew, TT | at most 60 ps | 290.4 ps (657 of 15,752 pins over) | route-1 sign-off, clocks |
-| Port register skew | within 45.45 ps of the mean | 58.3 ps (175 of 1,081 port registers over, FF) | route-1 sign-off, clocks |
-| Hold buffers | under 10% of cell area | 9.71% (19,772 cells, 1,442.8 um2) | own clock report on route-1 |
-| SLVT cells | at most 28% | 4.11% | own clock report on route-1 |
-| Static IR drop, TT | at most 3% per rail | VDD 2.84% (19.9 mV), VSS 1.23% | route-1 sign-off, ir |
-| Power, workload | reported | 135.0 mW (115.7 mW SRAM, 11.6 mW clock, 2.7 mW leakage) | route-1 sign-off, power |
-| Slew, data pins | Liberty and SDC limits | 295 pins over at SS (worst 558 ps, limit 320 ps) | route-1 sign-off, electrical |
-| Port buffers | a buffer at each port | 5 scan_in ports without one | route-1 sign-off, electrical |
-| Routing, DRC, LVS | no violation | 0 router violations; drc and lvs pass | route-1 sign-off |
-| Equivalence, RTL match, crossings, structure | pass | pass | route-1 sign-off |
-| Gate simulation | every run, synthesised and final netlist | 24 of 24 | route-1 sign-off |
-| Scan flush, every chain | pass | 16 of 16 chains, 1,106 shift cycles | `make scan-flush` on route-1's netlist |
-| Control outputs known after reset | pass | 7 of 7 in 375 samples | `make reset-xcheck` on route-1's netlist |
-| Starting utilisation, outline | 53%, 3:2 | 52.9%, 296.51 x 197.64 um core | floorplan, RTL freeze |
-| Cells | ceiling 100,000 synthesised | 81,266 synthesised, 106,969 placed | route-1 sign-off |
-| Coverage | 90% lines and branches | 99.0% lines, 97.2% branches | route-1 sign-off |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 | route-1 sign-off |
+| Step issue, failure-free | at most 11 cycles (6 lanes) | 11 cycles | bench on 1084540 (`make bench`) |
+| Step latency, failure-free | at most 14 cycles | 13 cycles; asserted at most 14 on every marked failure-free step | bench on 1084540 |
+| Die area | at most 50,100 um2 | 49,150 um2 (270.486 x 181.710 um) | route-4 floorplan |
+| Starting utilisation, outline | 53%, 3:2 | 53.0%, 266.166 x 177.390 um core | route-4 floorplan, RTL freeze |
+| Cells | about 50,000 (estimate) | 68,215 synthesised, 78,838 placed | route-4 |
+| Setup, func, SS | 0 ps or better | +0.13 ps at global route after repair (-82.0 ps before); -139.4 ps signed off on route-1, 8 lanes | route-4 (stopped in detailed routing); route-1 |
+| Hold, func and shift | 0 ps or better | +10.0 ps at global route, SS; FF -59.3 ps signed off on route-1, 8 lanes | route-4; route-1 |
+| Clock insertion delay, SS | at most 350 ps | 361.4 ps on a trial global route after the tree's repair (345.9 ps in the balance); 468.1 ps routed on route-1, 8 lanes | runs/cts-4.rst; route-1 |
+| Core clock skew, SS | at most 80 ps | 80.0 ps on a trial global route (64.2 ps in the balance); 176.9 ps on route-1 | runs/cts-4.rst; route-1 |
+| Clock pin slew, TT | at most 60 ps | 290.4 ps on route-1, 8 lanes; not measured at 6 lanes | route-1 sign-off |
+| Port register skew | within 45.45 ps of the mean | 58.3 ps on route-1, 8 lanes | route-1 sign-off |
+| Hold buffers | under 10% of cell area | 6,230 hold buffers in route-4 to global route (area share not measured); 9.71% on route-1 | route-4 logs; route-1 clock report |
+| SLVT cells | at most 28% | 1.8% after placement; 4.11% on route-1 | route-4 placement; route-1 |
+| Static IR drop, TT | at most 3% per rail | VDD 2.84%, VSS 1.23% on route-1, 8 lanes | route-1 sign-off |
+| Power, workload | reported | 135.0 mW on route-1, 8 lanes | route-1 sign-off |
+| Slew, data pins | Liberty and SDC limits | 295 pins over at SS on route-1 | route-1 sign-off |
+| Routing, DRC, LVS | no violation | route-4: 373 detailed-routing violations after 13 passes, stopped (Rect Only on M4 and M5, runs/route-4.rst); route-1: 0, drc and lvs pass | route-4; route-1 |
+| Coverage | 90% lines and branches | 99.6% lines, 98.6% branches | bench on 1084540 |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | bench on 1084540 |
+| Scan flush, reset X check | pass | pass on route-1's netlist, 8 lanes; not run at 6 lanes | route-1 |
 
-### Since route-1
+## Run route-4
 
-The table below gives the figures of the runs after route-1, at SS for
-setup and FF for hold, with each stage's own parasitics.
+Flow of commit 5d52de1 on the RTL of 1084540, 8 threads, from synthesis
+(`make final NUM_CORES=8`). Figures at SS with each stage's parasitics.
 
-| Figure | Limit | Measured | Source |
-|---|---|---|---|
-| Setup after placement, lane regions | -45 ps or better | -0.2 ps (TNS -0.3 ps) | route-3 placement, runs/place-7.rst |
-| Failure loop, merge loop after placement | 0 ps or better | -0.0 ps, +2.9 ps | `make loop-report` on route-3's placement |
-| Macro row fit | within the core | 296.01 of 296.51 um | `make loop-report` |
-| Clock tree, tree-stage estimate (clock wires on M5 and M6) | 350 ps, 80 ps | 345.9 ps insertion, 68.8 ps skew | route-3 clock tree stage |
-| Clock tree, global routes | 350 ps | latest sink 497.9 ps | trial X1 on route-3's tree, runs/route-3.rst |
-| Clock pin slew, tree-stage estimate, TT | at most 60 ps | 57.2 ps, 0 of 15,348 pins over | trial E5, runs/cts-3.rst |
-| Setup at global route before and after repair | 0 ps | -521.3 ps, then -65.6 ps | route-3 |
-| Hold at global route, FF | 0 ps | -119.2 ps (3,473 endpoints), -103.0 ps when stopped | route-3 |
-| Mutants, control | 70% | 17 of 20 (85%) | mutants run on 9dcd509 with the bench of de888e6 |
+| Stage | Figure | Source |
+|---|---|---|
+| Synthesis | 68,215 cells, 9,220.1 um2, 15 SRAMs of 15,810.4 um2 | runs/place-8.rst |
+| Placement | WNS +19.4 ps with the fitted RC and 20 ps of margin; 78,838 cells, 10,905.0 um2, 56.6% | runs/place-8.rst |
+| Placement, trial global route | WNS -23.9 ps, TNS -123.6 ps (-88.3 ps, -20.7 ns before the RC fit) | runs/place-8.rst |
+| Loops after placement | failure loop +40.5 ps, merge loop +44.1 ps; macro row 265.67 of 266.17 um | `make loop-report` |
+| Clock tree, balance on global-route parasitics | 281.7 to 345.9 ps, skew 64.2 ps | runs/cts-4.rst |
+| Clock tree after its repair, trial global route | 281.3 to 361.4 ps, skew 80.0 ps; lanes 47.5 to 62.6 ps | runs/cts-4.rst, own clock report |
+| Tree-stage repair | setup -2.19 ps, hold +7.94 ps, 4,978 hold buffers | runs/cts-4.rst |
+| Global route | no overflow, 23.44% of tracks; setup -82.0 ps before repair, +0.13 ps after; hold +10.0 ps with 1,252 hold buffers; 13.4 min | runs/cts-4.rst |
+| Detailed route | stopped after 13 passes with 373 violations, 369 of them Rect Only on M4 and M5 from the double-width trunk rule | runs/route-4.rst |
 
-The clock tree meets its limits only under the tree stage's estimate of
-clock wires on M5 and M6. With global routes its latest sink is 150 ps
-later, and hold misses by up to 119 ps. The planned trunk along the SRAM
-column middles is the next work (runs/route-3.rst).
+route-4 reached no GDS. The trunk rule now doubles the width only on M6
+and M7, where the technology allows shapes other than rectangles; that
+change has not run yet.
 
 ## RTL freeze
 
-The outline was fixed at RTL freeze, commit c8be616: 10,955.8 um2 of cells
-and 20,023.9 um2 of SRAM at 53% and 3:2 give a core of 296.514 x
-197.640 um (58,603 um2) and a die of 300.834 x 201.960 um, with a 2.16 um
-margin. `flow/outline.tcl` writes that outline.
+The physical-design review's PD-1 set the lane count by the sizing rule:
+the flow's synthesis of commit ef68b35 gives 68,158 cells at 6 lanes,
+75,996 at 7 and 78,847 at 8 (runs/place-8.rst, by unit), and 6 lanes come
+nearest the requirements' 50,000. A step then issues in ceil(64 / 6) = 11
+cycles. Commit 1084540 is the RTL freeze: 6 lanes, the step-barrier
+collector and the admission rule for the eighth candidate beat (finding
+PD-4 and the locked latency goal). Its synthesis gives 68,215 cells,
+9,220.1 um2 of cells and 15 SRAMs of 15,810.4 um2; at 53% and 3:2 the core
+is 266.166 x 177.390 um (657 rows of 4,929 sites), the die 270.486 x
+181.710 um (49,150 um2, locked limit 50,100 um2). `flow/outline.tcl`
+writes that outline. Later RTL changes need a reason from a report, a
+review or a failing test, named in the commit.
 
-Commit 9af7efa changed the RTL after the freeze, for the reason that
-runs/place-6.rst gives: with lane regions, `hash_seed`, the other lanes'
-`done_seq` and the 128-bit read pick of `u_cfg` crossed a channel's edge
-without a register. Each lane now registers its own HASH_SEED, WALK_LIMIT
-and SCALE, picks its read part beside its SRAMs, and issues its SRAM reads
-without waiting for the barrier. Its synthesis gives 78,847 cells and
-10,656.0 um2 of cells, so the frozen outline starts at 52.4%. The bench
-gives the same step issue (8 cycles) and latency (13 cycles).
+The barrier collector registers, for each step number, that every lane has
+finished the step before, so no path runs from one lane's flops to another
+lane's in one cycle. It costs a cycle at each step boundary: the workload
+runs one step every 13 cycles against 12 without it (a bench probe outside
+the repository, on 1084540). The bench's issue figure, from the first to
+the eighth candidate beat, is 11 cycles.
 
 ## Status
 
 Closed:
 
-* Specification (doc/spec.rst), interface (doc/interface.rst: ports,
-  registers, and every case where two requests meet on one resource),
-  design review table with the run that shows each finding
-  (doc/design_review.rst), integration notes.
+* Specification (doc/spec.rst), interface (doc/interface.rst), design
+  review table with the run that shows each finding
+  (doc/design_review.rst), integration notes, all at 6 lanes.
 * Bit-exact model, graph compiler, vector generator and 306 model tests.
-* RTL of every unit at full size, `NUM_LANES` = 8, lint clean.
-* Bench: 12 runs pass (step issue 8, latency 13 cycles); coverage and
-  mutants pass their bars.
-* Constraints for `func` and `shift`; sdc, constrained and exceptions pass
-  on the routed database of route-1.
-* Floorplan with one placement region a lane in its channel
-  (flow/regions.tcl, flow/region_members.tcl before every legalisation).
-  Placement meets -45 ps at SS with regions (-0.2 ps, route-3).
-* Flow from RTL to GDS (route-1): scan chains stitched by location (15 on
-  `clk`, 1 on `hclk`), 840 spare gates, clock tree with the SRAMs on the
-  register tree, global route without overflow, detailed route without
-  violations, fill, GDS. DRC, LVS, routing, IR drop, power, equivalence and
-  gate simulation pass at sign-off.
-* `make handoff` writes GDS, abstract, timing views at SS and FF, netlist,
-  SPEF and SDC (tried on route-1's database).
-* Own checks: scan flush of every chain, reset X check, clock report,
-  loop report and floorplan check (lane regions included); each check is
-  shown to fail on a bad input.
+* RTL of every unit at full size, `NUM_LANES` = 6, lint clean.
+* Bench on 1084540: 12 runs pass; step issue 11, latency 13 cycles, and an
+  assertion of at most 14 cycles on every marked failure-free step;
+  coverage 99.6% lines, 98.6% branches; mutants 28 of 30, 17 of 20 control.
+* Constraints for `func` and `shift`.
+* Floorplan: macro row, one region a lane, the sorter region, the band
+  density from its fill; the floorplan check holds them and fails on a
+  placement without the sorter region.
+* Signal wire RC fitted to a trial global route (`make rc-fit`).
+* Clock tree balanced on global-route parasitics, double-width trunks, and
+  a stop on a miss.
+* Global route of route-4 without overflow and with setup and hold met
+  after repair, in 13.4 min.
+* `make ci` passed on a clean clone of 5d52de1 with an empty HOME at 4
+  threads.
 
-Open (signoff/pending lists each failing sign-off item with its reason):
+Open (signoff/pending lists each item with its figure and record):
 
-* No sign-off run since route-1. route-2 and route-3 were stopped at the
-  clock tree and at the global-route repair (runs/cts-3.rst,
-  runs/route-3.rst).
-* Clock tree: the balanced tree meets 350 ps and 80 ps only under the tree
-  stage's estimate of clock wires on M5 and M6. With global routes the
-  latest sink is at 497.9 ps and hold misses by up to 119 ps at FF. The
-  trunk of the clock plan (one M6 trunk along the SRAM column middles, an
-  M5 spine from the pin, a tap in each channel) is not built.
-* Setup: the barrier path from the other lanes' `done_seq` to a lane's
-  FIFO count stays the worst path (-65.6 ps at global route in route-3).
-  Route-1's sign-off read -139.4 ps before the RTL change.
-* The ECO (`make eco`) now retries detailed routing on DRT-1231 with the
-  nets around the cell without pin access; it has not run on a routed
-  database since. `make signoff` judges the ECO variant.
-* Soft blockages are not used. Global placement counts a soft blockage
-  over a lane box as fixed area of the region under it and diverges
-  (runs/place-7.rst); the regions keep other units' logic out of the
-  channels instead.
-* Four mutants survive: a lane's busy bit in STATUS.idle, the crossing's
-  capture condition and one bit of the configuration access state's reset
-  value cannot change a port under legal inputs (reasoned, not proved),
-  and the commit buffer's offer term changes `res_type`, `res_last` and
-  `res_data` only while `res_valid` is 0, where the specification gives
-  them no value.
-* Detailed routing of this design takes 1 h 44 min and 41 GB at 8 threads
-  (route-1); the global-route repair of route-3 ran 80 minutes before it
-  was stopped.
+* No sign-off run at 6 lanes. route-4 stopped in detailed routing on Rect
+  Only violations of the trunk rule (runs/route-4.rst); the figures of the
+  table that say route-1 come from 8 lanes.
+* Clock tree: 361.4 ps and 80.0 ps on a trial global route after the
+  tree's repair, against 350 ps and 80 ps; the latest sinks are the
+  backpointer SRAMs, on a leaf net 173 um wide. The clock plan's spine
+  from the pin, trunk along the pin line and a tap a channel are not built
+  (PD-3).
+* Estimates: the placement's +19.4 ps read -23.9 ps on a trial global
+  route, and the tree stage's -2.19 ps read -82.0 ps at global route; the
+  10% goal of PD-2 is not met. Repair on trial-route parasitics inside the
+  tree stage stopped with EST-0104 and is not in the flow.
+* Scan chains are still stitched before the tree (PD-5).
+* The ECO's padding and pin-access check (PD-6) have not run on a routed
+  database.
+* The band east of the sorter region, under lanes 4 and 5, holds little
+  logic (PD-4).
+* The barrier collector costs a cycle a step at full rate: the workload's
+  step period is 13 cycles (12 without it); the issue figure is 11.
+* Surviving mutants: a lane's busy bit in STATUS.idle, the crossing's
+  capture condition, one bit of the configuration access state's reset
+  value (reasoned unobservable, not proved), the commit buffer's offer
+  term (changes the result payload only while `res_valid` is 0), and a
+  sorter compare of group entry 6, which is never valid at 6 lanes
+  (reasoned, the prover did not finish).
 
 ## Cell count and lane count
 
-The synthesis of commit 9af7efa at 8 lanes gives 78,847 cells. The table
-below gives the placed count by unit after repair (run route-3, commit
-d240efc, placement stage), with the architecture's estimate.
+Synthesis of commit ef68b35 with `NUM_LANES` set at synthesis, and of the
+freeze (1084540); unit rows from Yosys's per-module statistics, summed by
+unit, which count each unit's SRAMs and submodule instances
+(runs/place-8.rst). The placed column is route-4 after
+placement and repair.
 
-| Unit | Cells | Estimate |
-|---|---|---|
-| bsd_lane, 8 lanes | 32,924 | 28,000 |
-| bsd_sorter | 18,173 | 9,000 |
-| bsd_commit (with output buffer and traceback) | 16,562 | 5,000 |
-| bsd_ingress | 6,193 | 3,000 |
-| bsd_cfg, bsd_ahb, bsd_cdc, synchronisers | 3,545 | 3,000 |
-| top level (taps, ties, spares, repair buffers) | 13,026 | |
-| Total | 90,423 | 48,000 |
+| Unit | 6 lanes | 7 lanes | 8 lanes | 1084540 | placed, route-4 |
+|---|---|---|---|---|---|
+| lanes (all) | 24,651 | 28,435 | 32,820 | 24,429 | 24,543 |
+| sorter | 14,504 | 16,449 | 18,195 | 15,026 | 15,583 |
+| commit (output buffer and traceback included) | 17,689 | 17,714 | 17,496 | 17,689 | 17,133 |
+| ingress | 7,822 | 9,876 | 6,687 | 7,560 | 7,153 |
+| configuration, AHB, crossing, synchronisers | 3,477 | 3,509 | 3,638 | 3,471 | 3,493 |
+| barrier collector | | | | 25 | 32 |
+| top level (ties; in placement also taps, spares, repair and port buffers) | 30 | 30 | 30 | 30 | 10,901 |
+| cells, SRAMs not counted | 68,158 | 75,996 | 78,847 | 68,215 | 78,838 |
 
-The specification's step issue of 8 cycles needs 8 lanes: 6 lanes give 11
-cycles and 7 lanes give 10, because a step's 64 candidates issue in
-ceil(64 / NUM_LANES) cycles. A lane is about 4,500 cells, so 6 lanes would
-still be near 80,000 cells. `NUM_LANES` therefore stays at 8. The count is
-above the 50,000-cell estimate and under the locked ceiling of 100,000. The
-sorter, commit and ingress are 2 to 2.6 times their estimates; their flops
-(pipeline registers of 8 entries of about 60 bits, the 8-beat output buffer)
-are most of that.
+6 lanes come nearest the requirements' estimate of 50,000 cells. The
+sorter, commit and ingress are above the architecture's estimates; their
+flops (pipeline registers of 8 entries of about 60 bits, the 8-beat output
+buffer) are most of that.
 
 ## Use
 
@@ -207,14 +192,15 @@ KLayout and Python 3 with pytest.
 | `make reset-xcheck`, `reset-xcheck-bad` | four-state reset check of the control outputs, and the same with no reset |
 | `make images` | routed and congestion pictures |
 | `make loop-report` | placed slack of the failure loop and the merge loop at SS, and the macro row's fit |
+| `make rc-fit` | fits the placement's signal RC to a trial global route and writes `flow/wire_rc_fit.tcl` (run by hand) |
 | `make handoff` | GDS, abstract LEF, timing views at SS and FF, netlist, SPEF and SDC in `build/handoff` |
 | `make eco` | timing and slew repair on the routed database, then final stage and GDS (variant eco) |
 | `make signoff` | every stage to GDS, the ECO, the full sign-off run and the own checks |
 
-`make ci` took 14.7 minutes on a clean clone of commit ef6050b with an
-empty HOME (`NUM_CORES=4`). The
-full flow needs about 41 GB of memory in detailed routing at 8 threads
-(route-1: 3 h 18 min from synthesis to GDS).
+`make ci` passed on a clean clone of commit 5d52de1 with an empty HOME at
+`NUM_CORES=4` in about 22 minutes, beside a flow run at 8 threads.
+Detailed routing needs about 33 GB of memory at 8 threads (route-4); route-4
+took 34 minutes from synthesis to global route.
 `build/` is a link to a folder under `/var/cache`; it is not committed. Each
 stage restarts from the database of the stage before it, and runs again only
 when the content of its inputs changes.
