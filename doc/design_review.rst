@@ -257,8 +257,8 @@ Each row below is open until the run in its last column exists.
        report on a trial route after the repair). Not built: the spine
        from the pin, the trunk along the pin line and a tap a channel.
        Run route-4 stopped in detailed routing: the trunk rule's double
-       width on M4 and M5 breaks their rectangles-only rule (373
-       violations after 13 passes, runs/route-4.rst); the rule now doubles
+       width on M4 and M5 breaks their rectangles-only rule (274
+       violations after 16 passes, runs/route-4.rst); the rule now doubles
        the width on M6 and M7 only, not run yet. No routed clock figure
        at 6 lanes. The SLVT statement is removed from the tree settings;
        it was not measured.

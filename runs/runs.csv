@@ -15,4 +15,4 @@ route-3,2026-12-23,d240efc,global route repair (stopped),-65.6 (global route par
 clock-grt,2026-12-23,d240efc (route-3 4_cts.odb) trials X1 X2 F1,clock tree against global routes (no repair),-985.4 (X1 global routes),,-137.2 (X1 global routes; TNS -76.8 ns),0,,,latest sink 497.9 ps with global routes against 345.9 ps at the tree stage; F1 with the platform clock RC balances to 514.5 ps
 place-8,2026-12-23,ef68b35 (6 lanes by parameter) and 1084540 + flow of 5d52de1,detailed placement (runs A B C),+19.4 (C; fitted RC; trial global route -23.9),0.0 (C; trial global route -123.6),2.3 (C),0 (trial global route 22.13% usage),,10905 (C cells),6 lanes; sorter region; signal RC fitted to a trial global route: -88.3 ps routed before the fit and -23.9 ps after
 cts-4,2026-12-23,5d52de1 (RTL 1084540),clock tree balanced on global-route parasitics,-2.19 (after repair; placement estimate),-9.7,7.9 (SS with 10 ps margin),,,,balance 281.7 to 345.9 ps skew 64.2 ps on global routes; clock report on a trial route after repair 361.4 ps and 80.0 ps
-route-4,2026-12-23,5d52de1 (RTL 1084540),detailed route (stopped),+0.13 (global route after repair; -82.0 before),,10.0 (global route after repair),0 (23.44% usage),373 after 13 passes (Rect Only on M4 and M5),,stopped; double-width trunk rule on M4 and M5 breaks RECTONLY; no GDS or sign-off
+route-4,2026-12-23,5d52de1 (RTL 1084540),detailed route (stopped),+0.13 (global route after repair; -82.0 before),,10.0 (global route after repair),0 (23.44% usage),274 after 16 passes and 570 after 17 (Rect Only on M4 and M5),,stopped; double-width trunk rule on M4 and M5 breaks RECTONLY; no GDS or sign-off

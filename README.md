@@ -48,7 +48,7 @@ only where route-4 has no figure yet; they are marked "route-1, 8 lanes".
 | Static IR drop, TT | at most 3% per rail | VDD 2.84%, VSS 1.23% on route-1, 8 lanes | route-1 sign-off |
 | Power, workload | reported | 135.0 mW on route-1, 8 lanes | route-1 sign-off |
 | Slew, data pins | Liberty and SDC limits | 295 pins over at SS on route-1 | route-1 sign-off |
-| Routing, DRC, LVS | no violation | route-4: 373 detailed-routing violations after 13 passes, stopped (Rect Only on M4 and M5, runs/route-4.rst); route-1: 0, drc and lvs pass | route-4; route-1 |
+| Routing, DRC, LVS | no violation | route-4: 274 detailed-routing violations after 16 passes and 570 after 17, stopped (Rect Only on M4 and M5, runs/route-4.rst); route-1: 0, drc and lvs pass | route-4; route-1 |
 | Coverage | 90% lines and branches | 99.6% lines, 98.6% branches | bench on 1084540 |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | bench on 1084540 |
 | Scan flush, reset X check | pass | pass on route-1's netlist, 8 lanes; not run at 6 lanes | route-1 |
@@ -68,7 +68,7 @@ Flow of commit 5d52de1 on the RTL of 1084540, 8 threads, from synthesis
 | Clock tree after its repair, trial global route | 281.3 to 361.4 ps, skew 80.0 ps; lanes 47.5 to 62.6 ps | runs/cts-4.rst, own clock report |
 | Tree-stage repair | setup -2.19 ps, hold +7.94 ps, 4,978 hold buffers | runs/cts-4.rst |
 | Global route | no overflow, 23.44% of tracks; setup -82.0 ps before repair, +0.13 ps after; hold +10.0 ps with 1,252 hold buffers; 13.4 min | runs/cts-4.rst |
-| Detailed route | stopped after 13 passes with 373 violations, 369 of them Rect Only on M4 and M5 from the double-width trunk rule | runs/route-4.rst |
+| Detailed route | stopped after 17 passes: 274 violations after the sixteenth (273 Rect Only on M4 and M5, from the double-width trunk rule), 570 after the seventeenth | runs/route-4.rst |
 
 route-4 reached no GDS. The trunk rule now doubles the width only on M6
 and M7, where the technology allows shapes other than rectangles; that
