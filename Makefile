@@ -48,7 +48,7 @@ GLOBAL_INPUTS    = $(RESULTS)/2_floorplan.odb flow/config.mk flow/place_pre.tcl 
 PLACE_INPUTS     = $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/repair_place.tcl flow/report_place.tcl \
                    $(REGION_INPUTS) $(RC_INPUTS)
 CTS_INPUTS       = $(RESULTS)/3_place.odb flow/config.mk flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl \
-                   flow/clock_balance.tcl flow/route_layers.tcl $(REGION_INPUTS) $(RC_INPUTS) $(SDC_FILE)
+                   flow/clock_balance.tcl flow/scan_restitch.tcl flow/route_layers.tcl $(REGION_INPUTS) $(RC_INPUTS) $(SDC_FILE)
 ROUTE_INPUTS     = $(RESULTS)/4_cts.odb flow/config.mk flow/route_pre.tcl flow/route_layers.tcl $(REGION_INPUTS)
 FINAL_INPUTS     = $(RESULTS)/5_route.odb flow/config.mk flow/layer_rc.tcl flow/net_names.tcl
 

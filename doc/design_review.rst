@@ -302,9 +302,13 @@ Each row below is open until the run in its last column exists.
      - Chains stitched again after the clock tree. Segments under one
        clock gate or leaf buffer, ordered by clock arrival, with lengths
        still balanced, 15 chains on ``clk`` and 1 on ``hclk``.
-     - Open. Hold at FF and SS in both modes at sign-off; ``make
-       scan-flush`` passes on the new netlist and ``make scan-flush-bad``
-       still fails on a broken chain.
+     - Open. flow/scan_restitch.tcl stitches the chains again down the
+       built tree, in the tree stage before its repair. Trial on a copy of
+       route-4's tree (runs/scan-1.rst): SI links across leaf nets 8,520
+       to 994; FF link hold misses 1,918 to 14 before repair; hold repair
+       added 5,342 cells against 10,916 with the old order; flush passes,
+       and fails on a broken chain. Not yet run inside the flow or signed
+       off.
    * - PD-6
      - DRT-1231 on ``u_cfg/staging[76]`` SE stopped both ECO attempts on
        route-1, although the flop did not move and the second attempt

@@ -165,6 +165,15 @@ source [file join [file dirname [info script]] route_layers.tcl]
 set ::balance_parasitics [expr {[info exists ::env(CTS_BALANCE_PARASITICS)] ? $::env(CTS_BALANCE_PARASITICS) : "global_route"}]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
+# ----------------------------------------------------------------------------
+# Scan chains again, by the tree
+# ----------------------------------------------------------------------------
+# The chains stitched after global placement join flops under different
+# clock gates, so each such SI pin is a hold path across real skew. They
+# are stitched again here, down the built tree, before the repair
+# (flow/scan_restitch.tcl; runs/scan-1.rst).
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # The port budgets follow the tree's mean arrival, so the constraints are
 # read again now.
 set ::clock_tree_built 1

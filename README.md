@@ -134,7 +134,12 @@ Open (signoff/pending lists each item with its figure and record):
   route, and the tree stage's -2.19 ps read -82.0 ps at global route; the
   10% goal of PD-2 is not met. Repair on trial-route parasitics inside the
   tree stage stopped with EST-0104 and is not in the flow.
-* Scan chains are still stitched before the tree (PD-5).
+* Scan chains: the tree stage now stitches them again down the tree
+  (flow/scan_restitch.tcl; trial on route-4's tree in runs/scan-1.rst:
+  FF link hold misses 1,918 to 14 before repair); not yet run inside the
+  flow. The floorplan check's scan item reports 1,713 test enables not on
+  `scan_en` on the tree-stage database; `flow/scan_stitch.tcl` leaves 562
+  tie cells without loads. Both are open (PD-5).
 * The ECO's padding and pin-access check (PD-6) have not run on a routed
   database.
 * The band east of the sorter region, under lanes 4 and 5, holds little
