@@ -117,8 +117,8 @@ Closed:
   a stop on a miss.
 * Global route of route-4 without overflow and with setup and hold met
   after repair, in 13.4 min.
-* `make ci` passed on a clean clone of 5d52de1 with an empty HOME at 4
-  threads.
+* `make ci` passed on clean clones of 5d52de1 and b4ae047 with an empty
+  HOME at 4 threads.
 
 Open (signoff/pending lists each item with its figure and record):
 
@@ -202,8 +202,9 @@ KLayout and Python 3 with pytest.
 | `make eco` | timing and slew repair on the routed database, then final stage and GDS (variant eco) |
 | `make signoff` | every stage to GDS, the ECO, the full sign-off run and the own checks |
 
-`make ci` passed on a clean clone of commit 5d52de1 with an empty HOME at
-`NUM_CORES=4` in about 22 minutes, beside a flow run at 8 threads.
+`make ci` passed on clean clones of commits 5d52de1 (about 22 minutes)
+and b4ae047 (13 minutes) with an empty HOME at `NUM_CORES=4`, beside a flow
+run at 8 threads.
 Detailed routing needs about 33 GB of memory at 8 threads (route-4); route-4
 took 34 minutes from synthesis to global route.
 `build/` is a link to a folder under `/var/cache`; it is not committed. Each
