@@ -60,9 +60,9 @@ proc flop_sinks { net } {
 # ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
-# Each SRAM is clocked at the level of the flops nearest to its clock pin.
-# The leaf buffer of those flops is copied beside the SRAM and drives its
-# clock pin alone, since the pin (25 fF) would slow the whole leaf.
+# Each SRAM is clocked near the level of the flops nearest to its clock
+# pin. The leaf buffer of those flops is copied, and the copy drives the
+# SRAM's clock pin alone, since the pin (25 fF) would slow the whole leaf.
 set dbu     [$block getDefUnits]
 set counter 0
 foreach entry $::sram_clock_pins {
@@ -88,8 +88,11 @@ foreach entry $::sram_clock_pins {
     utl::error FLW 963 "No leaf of $net_name clocks a flop, for SRAM $inst_name."
   }
 
-  # The copy takes the leaf buffer's input, or the leaf net itself when the
-  # leaf is the clock root.
+  # The copy is driven one level above the leaf buffer's parent, and stands
+  # halfway between that parent and the SRAM pin. The pins sit at the top
+  # of the 84 um tall macros: on the leaf's own parent net the copy ran
+  # 390 ps at the backpointer SRAMs (run cts-5's trial, before balance),
+  # and 356 ps one level up (runs/cts-5.rst).
   set leaf_driver ""
   foreach driver_term [$best getITerms] {
     if { [$driver_term isOutputSignal] } {
@@ -101,16 +104,28 @@ foreach entry $::sram_clock_pins {
     set driven_by [$best getName]
   } else {
     set parent [[$leaf_driver findITerm A] getNet]
+    set above  ""
+    foreach driver_term [$parent getITerms] {
+      if { [$driver_term isOutputSignal] } {
+        set above [$driver_term getInst]
+      }
+    }
+    if { $above ne "" && [regexp {^BUF} [[$above getMaster] getName]] } {
+      set source [[$above findITerm A] getNet]
+      lassign [$above getLocation] from_x from_y
+    } else {
+      set source $parent
+      lassign [$leaf_driver getLocation] from_x from_y
+    }
     set buffer [odb::dbInst_create $block [$leaf_driver getMaster] sram_clock_buffer_$counter]
     set net    [odb::dbNet_create $block sram_clock_$counter]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
+    [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    set side [expr {[[$inst getBBox] xMin] < $pin_x - 1000 ? 2 * $dbu : -4 * $dbu}]
-    $buffer setLocation [expr {$pin_x + $side}] $pin_y
+    $buffer setLocation [expr {($from_x + $pin_x) / 2}] [expr {($from_y + $pin_y) / 2}]
     $buffer setPlacementStatus PLACED
-    set driven_by "[$buffer getName] from [$parent getName]"
+    set driven_by "[$buffer getName] from [$source getName]"
     incr counter
   }
   utl::info FLW 964 [format "SRAM %s on %s, nearest flop %.1f um away." $inst_name $driven_by \

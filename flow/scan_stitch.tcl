@@ -148,12 +148,11 @@ proc port_net { name } {
 }
 
 # Ties whose pins are given up here are removed once they drive nothing.
-set old_ties [dict create]
+set ::old_ties [dict create]
 proc release { iterm } {
-  global old_ties
   set net [$iterm getNet]
   if { $net ne "NULL" } {
-    dict set old_ties [$net getName] $net
+    dict set ::old_ties [$net getName] $net
     $iterm disconnect
   }
 }
@@ -219,7 +218,7 @@ foreach chain $chains {
   set bterm  [$block findBTerm scan_out\[$index\]]
   set tie    [$bterm getNet]
   if { $tie ne "NULL" } {
-    dict set old_ties [$tie getName] $tie
+    dict set ::old_ties [$tie getName] $tie
     $bterm disconnect
   }
   set buffer [odb::dbInst_create $block $out_master scan_out_buffer_$index]
@@ -254,7 +253,7 @@ close $order
 # Ties left without loads
 # ----------------------------------------------------------------------------
 set removed 0
-dict for {name net} $old_ties {
+dict for {name net} $::old_ties {
   set loads 0
   set drivers {}
   foreach iterm [$net getITerms] {
