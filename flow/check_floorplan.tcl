@@ -509,9 +509,12 @@ if { [llength $core_lengths] != 15 || [llength $ahb_lengths] != 1 } {
   lappend problems "clk chains of $core_lengths flops"
 }
 
-# Every scan flop and clock gate takes its test enable from scan_en
+# Every scan flop and clock gate takes its test enable from scan_en,
+# through buffers only. After the tree stage's repair the enable reaches
+# the far lanes through 20 buffers in series (cts-5's tree database), so
+# the trace follows up to 64.
 proc enable_port { net } {
-  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
