@@ -69,7 +69,7 @@ endef
 # ----------------------------------------------------------------------------
 # Model and bench
 # ----------------------------------------------------------------------------
-.PHONY: vectors model-test bench
+.PHONY: vectors model-test bench bench-reset-bad
 
 vectors:
 	python3 -m model.vectors
@@ -79,6 +79,34 @@ model-test:
 
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/bench
+
+# Reset pulses one cycle shorter than their minimum (+reset_cut=1) must make
+# runs reset_core and reset_ahb fail on read data, and the same binary must
+# pass both runs at full length. The bench is built here as sign-off builds
+# it, with the project's SRAM models.
+BENCH_BAD_DIR  ?= build/bench-reset-bad
+BENCH_BAD_RUNS  = reset_core reset_ahb
+
+bench-reset-bad:
+	mkdir -p $(BENCH_BAD_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(NUM_CORES) \
+	  --top-module bsd_tb --Mdir $(BENCH_BAD_DIR)/obj -o bench \
+	  tb/macros/*.v $(VERILOG_FILES) tb/bsd_tb.sv > $(BENCH_BAD_DIR)/build.log 2>&1
+	status=0; \
+	for run in $(BENCH_BAD_RUNS); do \
+	  for cut in 0 1; do \
+	    log=$(BENCH_BAD_DIR)/$$run.cut$$cut.log; \
+	    $(BENCH_BAD_DIR)/obj/bench +test=$$run +reset_cut=$$cut +period_ns=0.909 > $$log 2>&1 || true; \
+	    if [ $$cut = 0 ] && [ "$$(grep -c '^BENCH PASS' $$log)" = 1 ] && ! grep -q '^BENCH FAIL' $$log; then \
+	      echo "$$run: passes with full-length resets"; \
+	    elif [ $$cut = 1 ] && grep -q '^BENCH FAIL' $$log && grep -q 'expected read data' $$log; then \
+	      echo "$$run: fails as expected with resets one cycle short: $$(grep -m1 '^ERROR' $$log)"; \
+	    else \
+	      echo "$$run +reset_cut=$$cut: unexpected result, see $$log"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Flow stages
@@ -102,8 +130,19 @@ place: global-place
 	$(call stage,place,$(PLACE_INPUTS),\
 	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
+# The tree stage warns (FLW-969) when the balanced tree misses 350 ps of
+# insertion or 80 ps of skew on a fresh global route. With CLOCK_LIMITS at
+# stop, the default, the flow stops here on that warning. make signoff sets
+# report: the routed tree is then judged by sign-off's clocks check and the
+# own clock report, and a miss fails sign-off instead of ending the run.
+CLOCK_LIMITS ?= stop
+
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(ORFS) do-cts)
+	@if grep -q 'FLW-0969' $(LOGS)/4_1_cts.log; then \
+	  grep 'FLW-0969' $(LOGS)/4_1_cts.log; \
+	  if [ "$(CLOCK_LIMITS)" = stop ]; then echo "cts: the tree misses its limits (CLOCK_LIMITS=stop)"; exit 1; fi; \
+	fi
 
 route: cts
 	$(call stage,route,$(ROUTE_INPUTS),$(ORFS) do-route)
@@ -254,6 +293,7 @@ ci: model-test bench synth early global-place floorplan-check
 # The layout judged is the ECO variant's.
 ECO_NETLIST = $(ECO_RESULTS)/6_final.v
 
+signoff: CLOCK_LIMITS = report
 signoff: eco
 	status=0; \
 	$(SIGNOFF) -D variant=eco -j $(NUM_CORES) --out build/signoff/full || status=1; \

@@ -65,7 +65,7 @@
       "+test=protocol",
       "+test=reset_core",
       "+test=reset_ahb",
-      "+test=reset_both +seed=7"
+      "+test=reset_both +seed=7 +random_start +verilator+rand+reset+2 +verilator+seed+3 +por_core=10 +por_bus=2"
     ]
   },
   "spec": "doc/spec.rst",

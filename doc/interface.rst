@@ -268,8 +268,10 @@ after placement as section 9 of the specification describes.
 9. Resets
 =========
 
-Each reset must stay low for at least 25 ns. The effects of each are given
-in section 9 of the specification. Seen at the ports they are these:
+Each reset must stay low for at least its minimum length, 10 ``clk``
+cycles (9.09 ns) for ``rst_n`` and 2 ``hclk`` cycles (5 ns) for ``hresetn``
+(specification, section 9.2). The effects of each are given in section 9 of
+the specification. Seen at the ports they are these:
 
 * ``rst_n`` alone stops the link as sections 3 and 4 describe, loses every
   step in flight, restarts every stream and sets every register of section 6 to
@@ -289,8 +291,9 @@ in section 9 of the specification. Seen at the ports they are these:
 Each case below names requests that can meet on one address or resource,
 gives the outcome or states that the order is free, and says what the
 bench checks. The bench and its generated scripts were read on commit
-9dcd509, at 8 lanes, where all twelve runs pass. At 6 lanes, on commit
-1084540, all twelve runs pass.
+9dcd509, at 8 lanes, where all twelve runs pass. At 6 lanes, on the RTL of
+commit 1084540 (unchanged at 54e6325), all twelve runs pass, with the reset
+runs of section 10.10.
 
 10.1 AHB transfers against each other
 -------------------------------------
@@ -378,8 +381,11 @@ cycle of its clear.
 -------------------------------------
 
 Step beats take the output before TRACE beats, and the order rules of
-section 4 hold. Between TRACE beats and the step packets of other streams
-the order is free.
+section 4 hold. A TRACE beat enters the output buffer only in a cycle in
+which no step closes and no TOKEN beat is due. The TOKEN beat is due in the
+cycle after its BEAM beat, so a TRACE beat never enters between the two
+beats of a step packet. Between TRACE beats and the step packets of other
+streams the order is free.
 
 The bench keeps one queue for BEAM and TOKEN beats and one for the TRACE
 beats of each stream, and checks every beat against the head of its queue.
@@ -418,26 +424,85 @@ windows, and reads back words written twice. It does not check that a
 refused write leaves the staging register unchanged, nor the staging
 register after a reset, because its scripts write every part again then.
 
-10.10 Reset of one domain while a transfer crosses
---------------------------------------------------
+10.10 Reset against a transfer
+------------------------------
 
-Under ``rst_n``, a transfer whose reply reaches ``hclk`` before the core
-reset is seen there gets OKAY, and any other gets ERROR. A window write
-with ERROR may or may not have reached the SRAM, so that order is free. A
-register write is undone by the reset either way. Under ``hresetn``, the
-transfer in flight ends without a response. The core still completes an
-access that it had taken, so a write may or may not be performed. No
-request is repeated or invented after either reset.
+The outcome of an AHB transfer that meets ``rst_n`` depends on the
+``hclk`` edge at which its address phase is taken, as the table below
+gives. The rule is that of section 9.1 of the specification.
 
-The bench resets each domain alone with a read in flight (runs reset_core
-and reset_ahb, the first also in mid-step) and both together with steps in
-flight (run reset_both), each at the minimum length. It checks later
-transfers and results, the watchdog, ``ahb_hreadyout`` at 1 while
-``hresetn`` is low, ``cand_ready`` and ``res_valid`` at 0 from three ``clk``
-edges after ``rst_n`` falls, and a transfer in the first ``hclk`` cycle
-after ``hresetn`` rises. It does not check the response of the transfer in
-flight, a write cut by a reset, a reset in each cycle of the crossing, or
-ERROR for a transfer made wholly inside ``rst_n``, since no run makes one.
+==================================  ==========  ==========================================
+Address phase taken                 Response    Effect in the core
+==================================  ==========  ==========================================
+before ``rst_n`` falls, reply in    OKAY        performed; a register write is then
+``hclk`` before the core reset                  undone by the reset
+is seen there
+before ``rst_n`` falls, reply       ERROR       a window write may or may not have
+later                                           reached the SRAM, so that order is free;
+                                                a register write is undone
+while ``rst_n`` is low, or at the   ERROR       none
+first ``hclk`` edge after it rises
+at the second edge after the rise   OKAY or     performed when OKAY
+                                    ERROR
+later                               as without  as without a reset
+                                    a reset
+==================================  ==========  ==========================================
+
+Under ``hresetn`` the transfer in flight ends without a response, and the
+fabric is in reset with the slave. The core completes an access that it
+has taken, so a write in flight may or may not be performed, and is
+performed at most once, before any later transfer. A transfer whose address
+phase is taken at the first ``hclk`` edge after the release waits until
+the crossing's ``clk`` side has left its reset and gets its normal
+response. While ``hresetn`` is low no address phase is taken, whatever the
+master drives. After either reset at its minimum length no request is
+repeated or invented.
+
+On the link, a beat accepted before ``rst_n`` is lost with its step, and
+results not taken are lost. A beat driven from the rise of ``rst_n`` is
+accepted at the fourth ``clk`` edge after the rise at the earliest, the
+first at which ``cand_ready`` can be 1 again. ``hresetn`` does not affect
+the link.
+
+The bench applies these rules to every transfer of every run: it requires
+ERROR where the table gives ERROR, takes either response where it gives
+both, and otherwise checks the response and read data against the script.
+Runs ``reset_core``, ``reset_ahb`` and ``reset_both`` check the following,
+with every pulse at its minimum length.
+
+* Each reset alone in mid-traffic: ``rst_n`` in mid-step with beam reads
+  in flight, ``hresetn`` while six steps decode and a read is in flight.
+* A link beat driven from the release of each reset (the hypothesis beat
+  of the next step) and an AHB transfer at the first ``hclk`` edge after
+  it: ERROR after ``rst_n``, the normal response after ``hresetn``.
+* Both resets together with steps in flight, from a random start (run
+  ``reset_both``, specification section 9.2).
+* A reset in each cycle of a transfer. The bus offers a SCALE write and
+  the reset falls 0 to 25 ``clk`` cycles later, so that it meets every
+  phase of the request and acknowledge toggles of the crossing. Each sweep
+  runs twice, the second time with one transfer more before the write, so
+  that the toggles rise in one pass and fall in the other. ``rst_n`` falls
+  at three points of each ``clk`` cycle (10, 410 and 620 ps before a rising
+  edge), in 156 pulses. ``hresetn`` falls in 52 pulses, and both resets
+  together in 52 pairs. After each pulse the bench reads SCALE (the reset
+  value after ``rst_n``), writes a new value and reads it back.
+* The bench counts the handshakes since each reset and records, at each
+  fall, the cycle of the data phase that it meets and the direction of
+  that transfer's toggles. A SCALE write's data phase is 22 ``clk``
+  cycles. Run ``reset_core`` prints that ``rst_n`` fell in ``clk`` cycles
+  0 to 23 of a data phase with rising toggles and 0 to 22 with falling
+  ones. Runs ``reset_ahb`` and ``reset_both`` print that ``hresetn`` fell
+  in ``hclk`` cycles 0 to 7 in both directions. In ``reset_both``
+  ``hresetn`` falls first and ends the transfer, so ``rst_n`` meets none.
+* One ``rst_n`` pulse at the worst phase of the request path, with the
+  request toggle at 1 (specification, section 9.2).
+* While ``hresetn`` is low the bench offers NONSEQ transfers at random
+  addresses and checks that ``ahb_hreadyout`` stays 1.
+* ``cand_ready`` and ``res_valid`` are 0 from the third ``clk`` edge
+  after ``rst_n`` falls until the third edge after it rises.
+
+The bench does not check whether a window write cut by a reset reached the
+SRAM, nor a reset while a traceback reads the ring.
 
 10.11 Framing errors on the link
 --------------------------------
@@ -453,6 +518,22 @@ The bench (run protocol) sends a tenth beat after a 20-cycle gap, an early
 step whose last beat walks, a hypothesis beat with one disagreeing record,
 one with record 0 invalid, and a stray beat. It checks every result and
 STATUS.protocol. It does not send two hypothesis beats in a row.
+
+10.12 Tracebacks of two streams
+-------------------------------
+
+A step carries one stream, so two streams end in consecutive steps at the
+earliest. Each eou commit sets its stream's pending bit. The traceback
+engine serves one stream at a time and sends all TRACE beats of one
+utterance before it starts the next. It chooses the next stream round
+robin, from the stream after the one it served last, so the order between
+the TRACE packets of two streams depends on that stream and is free for a
+receiver. A stream's next step waits for its own traceback only (section
+10.8).
+
+The bench (run trace) ends eight streams in consecutive steps and checks
+each stream's TRACE beats against its own queue. It does not check the
+order between streams.
 
 11. Bench checks at the ports
 =============================

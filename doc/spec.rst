@@ -413,7 +413,8 @@ any time and take free SRAM cycles.
   ``clk`` domain is in reset it answers every transfer with ERROR and starts no
   handshake. While ``rst_n`` is synchronised low, ``cand_ready`` and
   ``res_valid`` are 0.
-* Minimum reset length: 25 ns (10 hclk cycles) for each reset.
+* Minimum reset length: 9.09 ns (10 ``clk`` cycles) for ``rst_n`` and 5 ns
+  (2 ``hclk`` cycles) for ``hresetn``, derived in section 9.2.
 * Crossing: request toggle hclk to clk and acknowledge toggle clk to hclk,
   each through a two-flop synchroniser; address, data and read data held
   stable while a toggle is in flight. Interrupt: the OR of the sticky errors
@@ -428,6 +429,139 @@ any time and take free SRAM cycles.
   flops). ``scan_in[i]`` drives the first flop's SI; the last flop's QN
   drives ``scan_out[i]`` through a buffer. No chain ends on a
   synchroniser's first stage. In shift mode both clocks run at 10 ns.
+
+
+9.1 Reset of one domain
+-----------------------
+
+The effect of each reset is given in the table below. The core reset is
+the synchronised ``rst_n`` in ``clk``. It is asserted from the second
+``clk`` edge after ``rst_n`` falls to the second ``clk`` edge after it
+rises, and one edge later when the first synchroniser flop resolves late.
+The same holds in ``hclk`` for the copy of ``rst_n`` that the AHB slave
+and the crossing's ``hclk`` side use.
+
+=============  ===========================  ===========================  ==========================
+Reset          Cleared                      Ports while in reset         Keeps running
+=============  ===========================  ===========================  ==========================
+``rst_n``      every ``clk`` flop, both     ``cand_ready`` and           AHB slave, which answers
+               ends of the crossing         ``res_valid`` 0; every AHB   ERROR and starts no
+                                            transfer gets ERROR          handshake
+``hresetn``    AHB slave, both ends of the  ``ahb_hreadyout`` 1,         core: steps, results,
+               crossing                     ``ahb_hresp`` 0, no address  registers; an access that
+                                            phase taken                  the core has taken ends
+=============  ===========================  ===========================  ==========================
+
+No port accepts a transfer while the logic behind it is in reset.
+``cand_ready`` and ``res_valid`` are 0 from the third ``clk`` edge after
+``rst_n`` falls until at least the third edge after it rises, so a beat
+driven from the rise is accepted at the fourth edge at the earliest. A transfer whose address phase is taken while
+``rst_n`` is low, or at the first ``hclk`` edge after it rises, gets ERROR.
+At the second edge either response can occur, because the synchroniser may
+resolve late. The configuration block ends an access that it has taken
+under ``hresetn``, and its reply is dropped, because the crossing's
+``clk`` side is in reset.
+
+9.2 Minimum reset lengths
+-------------------------
+
+The minimum lengths follow from the crossing. The request toggle is cleared
+on the ``hclk`` side and reaches the ``clk`` side's compare through three
+flops (``u_sync_request`` and ``request_late``). The ``clk`` side must stay
+in reset until that compare holds the cleared toggle. Otherwise it takes the
+old toggle as a new request and performs the last transfer again (review
+finding DR-8). The acknowledge toggle is cleared on the ``clk`` side and
+reaches the ``hclk`` side's compare through three ``hclk`` flops. It must
+be there before the first request after the release, or that request ends
+at once with the old reply. The ``clk`` domain itself needs one edge of
+reset, because every flop resets synchronously.
+
+The bounds below take the worst phase of each reset edge against both
+clocks. A synchroniser flop that resolves late acts as a reset edge just
+after the clock edge, which the worst phase already covers, so only the
+flops' setup and hold window is added.
+
+* ``rst_n``: the ``hclk`` side clears the request toggle at most 3
+  ``hclk`` periods after ``rst_n`` falls (7.5 ns). After the rise the
+  ``clk`` compare holds the toggle as sampled at the last ``clk`` edge
+  before the rise, so the toggle must be cleared one ``clk`` period
+  (0.909 ns) before it. The request path needs 8.41 ns. The acknowledge
+  path needs 3 ``clk`` periods (2.73 ns). The minimum is 10 ``clk``
+  cycles, 9.09 ns, 0.68 ns above the request path.
+* ``hresetn``: the ``hclk`` side clears the request toggle at the first
+  ``hclk`` edge of the reset, and the ``clk`` compare holds a toggle
+  sampled at most one ``clk`` period before the release. The request path
+  needs 1 ``hclk`` period plus 1 ``clk`` period (3.41 ns). The
+  acknowledge toggle is cleared at most 3 ``clk`` periods after the fall
+  (2.73 ns). The first request after the release compares against the
+  acknowledge sampled at the last ``hclk`` edge of the reset, N ``hclk``
+  periods after the fall. The minimum is N = 2 (5 ns), with 2.27 ns to
+  spare on the acknowledge path and 1.59 ns on the request path.
+* Both resets: the crossing's reset in each domain is the OR of the two,
+  so overlapping pulses hold it at least as long as either pulse alone.
+
+A pulse of 25 ns (10 ``hclk`` cycles) also covers both paths of each
+reset, with 16.6 ns to spare. The minimum is set at the bound instead, so
+that a pulse one cycle shorter fails a test.
+
+The bench applies every reset pulse of runs ``reset_core``, ``reset_ahb``
+and ``reset_both`` at these lengths. Run ``reset_core`` also applies one
+``rst_n`` pulse at the worst phase of the request path, with the request
+toggle at 1. That pulse falls 5 ps after a rising ``hclk`` edge that a
+rising ``clk`` edge follows 10 to 40 ps later, and it rises 15 to 45 ps
+before a ``clk`` edge. The plusarg ``+reset_cut=1`` makes every pulse of
+these runs one cycle of its own clock shorter, and ``make
+bench-reset-bad`` requires that runs ``reset_core`` and ``reset_ahb`` then
+fail on read data and pass without it.
+
+The table below gives the runs on the RTL of commit 1084540 (unchanged at
+54e6325), with the bench of the change that added the worst-phase pulse.
+The passing runs are those of ``signoff run signoff/bsd.toml --only
+lock,design,bench,coverage,mutants``; the runs with ``+reset_cut=1`` are
+those of ``make bench-reset-bad``.
+
+============================  =======  =======  =========================================
+Run                           Pulses   Cycles   Result
+============================  =======  =======  =========================================
+``reset_core``                160      38,028   pass
+``reset_core +reset_cut=1``   160      37,202   fail, expected: the worst-phase pulse
+                                                of 9 ``clk`` cycles leaves the old
+                                                request toggle at the ``clk`` compare,
+                                                and the next read of SCALE returns 0
+                                                for 0x10.
+                                                The other 159 pulses of 9 cycles pass,
+                                                because their phases do not reach the
+                                                worst case.
+``reset_ahb``                 53       19,808   pass
+``reset_ahb +reset_cut=1``    1        15,378   fail, expected: after a 1-cycle
+                                                ``hresetn`` the first read meets the old
+                                                acknowledge toggle and returns 0 for 0x24
+                                                without reaching the core
+``reset_both``                53 + 53  23,569   pass, from a random start (Verilator
+                                                seed 3)
+``reset_both +reset_cut=1``   53 + 53  23,531   pass: overlapping pulses of 9 ``clk``
+                                                and 1 ``hclk`` cycles hold the crossing
+                                                long enough
+============================  =======  =======  =========================================
+
+Run ``reset_both`` starts from random flops and SRAM words
+(``+verilator+rand+reset+2 +verilator+seed+3``) and applies the power-on
+resets at their minimum lengths (``+por_core=10 +por_bus=2``). The bench
+fails the run when the outputs of flops read 0 before the first clock edge,
+because then the start was not random. The design's assertions are
+enabled by the synchronised core reset, which is random until its
+synchroniser has taken two edges, so the bench switches assertions off
+until the third falling ``hclk`` edge, while ``rst_n`` is still low. From
+Verilator seeds 1 to 40 all runs pass. With the assertions left on, 17 of
+the 40 stop at the first ``clk`` edge (``bsd_sorter.sv`` line 139 in 15,
+``bsd_commit.sv`` line 519 and ``bsd_commit_buffer.sv`` line 146 in one
+each).
+
+The twelve bench runs take 2.06 s of simulation together in sign-off's
+bench check, against its 40 s budget. Not run: resets in test mode, where
+``test_mode`` bypasses the synchronisers and the bounds above are not
+derived, a reset while a traceback reads the ring, and a worst-phase pulse
+of ``hresetn``, whose phase against ``clk`` the bench does not choose.
 
 10. Pipeline
 ============

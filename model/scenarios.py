@@ -11,9 +11,20 @@ from model.graph import compile_graph
 from model.script import Run, beam_of, cand_beats, hyp_records
 from model.traffic import Decoder, contact_graph
 
-RST_CLK_CYCLES  = 28    # 25.5 ns of clk, above the 25 ns minimum
-RST_HCLK_CYCLES = 10    # 25 ns of hclk
+RST_CLK_CYCLES  = 28    # rst_n in a scan window, 25.5 ns
+RST_HCLK_CYCLES = 10    # hresetn in a scan window, 25 ns
 SCAN_CLK_CYCLES = 2400  # bound of a scan window, about three times its 32 writes
+
+# Minimum reset lengths of the specification, section 9
+RST_MIN_CLK_CYCLES  = 10    # rst_n, 9.09 ns
+RST_MIN_HCLK_CYCLES = 2     # hresetn, 5 ns
+
+# A register write takes 8 hclk cycles (22 clk cycles) from its address
+# phase to its response, so reset delays of 0 to 25 clk cycles after the
+# bus offers it meet every cycle of its crossing.
+SWEEP_CLK_CYCLES = 26
+SWEEP_OFFSETS_PS = (445, 45, 745)    # rst_n falls 10 ps, 410 ps or 620 ps before a rising clk edge
+SWEEP_SETTLE     = 2            # hclk cycles from the release of rst_n to the next transfer
 
 
 # ----------------------------------------------------------------------------
@@ -579,6 +590,81 @@ def protocol():
 
 
 # ----------------------------------------------------------------------------
+# Reset sweeps
+# ----------------------------------------------------------------------------
+# Each iteration offers a SCALE write and applies the reset a delay later,
+# from before its address phase to after its response, so that the reset
+# meets every cycle of the request and acknowledge toggles. The second
+# sweep has one transfer more before the write, so that the toggles rise in
+# one sweep and fall in the other.
+def sweep_values(rng):
+    # Two SCALE values, neither of them the reset value
+    return rng.sample([value for value in range(1, 256) if value != 0x10], 2)
+
+
+# rst_n falls at both offsets after each delay. The bus waits after the
+# release until the synchronised reset has ended in hclk, so every later
+# transfer makes a handshake, and the four of each iteration leave the
+# toggles where the reset left them.
+def core_sweep(run, rng):
+    for parity in (0, 1):
+        for delay in range(SWEEP_CLK_CYCLES):
+            for offset in SWEEP_OFFSETS_PS:
+                flight, after = sweep_values(rng)
+                if parity:
+                    run.read(registers.SCALE)
+                run.bus_to_link()
+                run.write(registers.SCALE, flight)
+                run.link_wait(delay)
+                run.reset_core(RST_MIN_CLK_CYCLES, offset_ps=offset)
+                run.link_to_bus()
+
+                # A write in flight is never performed after the reset.
+                run.bus_idle(SWEEP_SETTLE)
+                run.read(registers.SCALE)
+                run.read(registers.SCALE)
+                run.write(registers.SCALE, after)
+                run.read(registers.SCALE)
+
+
+def bus_sweep(run, rng):
+    for parity in (0, 1):
+        for delay in range(SWEEP_CLK_CYCLES):
+            flight, after = sweep_values(rng)
+            if parity:
+                run.read(registers.SCALE)
+            run.bus_to_link()
+
+            # The write in flight is cut or ends before the reset, and is
+            # performed at most once. The next write meets the first hclk
+            # edge after the release and overwrites it.
+            run.write(registers.SCALE, flight)
+            run.first_after(bus_side=True)
+            run.write(registers.SCALE, after)
+            run.read(registers.SCALE)
+            run.link_wait(delay)
+            run.reset_bus(RST_MIN_HCLK_CYCLES)
+
+
+def both_sweep(run, rng):
+    for parity in (0, 1):
+        for delay in range(SWEEP_CLK_CYCLES):
+            flight, after = sweep_values(rng)
+            if parity:
+                run.read(registers.SCALE)
+            run.bus_to_link()
+            run.write(registers.SCALE, flight)
+            run.first_after(bus_side=False)
+            run.read_refused(registers.SCALE)
+            run.link_wait(delay)
+            run.reset_bus(RST_MIN_HCLK_CYCLES)
+            run.reset_core(RST_MIN_CLK_CYCLES, offset_ps=SWEEP_OFFSETS_PS[delay % 2])
+            run.read(registers.SCALE)
+            run.write(registers.SCALE, after)
+            run.read(registers.SCALE)
+
+
+# ----------------------------------------------------------------------------
 # 10 reset_core
 # ----------------------------------------------------------------------------
 def reset_core():
@@ -590,17 +676,20 @@ def reset_core():
     decode(run, decoder, rng, [0, 1], 6, 0.3, (3, 3))
     run.drain()
 
-    # Reset in mid-step
+    # Reset in mid-traffic: a step half sent and beam reads in flight
+    run.link_to_bus()
+    for word in range(6):
+        run.read_unchecked(registers.beam_address(word, 0))
     run.step(6, [(0, 0)], decoder.candidates([(0, 0)], False), sou=1)
     run.beat(1, pack_beat(hyp_records(7, [(0, 0)], 1, 0)))
     for number in range(3):
         run.beat(0, 0x8000_0000 | number)
     run.section()
-    run.reset_core(RST_CLK_CYCLES)
+    run.reset_core(RST_MIN_CLK_CYCLES, release_beat=True)
     run.link_to_bus()
 
-    # Access and step after reset
-    # The step is sent at once and held at the link until run is set.
+    # Beat in the first clk cycle after the reset, and a step
+    # The step is held at the link until run is set.
     run.bus_idle(8)
     run.read(registers.SCALE)
     run.read(registers.CONTROL)
@@ -616,11 +705,34 @@ def reset_core():
     run.read_unchecked(registers.STEP_COUNT)
     run.link_wait(4)
     run.section()
-    run.reset_core(RST_CLK_CYCLES)
+    run.reset_core(RST_MIN_CLK_CYCLES)
     run.link_to_bus()
     run.bus_idle(8)
     run.read(registers.STATUS)
     run.read(registers.STEP_COUNT)
+
+    # Access in the first hclk cycle after the reset: ERROR
+    run.bus_to_link()
+    run.first_after(bus_side=False)
+    run.read_refused(registers.SCALE)
+    run.read(registers.SCALE)
+    run.reset_core(RST_MIN_CLK_CYCLES)
+    run.link_to_bus()
+
+    # Reset in each cycle of a transfer
+    core_sweep(run, rng)
+
+    # Minimum length at the worst phase, with the request toggle at 1
+    # A pulse one clk cycle shorter leaves the old toggle at the clk side's
+    # compare, and the write is performed again after the reset.
+    run.write(registers.SCALE, sweep_values(rng)[0])
+    run.bus_to_link()
+    run.reset_core(RST_MIN_CLK_CYCLES, worst_phase=True)
+    run.link_to_bus()
+    run.bus_idle(SWEEP_SETTLE)
+    run.read(registers.SCALE)
+    run.drain()
+
     run.start(scale=0x30)
     decode(run, decoder, rng, [3, 4], 6, 0.3, (3, 3))
     run.drain()
@@ -654,16 +766,25 @@ def reset_ahb():
     decode(run, decoder, rng, [0, 1, 2], 6, 0.3, (4, 4))
     run.link_to_bus()
     run.read_unchecked(registers.HOP_COUNT)
+    run.first_after(bus_side=True)
+    run.read(registers.SCALE)
     run.link_wait(4)
-    run.reset_bus(RST_HCLK_CYCLES)
+    run.section()
+    run.reset_bus(RST_MIN_HCLK_CYCLES, release_beat=True)
     run.link_to_bus()
 
-    # Access after release
-    run.read(registers.SCALE)
+    # Access and beat in the first cycle after the release
     run.read(registers.WALK_LIMIT)
     run.read(registers.CONTROL)
-    run.bus_to_link()
     decode(run, decoder, rng, [3, 4], 6, 0.3, (3, 3))
+    run.drain()
+
+    # Reset in each cycle of a transfer
+    run.link_to_bus()
+    bus_sweep(run, rng)
+    run.bus_to_link()
+    run.section()
+    decode(run, decoder, rng, [5, 6], 6, 0.3, (3, 3))
     return finish(run)
 
 
@@ -678,12 +799,16 @@ def reset_both():
     decode(run, Decoder(first, [X, Y, Z], rng), rng, [0, 1], 4, 0.3, (4, 4))
     run.drain()
 
-    # Both resets
+    # Both resets, with steps in flight
+    # The bus waits for the release of rst_n, the later of the two.
+    run.link_to_bus()
+    run.first_after(bus_side=False)
+    run.read_refused(registers.SCALE)
     decode(run, Decoder(first, [X, Y, Z], rng), rng, [2], 2, 0.0, (9, 9))
     run.section()
     # The link script goes on once hresetn is low, so rst_n overlaps it.
-    run.reset_bus(RST_HCLK_CYCLES)
-    run.reset_core(RST_CLK_CYCLES)
+    run.reset_bus(RST_MIN_HCLK_CYCLES)
+    run.reset_core(RST_MIN_CLK_CYCLES, release_beat=True)
     run.link_to_bus()
 
     # New run
@@ -693,6 +818,15 @@ def reset_both():
     run.load_graph(second, changed_only=True)
     run.start(scale=0x18)
     decode(run, Decoder(second, [X, Y, Z, A, K], rng), rng, [0, 1, 2, 3], 24, 0.3, (3, 7))
+    run.drain()
+
+    # Both resets in each cycle of a transfer
+    run.link_to_bus()
+    run.write(registers.CONTROL, 0)
+    run.poll_idle()
+    both_sweep(run, rng)
+    run.bus_to_link()
+    run.drain()
     return finish(run)
 
 

@@ -37,9 +37,12 @@ AHB_READ_X   = 0xA
 AHB_READ_K   = 0xB
 AHB_CHANGED  = 0xC
 AHB_SCAN_END = 0xD
+AHB_FIRST    = 0xE
 
 FLAG_SOP      = 1
 FLAG_MEASURED = 2
+FLAG_RELEASE  = 1       # reset commands: return at the release
+FLAG_WORST    = 2       # rst_n: worst phase for the crossing
 
 
 class Run:
@@ -88,7 +91,7 @@ class Run:
 
     def _next_event(self):
         self.event += 1
-        assert self.event < 256
+        assert self.event < 1 << 16
         return self.event
 
     def link_to_bus(self):
@@ -101,14 +104,24 @@ class Run:
         self.bus.append([AHB_RAISE, 0, event])
         self.link.append([LINK_AWAIT, 0, event])
 
-    def reset_core(self, cycles):
-        self.link.append([LINK_RST, 0, cycles])
+    def reset_core(self, cycles, offset_ps=0, release_beat=False, worst_phase=False):
+        # offset_ps: fall after a falling clk edge, 0 for a random point.
+        # release_beat: the next beat is driven from the rise of rst_n.
+        # worst_phase: fall just after an hclk edge and just before a clk edge.
+        flags = (FLAG_RELEASE if release_beat else 0) | (FLAG_WORST if worst_phase else 0)
+        self.link.append([LINK_RST, flags, cycles | (offset_ps << 32)])
         self.core.reset()
         self.emitted = len(self.core.output)
         self.staging_known = False
 
-    def reset_bus(self, cycles):
-        self.link.append([LINK_HRST, 0, cycles])
+    def reset_bus(self, cycles, release_beat=False):
+        flags = FLAG_RELEASE if release_beat else 0
+        self.link.append([LINK_HRST, flags, cycles])
+
+    def first_after(self, bus_side):
+        # The next transfer meets the first hclk edge after the release of
+        # rst_n, or of hresetn with bus_side.
+        self.bus.append([AHB_FIRST, 0, 1 if bus_side else 0])
 
     def scan_window(self, writes, bound, core_cycles, bus_cycles):
         # scan_en forces every SRAM enable low, so the writes change no memory
@@ -138,6 +151,10 @@ class Run:
         okay, data = self.ahb.read(address, idle)
         self.bus.append([AHB_READ if okay else AHB_READ_E, address, data])
         return okay, data
+
+    def read_refused(self, address):
+        # ERROR without a cause in the model: the core is in reset.
+        self.bus.append([AHB_READ_E, address, 0])
 
     def read_unchecked(self, address):
         self.bus.append([AHB_READ_X, address, 0])

@@ -14,14 +14,15 @@ module bsd_tb;
   localparam int BUS_LINES      = 1 << 15;
   localparam int RESULT_LINES   = 1 << 16;
   localparam int QUEUES         = 9;        // BEAM and TOKEN, then TRACE of streams 0 to 7
+  localparam int EVENTS         = 1 << 16;  // script events
   localparam int WATCHDOG       = 20000;    // clk cycles without a result or script progress
   localparam int CYCLE_BOUND    = 1000000;  // clk cycles in one run
-  localparam int POWER_ON_CORE  = 40;       // clk cycles of rst_n low at start
-  localparam int POWER_ON_BUS   = 12;       // hclk cycles of hresetn low at start
+  localparam int POWER_ON_CORE  = 40;       // clk cycles of rst_n low at start, unless +por_core
+  localparam int POWER_ON_BUS   = 12;       // hclk cycles of hresetn low at start, unless +por_bus
   localparam int SETTLE         = 16;       // hclk cycles from both releases to the scripts
   localparam int PORT_RESET     = 3;        // clk cycles from rst_n low to quiet link ports
-  localparam int SYNC_MARGIN    = 4;        // hclk edges for rst_n low to reach the AHB slave
-  localparam int RELEASE_MARGIN = 8;        // hclk edges after rst_n rises with the response free
+  localparam int PORT_RELEASE   = 2;        // clk edges after rst_n rises with the link ports still quiet
+  localparam int EDGE_CLEAR_PS  = 3;        // least distance of a reset edge from a clock edge
   localparam int DRAIN_CYCLES   = 64;       // clk cycles that catch stray beats at the end
   localparam int SCAN_QUIET     = 4;        // clk cycles after scan_en falls before the ports are judged
   localparam int LATENCY_BOUND  = 14;       // clk cycles from a measured step's eighth candidate beat to its BEAM beat
@@ -54,6 +55,12 @@ module bsd_tb;
   localparam logic [3:0] BUS_READ_K   = 4'hB;
   localparam logic [3:0] BUS_CHANGED  = 4'hC;
   localparam logic [3:0] BUS_SCAN_END = 4'hD;
+  localparam logic [3:0] BUS_FIRST    = 4'hE;
+
+  // Response rule of a transfer against rst_n
+  localparam logic [1:0] RULE_SCRIPT  = 2'd0;   // the script's response
+  localparam logic [1:0] RULE_ERROR   = 2'd1;   // ERROR, whatever the script says
+  localparam logic [1:0] RULE_FREE    = 2'd2;   // OKAY as the script says, or ERROR
 
   localparam logic [1:0] TYPE_BEAM    = 2'd0;
   localparam logic [1:0] TYPE_TOKEN   = 2'd1;
@@ -141,7 +148,11 @@ module bsd_tb;
   real          period_ns;
   bit           gaps;
   bit           ready_random;
+  bit           random_start;
   int unsigned  seed;
+  int unsigned  power_on_core;
+  int unsigned  power_on_bus;
+  int unsigned  reset_cut;
   logic [31:0]  random_state;
 
   logic [263:0] link_script   [LINK_LINES];
@@ -156,8 +167,8 @@ module bsd_tb;
   bit           finished      = 1'b0;
   bit           scan_active   = 1'b0;
 
-  bit           link_event    [256];
-  bit           bus_event     [256];
+  bit           link_event    [EVENTS];
+  bit           bus_event     [EVENTS];
   int unsigned  progress;
   int unsigned  clk_cycle     = 0;
   int unsigned  hclk_cycle    = 0;
@@ -195,8 +206,8 @@ module bsd_tb;
   bit           data_busy;
   int           data_line;
   bit           data_error_first;
-  bit           data_core_held;
-  bit           data_core_touched;
+  logic [1:0]   data_rule;
+  int unsigned  data_core_falls;
   bit           poll_pending;
   int unsigned  idle_left;
   bit           irq_waiting;
@@ -205,12 +216,43 @@ module bsd_tb;
   logic         sampled_hresp;
   logic [31:0]  sampled_hrdata;
   logic         sampled_irq;
-  int unsigned  core_low_bus_edges;
-  int unsigned  core_rise_bus_edge;
   int unsigned  transfers;
   int unsigned  transfer_errors;
   int unsigned  transfers_free;
   int unsigned  transfers_cut;
+  int unsigned  transfers_refused;
+  int unsigned  first_transfers;
+  bit           first_waiting;
+  bit           bus_released;
+
+  // Resets against the crossing: handshakes started since the last reset,
+  // and for each reset the cycles of a data phase in which it fell, by the
+  // direction of that transfer's toggles (0 falling, 1 rising)
+  int unsigned  handshakes        = 0;
+  bit           handshakes_known  = 1'b1;
+  int unsigned  data_handshake;
+  realtime      data_edge_time;
+  int unsigned  data_edge_cycle;
+  realtime      address_time;
+  logic [63:0]  core_fall_cycles  [2];
+  logic [63:0]  bus_fall_cycles   [2];
+  int unsigned  phase_min_cycles  = 1000;
+  int unsigned  phase_max_cycles  = 0;
+
+  // rst_n against hclk: the level at the last rising edge, and the rising
+  // edges since it rose (1 for the first edge after the rise)
+  bit           core_low_at_edge = 1'b1;
+  int unsigned  hclk_since_rise  = 0;
+  int unsigned  falls_at_edge    = 0;
+  realtime      hclk_edge_time   = 0.0;
+
+  // Reset pulses of the scripts
+  int unsigned  core_falls       = 0;
+  int unsigned  bus_falls        = 0;
+  realtime      core_rise_at     = 0.0;
+  realtime      core_rise_time   = 0.0;
+  realtime      clk_edge_time    = 0.0;
+  realtime      clk_step         = 0.0;
 
   // Scan window
   int unsigned  scan_end_event;
@@ -220,7 +262,9 @@ module bsd_tb;
   logic [31:0]  changed_data;
 
   // Result monitor
-  int unsigned  core_low_edges = 0;
+  int unsigned  core_low_edges  = 0;
+  int unsigned  core_high_edges = 0;
+  int unsigned  core_last_low   = 0;
   bit           previous_rst_n;
   bit           result_held;
   logic [1:0]   held_type;
@@ -263,11 +307,45 @@ module bsd_tb;
   // --------------------------------------------------------------------------
   // Ending the run
   // --------------------------------------------------------------------------
+  // Set bits as ranges, such as "0-21 23"
+  function automatic string cycle_list(input logic [63:0] cycles);
+    string text;
+    int    first;
+
+    text  = "";
+    first = -1;
+    for (int i = 0; i <= 64; i++) begin
+      if (i < 64 && cycles[i]) begin
+        if (first < 0) begin
+          first = i;
+        end
+      end else if (first >= 0) begin
+        if (text.len() != 0) begin
+          text = {text, " "};
+        end
+        if (first == i - 1) begin
+          text = {text, $sformatf("%0d", first)};
+        end else begin
+          text = {text, $sformatf("%0d-%0d", first, i - 1)};
+        end
+        first = -1;
+      end
+    end
+    return text.len() == 0 ? "none" : text;
+  endfunction
+
   task automatic summary();
-    $display("SUMMARY test %s: beats checked %0d BEAM/TOKEN, TRACE %0d %0d %0d %0d %0d %0d %0d %0d; link beats %0d; AHB transfers %0d (ERROR %0d, unchecked at a core reset %0d, cut by hresetn %0d); %0d clk cycles",
+    $display("SUMMARY test %s: beats checked %0d BEAM/TOKEN, TRACE %0d %0d %0d %0d %0d %0d %0d %0d; link beats %0d; AHB transfers %0d (ERROR %0d, ERROR by the core reset %0d, either response at a core reset %0d, cut by hresetn %0d, first after a reset %0d); resets rst_n %0d, hresetn %0d; %0d clk cycles",
              test_name, checked[0], checked[1], checked[2], checked[3], checked[4],
              checked[5], checked[6], checked[7], checked[8], link_beats,
-             transfers, transfer_errors, transfers_free, transfers_cut, clk_cycle);
+             transfers, transfer_errors, transfers_refused, transfers_free, transfers_cut, first_transfers,
+             core_falls, bus_falls, clk_cycle);
+    if (core_falls != 0 || bus_falls != 0) begin
+      $display("CROSSING data phases of %0d to %0d clk cycles; rst_n fell in clk cycles %s (rising toggles) and %s (falling toggles) of a data phase; hresetn fell in hclk cycles %s (rising) and %s (falling)",
+               phase_min_cycles, phase_max_cycles,
+               cycle_list(core_fall_cycles[1]), cycle_list(core_fall_cycles[0]),
+               cycle_list(bus_fall_cycles[1]), cycle_list(bus_fall_cycles[0]));
+    end
   endtask
 
   task automatic fail(input string message);
@@ -432,7 +510,7 @@ module bsd_tb;
     optional_upto      = -1;
     bus_reset_request  = 0;
     bus_reset_busy     = 1'b0;
-    bus_reset_left     = POWER_ON_BUS;
+    bus_reset_left     = 0;
     sampled_hreadyout  = 1'b1;
     sampled_hresp      = 1'b0;
     sampled_hrdata     = '0;
@@ -448,18 +526,28 @@ module bsd_tb;
     data_busy          = 1'b0;
     data_line          = 0;
     data_error_first   = 1'b0;
-    data_core_held     = 1'b0;
-    data_core_touched  = 1'b0;
+    data_rule          = RULE_SCRIPT;
+    data_core_falls    = 0;
     poll_pending       = 1'b0;
     idle_left          = 0;
     irq_waiting        = 1'b0;
     irq_cycles         = 0;
-    core_low_bus_edges = 0;
-    core_rise_bus_edge = 0;
     transfers          = 0;
     transfer_errors    = 0;
     transfers_free     = 0;
     transfers_cut      = 0;
+    transfers_refused  = 0;
+    first_transfers    = 0;
+    first_waiting      = 1'b0;
+    bus_released       = 1'b0;
+    data_handshake     = 0;
+    data_edge_time     = 0.0;
+    data_edge_cycle    = 0;
+    address_time       = 0.0;
+    for (int i = 0; i < 2; i++) begin
+      core_fall_cycles[i] = '0;
+      bus_fall_cycles[i]  = '0;
+    end
     scan_end_event     = 0;
     scan_transfers     = 0;
     changed_words      = 0;
@@ -480,7 +568,7 @@ module bsd_tb;
     latency_max        = 0;
     quiet_cycles       = 0;
     progress_seen      = 0;
-    for (int i = 0; i < 256; i++) begin
+    for (int i = 0; i < EVENTS; i++) begin
       link_event[i] = 1'b0;
       bus_event[i]  = 1'b0;
     end
@@ -494,21 +582,29 @@ module bsd_tb;
     end
 
     // Plusargs
-    test_name = "workload";
-    period_ns = 0.909;
-    seed      = 1;
+    test_name     = "workload";
+    period_ns     = 0.909;
+    seed          = 1;
+    power_on_core = POWER_ON_CORE;
+    power_on_bus  = POWER_ON_BUS;
+    reset_cut     = 0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
-    gaps         = $test$plusargs("gaps") != 0;
-    ready_random = $test$plusargs("ready_random") != 0;
+    void'($value$plusargs("por_core=%d", power_on_core));
+    void'($value$plusargs("por_bus=%d", power_on_bus));
+    void'($value$plusargs("reset_cut=%d", reset_cut));
+    gaps           = $test$plusargs("gaps") != 0;
+    ready_random   = $test$plusargs("ready_random") != 0;
+    random_start   = $test$plusargs("random_start") != 0;
+    bus_reset_left = power_on_bus;
     random_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
     if (random_state == 0) begin
       random_state = 32'h1;
     end
 
-    $display("RUN test %s, clk period %0.3f ns, gaps %0d, ready_random %0d, seed %0d",
-             test_name, period_ns, gaps, ready_random, seed);
+    $display("RUN test %s, clk period %0.3f ns, gaps %0d, ready_random %0d, seed %0d, power-on rst_n %0d clk cycles, hresetn %0d hclk cycles, reset pulses cut by %0d cycles",
+             test_name, period_ns, gaps, ready_random, seed, power_on_core, power_on_bus, reset_cut);
 
     // Scripts, with every line preset to a value that no file line takes
     for (int i = 0; i < LINK_LINES; i++) begin
@@ -550,10 +646,33 @@ module bsd_tb;
       end
     join_none
 
+    // Random start: the simulator has set every flop and memory word from
+    // its seed before time 0. The outputs that come from flops show it
+    // before the first clock edge, and a start of all zeros means it did not.
+    // The design's assertions are enabled by its synchronised reset, which
+    // is random until its synchroniser has taken two edges, so they are
+    // switched off until the third falling hclk edge, by when both
+    // synchronisers hold the reset.
+    if (random_start) begin
+      $assertoff;
+      fork
+        begin
+          repeat (3) @(negedge hclk);
+          $asserton;
+        end
+      join_none
+      #(0.1);
+      $display("START state before reset: res_data %064h, ahb_hrdata %08h", res_data, ahb_hrdata);
+      if (res_data === '0 && ahb_hrdata === '0) begin
+        fail("+random_start given, but the flops start at 0: run with +verilator+rand+reset+2");
+      end
+    end
+
     // Power-on reset: rst_n is released between clk edges, hresetn by the
     // AHB master on an hclk edge.
-    #(POWER_ON_CORE * period_ns + 0.3 * period_ns);
+    #(power_on_core * period_ns + 0.3 * period_ns - (random_start ? 0.1 : 0.0));
     rst_n = 1'b1;
+    core_rise_time = $realtime;
     wait (hresetn == 1'b1 && bus_reset_left == 0);
     repeat (SETTLE) @(negedge hclk);
     started = 1'b1;
@@ -567,15 +686,41 @@ module bsd_tb;
   // edge, so a rising-edge drive or sample would race the design.
   always @(posedge clk) begin : clk_edges
     clk_cycle++;
+    if (clk_edge_time != 0.0) begin
+      clk_step = $realtime - clk_edge_time;
+    end
+    clk_edge_time = $realtime;
     if (rst_n) begin
+      if (core_low_edges != 0) begin
+        core_last_low   = core_low_edges;
+        core_high_edges = 0;
+      end
+      if (core_high_edges < 1000) begin
+        core_high_edges++;
+      end
       core_low_edges = 0;
     end else begin
       core_low_edges++;
     end
   end
 
+  // Reset edges are kept clear of every clock edge (core_reset), so this
+  // block and the design's synchronisers see the same rst_n at an edge.
   always @(posedge hclk) begin : hclk_edges
     hclk_cycle++;
+    hclk_edge_time = $realtime;
+    falls_at_edge  = core_falls;
+    if (!rst_n) begin
+      core_low_at_edge = 1'b1;
+      hclk_since_rise  = 0;
+    end else begin
+      if (core_low_at_edge) begin
+        hclk_since_rise = 1;
+      end else if (hclk_since_rise != 0 && hclk_since_rise < 1000) begin
+        hclk_since_rise++;
+      end
+      core_low_at_edge = 1'b0;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -627,22 +772,85 @@ module bsd_tb;
     cand_valid = 1'b0;
   endtask
 
-  task automatic core_reset(input int unsigned cycles);
-    real offset;
+  function automatic bit near_edge(input realtime at, input realtime edge_time, input realtime half);
+    real steps;
+    real distance;
 
-    // Falls and rises away from both clk edges
-    offset = period_ns * (0.05 + 0.4 * real'(random_word() % 1000) / 1000.0);
-    #(offset);
-    rst_n = 1'b0;
+    steps    = (at - edge_time) / half;
+    distance = (steps - $floor(steps)) * half;
+    return distance < EDGE_CLEAR_PS / 1000.0 || distance > half - EDGE_CLEAR_PS / 1000.0;
+  endfunction
+
+  // clk_step is the period as simulated, after rounding to the time precision.
+  function automatic bit near_clock(input realtime at);
+    return near_edge(at, clk_edge_time, clk_step / 2.0) || near_edge(at, hclk_edge_time, HCLK_HALF_NS);
+  endfunction
+
+  function automatic int unsigned pulse_length(input int unsigned cycles);
+    return cycles > reset_cut ? cycles - reset_cut : 1;
+  endfunction
+
+  // Worst phase of rst_n for the crossing: it falls 5 ps after a rising
+  // hclk edge that a rising clk edge follows 10 to 40 ps later. The hclk
+  // side then clears the request toggle as late as it can, three hclk
+  // edges on, and a pulse of whole clk periods rises just before a clk edge,
+  // so the clk side samples the toggle for the last time one period early.
+  task automatic worst_phase();
+    realtime next_clk;
+    bit      found;
+
+    found = 1'b0;
+    while (!found) begin
+      @(posedge hclk);
+      next_clk = clk_edge_time + clk_step;
+      found    = next_clk - $realtime >= 0.010 && next_clk - $realtime <= 0.040;
+    end
+    #(0.005);
+  endtask
+
+  // The pulse falls offset_ps after a falling clk edge, or at a random
+  // point between the clk edges when offset_ps is 0. With at_release the
+  // task returns at the rise, so that the next beat is driven in the first
+  // clk cycle after it.
+  task automatic core_reset(input int unsigned cycles, input int unsigned offset_ps, input bit at_release,
+                            input bit worst);
+    real     offset;
+    realtime length;
+
+    if (offset_ps != 0) begin
+      offset = real'(offset_ps) / 1000.0;
+    end else begin
+      offset = period_ns * (0.05 + 0.4 * real'(random_word() % 1000) / 1000.0);
+    end
+    length = real'(cycles) * period_ns;
+    if (worst) begin
+      worst_phase();
+    end else begin
+      #(offset);
+    end
+    while (near_clock($realtime) || near_clock($realtime + length)) begin
+      #(0.004);
+    end
+    rst_n        = 1'b0;
+    note_core_fall();
+    core_falls++;
+    core_rise_at = $realtime + length;
     discard_section();
-    #(real'(cycles) * period_ns);
-    rst_n = 1'b1;
-    @(negedge clk);
+    #(length);
+    rst_n          = 1'b1;
+    core_rise_time = $realtime;
+
+    // The link driver acts from a low clk phase, and the first rising edge
+    // after the release follows the next falling one when clk is high.
+    if (!at_release || clk) begin
+      @(negedge clk);
+    end
   endtask
 
   // The link script goes on once hresetn is low, so a core reset that
-  // follows overlaps it. A second pulse waits for the first to end.
-  task automatic bus_reset(input int unsigned cycles);
+  // follows overlaps it. A second pulse waits for the first to end. With
+  // at_release the task returns at the release instead.
+  task automatic bus_reset(input int unsigned cycles, input bit at_release);
     while (bus_reset_busy) begin
       @(negedge clk);
       progress++;
@@ -653,6 +861,12 @@ module bsd_tb;
     while (hresetn) begin
       @(negedge clk);
       progress++;
+    end
+    if (at_release) begin
+      wait (hresetn == 1'b1);
+      if (clk) begin
+        @(negedge clk);
+      end
     end
   endtask
 
@@ -673,9 +887,9 @@ module bsd_tb;
     int unsigned cut;
     real         offset;
 
-    scan_end_event = data[39:32];
+    scan_end_event = data[47:32];
     waited         = 0;
-    while (!bus_event[data[39:32]] && waited < data[31:0]) begin
+    while (!bus_event[data[47:32]] && waited < data[31:0]) begin
       @(negedge clk);
       waited++;
       progress++;
@@ -683,10 +897,16 @@ module bsd_tb;
 
     offset = period_ns * (0.05 + 0.4 * real'(random_word() % 1000) / 1000.0);
     #(offset);
-    rst_n = 1'b0;
+    while (near_clock($realtime)) begin
+      #(0.004);
+    end
+    rst_n        = 1'b0;
+    note_core_fall();
+    core_falls++;
+    core_rise_at = $realtime + 1.0e6;
     discard_section();
     cut = transfers_cut;
-    bus_reset(data[79:64]);
+    bus_reset(data[79:64], 1'b0);
     cut = transfers_cut - cut;
     @(negedge clk);
     scan_en = 1'b0;
@@ -705,7 +925,11 @@ module bsd_tb;
 
     offset = period_ns * (0.05 + 0.4 * real'(random_word() % 1000) / 1000.0);
     #(offset);
-    rst_n = 1'b1;
+    while (near_clock($realtime)) begin
+      #(0.004);
+    end
+    rst_n          = 1'b1;
+    core_rise_time = $realtime;
     @(negedge clk);
     $display("SCAN window: %0d clk cycles with scan_en high, %0d AHB transfers ended in it, %0d cut by hresetn",
              waited, scan_transfers, cut);
@@ -745,18 +969,18 @@ module bsd_tb;
           end
         end
         LINK_RAISE: begin
-          link_event[data[7:0]] = 1'b1;
+          link_event[data[15:0]] = 1'b1;
         end
         LINK_AWAIT: begin
-          while (!bus_event[data[7:0]]) begin
+          while (!bus_event[data[15:0]]) begin
             @(negedge clk);
           end
         end
         LINK_RESET: begin
-          core_reset(data[31:0]);
+          core_reset(pulse_length(data[31:0]), data[47:32], flags[0], flags[1]);
         end
         LINK_HRESET: begin
-          bus_reset(data[31:0]);
+          bus_reset(pulse_length(data[31:0]), flags[0]);
         end
         LINK_DRAIN: begin
           drain_section();
@@ -787,10 +1011,61 @@ module bsd_tb;
     return $sformatf("AHB script line %0d (%014h)", line + 1, bus_script[line]);
   endfunction
 
+  // Rule of the core reset for an address phase taken at the last rising
+  // hclk edge
+  function automatic logic [1:0] address_rule();
+    if (core_low_at_edge || hclk_since_rise == 1) begin
+      return RULE_ERROR;
+    end
+    if (hclk_since_rise == 2) begin
+      return RULE_FREE;
+    end
+    return RULE_SCRIPT;
+  endfunction
+
+  // A reset clears both toggles of the crossing. A transfer past its
+  // address phase when a reset falls is recorded by the cycle of the fall,
+  // counted from that phase's edge, and by the direction of its toggles.
+  // The count of handshakes is exact only while every transfer since the
+  // last reset had a known rule.
+  task automatic note_core_fall();
+    int unsigned index;
+    int unsigned cycle;
+
+    index = 0;
+    if (data_busy) begin
+      index = data_handshake;
+      cycle = int'($floor(($realtime - data_edge_time) / period_ns));
+    end else if (address_busy && sampled_hreadyout && hclk_edge_time > address_time) begin
+      if (address_rule() == RULE_SCRIPT && handshakes_known) begin
+        index = handshakes + 1;
+      end
+      cycle = int'($floor(($realtime - hclk_edge_time) / period_ns));
+    end
+    if (index != 0) begin
+      core_fall_cycles[index % 2][cycle > 63 ? 63 : cycle] = 1'b1;
+    end
+    handshakes       = 0;
+    handshakes_known = 1'b1;
+  endtask
+
+  task automatic note_bus_fall();
+    int unsigned cycle;
+
+    if (data_busy && data_handshake != 0) begin
+      cycle = hclk_cycle - data_edge_cycle;
+      bus_fall_cycles[data_handshake % 2][cycle > 63 ? 63 : cycle] = 1'b1;
+    end
+    handshakes       = 0;
+    handshakes_known = 1'b1;
+  endtask
+
   task automatic bus_complete(input bit error);
     logic [3:0]  command;
     logic [31:0] expected;
     bit          want_error;
+    logic [1:0]  rule;
+    int unsigned cycle;
 
     command  = bus_script[data_line][55:52];
     expected = bus_script[data_line][31:0];
@@ -799,19 +1074,41 @@ module bsd_tb;
       transfer_errors++;
     end
 
-    // Core reset: a transfer inside rst_n low must get ERROR. One that meets
-    // an rst_n edge, or starts within 8 hclk cycles of its rise, may get
-    // either response and is not checked against the script.
-    if (data_core_held && !error) begin
-      fail($sformatf("%s: OKAY while rst_n is low", bus_text(data_line)));
+    // Core reset: ERROR for an address phase taken while rst_n is low or at
+    // the first hclk edge after its rise; either response at the second
+    // edge, or when rst_n falls in the data phase. An OKAY in those cases is
+    // checked against the script, an ERROR ends the line (a poll repeats).
+    rule = data_rule;
+    if (rule == RULE_SCRIPT && core_falls != data_core_falls) begin
+      rule = RULE_FREE;
     end
-    if (data_core_touched) begin
+    if (rule == RULE_ERROR && !error) begin
+      fail($sformatf("%s: OKAY for an address phase taken while rst_n was low or at the first hclk edge after its rise",
+                     bus_text(data_line)));
+    end
+    if (rule == RULE_FREE) begin
       transfers_free++;
+    end
+    if (rule == RULE_ERROR || (rule == RULE_FREE && error)) begin
+      if (rule == RULE_ERROR) begin
+        transfers_refused++;
+      end
       poll_pending = 1'b0;
       if (command != BUS_POLL) begin
         progress++;
       end
       return;
+    end
+
+    // Data phase length of an OKAY that no reset met
+    if (!error && rule == RULE_SCRIPT) begin
+      cycle = int'($floor((hclk_edge_time - data_edge_time) / period_ns + 0.5));
+      if (cycle < phase_min_cycles) begin
+        phase_min_cycles = cycle;
+      end
+      if (cycle > phase_max_cycles) begin
+        phase_max_cycles = cycle;
+      end
     end
 
     // Response and read data
@@ -850,11 +1147,6 @@ module bsd_tb;
         progress++;
       end
     end else if (data_busy) begin
-      if (rst_n) begin
-        data_core_held = 1'b0;
-      end else begin
-        data_core_touched = 1'b1;
-      end
       case ({sampled_hreadyout, sampled_hresp})
         2'b00: begin
           if (data_error_first) begin
@@ -887,15 +1179,27 @@ module bsd_tb;
                      sampled_hreadyout, sampled_hresp));
     end
 
-    // Address phase taken
+    // Address phase taken at the rising edge just passed
     if (address_busy && sampled_hreadyout) begin
-      address_busy      = 1'b0;
-      data_busy         = 1'b1;
-      data_line         = address_line;
-      data_error_first  = 1'b0;
-      data_core_held    = core_low_bus_edges >= SYNC_MARGIN;
-      data_core_touched = core_low_bus_edges != 0 || hclk_cycle - core_rise_bus_edge <= RELEASE_MARGIN;
-      ahb_hwdata        = address_write ? address_wdata : random_word();
+      address_busy     = 1'b0;
+      data_busy        = 1'b1;
+      data_line        = address_line;
+      data_error_first = 1'b0;
+      data_core_falls  = falls_at_edge;
+      data_rule        = address_rule();
+      data_edge_time   = hclk_edge_time;
+      data_edge_cycle  = hclk_cycle;
+
+      // Handshakes: one for each transfer under the script's rule, none
+      // for ERROR by the rule; a fall since the edge has cleared it.
+      data_handshake = 0;
+      if (data_rule == RULE_FREE) begin
+        handshakes_known = 1'b0;
+      end else if (data_rule == RULE_SCRIPT && core_falls == falls_at_edge) begin
+        handshakes++;
+        data_handshake = handshakes_known ? handshakes : 0;
+      end
+      ahb_hwdata       = address_write ? address_wdata : random_word();
     end
   endtask
 
@@ -905,7 +1209,32 @@ module bsd_tb;
     address_write = write;
     address_addr  = bus_script[line][51:32];
     address_wdata = bus_script[line][31:0];
+    address_time  = $realtime;
+    if (first_waiting) begin
+      first_waiting = 1'b0;
+      first_transfers++;
+    end
   endtask
+
+  // Command E: the next transfer's address phase is offered for the first
+  // hclk edge after the next release of rst_n (D[0] = 0) or of hresetn
+  // (D[0] = 1). The line must be reached before that reset falls.
+  bit          first_armed = 1'b0;
+  int unsigned first_armed_falls;
+
+  function automatic bit first_ready(input bit bus_side);
+    if (bus_side) begin
+      return bus_released;
+    end
+    if (!first_armed) begin
+      first_armed       = 1'b1;
+      first_armed_falls = core_falls;
+    end
+    if (core_falls == first_armed_falls) begin
+      return 1'b0;
+    end
+    return rst_n || core_rise_at < hclk_edge_time + 2.0 * HCLK_HALF_NS;
+  endfunction
 
   task automatic bus_issue();
     logic [3:0]  command;
@@ -975,14 +1304,23 @@ module bsd_tb;
           end
           BUS_RAISE, BUS_SCAN_END: begin
             if (!data_busy) begin
-              bus_event[data[7:0]] = 1'b1;
+              bus_event[data[15:0]] = 1'b1;
               bus_line++;
               progress++;
               stalled = 1'b0;
             end
           end
           BUS_AWAIT: begin
-            if (link_event[data[7:0]]) begin
+            if (link_event[data[15:0]]) begin
+              bus_line++;
+              progress++;
+              stalled = 1'b0;
+            end
+          end
+          BUS_FIRST: begin
+            if (first_ready(data[0])) begin
+              first_armed   = 1'b0;
+              first_waiting = 1'b1;
               bus_line++;
               progress++;
               stalled = 1'b0;
@@ -1021,24 +1359,17 @@ module bsd_tb;
     end
   endtask
 
+  // While hresetn is low the master offers random transfers, which the
+  // slave must not take.
   task automatic bus_idle_reset();
-    ahb_hsel   = 1'b0;
-    ahb_htrans = HTRANS_IDLE;
-    ahb_haddr  = '0;
-    ahb_hwrite = 1'b0;
+    ahb_hsel   = 1'b1;
+    ahb_htrans = HTRANS_NONSEQ;
+    ahb_haddr  = 20'(random_word());
+    ahb_hwrite = random_word() % 2 == 1;
+    ahb_hwdata = random_word();
   endtask
 
   always @(negedge hclk) begin : bus_master
-    // rst_n as seen from hclk
-    if (rst_n) begin
-      if (core_low_bus_edges != 0) begin
-        core_rise_bus_edge = hclk_cycle;
-      end
-      core_low_bus_edges = 0;
-    end else begin
-      core_low_bus_edges++;
-    end
-
     if (bus_reset_left != 0) begin
       // hresetn low since the last rising edge: the slave must not stall the fabric
       if (hclk_cycle != 0 && !scan_active && ahb_hreadyout !== 1'b1) begin
@@ -1048,7 +1379,9 @@ module bsd_tb;
       if (bus_reset_left == 0) begin
         hresetn        = 1'b1;
         bus_reset_busy = 1'b0;
+        bus_released   = 1'b1;
         bus_issue();
+        bus_released   = 1'b0;
       end else begin
         bus_idle_reset();
       end
@@ -1061,6 +1394,8 @@ module bsd_tb;
       // hresetn pulse from the link script
       if (bus_reset_request != 0) begin
         hresetn           = 1'b0;
+        note_bus_fall();
+        bus_falls++;
         bus_reset_left    = bus_reset_request;
         bus_reset_request = 0;
         transfers_cut    += (address_busy ? 1 : 0) + (data_busy ? 1 : 0);
@@ -1105,8 +1440,19 @@ module bsd_tb;
       fail($sformatf("run longer than %0d clk cycles", CYCLE_BOUND));
     end
 
-    // Core reset: link ports quiet from 3 clk cycles after rst_n falls
-    // A packet cut by the reset ends once the ports are quiet.
+    // Core reset: link ports quiet from the third clk edge after rst_n
+    // falls until the third after it rises, while the synchronised reset
+    // lasts. A packet cut by the reset ends once the ports are quiet.
+    if (!scan_active && rst_n && core_last_low >= PORT_RESET && core_high_edges <= PORT_RELEASE) begin
+      if (cand_ready !== 1'b0) begin
+        fail($sformatf("cand_ready is 1 at clk edge %0d after rst_n rose, while its synchroniser still holds the reset",
+                       core_high_edges));
+      end
+      if (res_valid !== 1'b0) begin
+        fail($sformatf("res_valid is 1 at clk edge %0d after rst_n rose, while its synchroniser still holds the reset",
+                       core_high_edges));
+      end
+    end
     if (!scan_active && !rst_n && core_low_edges >= PORT_RESET) begin
       judging = 1'b1;
       if (cand_ready !== 1'b0) begin
