@@ -690,6 +690,47 @@ if { $balance_parasitics eq "global_route" } {
     utl::info FLW 966 [format "fresh %6.1f ps  %s" $value $name]
   }
 }
+# Rounds on the fresh route's parasitics while the limits are missed
+foreach round {1 2} {
+  if { $balance_parasitics ne "global_route" || ($late <= $insertion_limit - 5 && $late - $early <= $skew_limit - 5) } {
+    break
+  }
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  set network [clock_network $balance_clock]
+  lassign [plan_chains $network] steps wide
+  utl::info FLW 966 "Fresh round $round: [dict size $steps] chains planned, [llength $wide] wide: [lrange $wide 0 5]"
+  if { [dict size $steps] > 0 } {
+    set chains [dict merge $chains [step_chains $steps]]
+    refresh_parasitics
+  }
+  set network [clock_network $balance_clock]
+  set ::sink_pins [subtree_pins $network]
+  set spreads [cell_spreads [dict keys $chains]]
+  set trimmed 0
+  dict for {inst chain} $chains {
+    if { ![dict exists $spreads $inst] } { continue }
+    lassign [dict get $spreads $inst] first last
+    set step [dict get $::chain_steps $inst]
+    if { $last > $window_high && $step > 0 } {
+      take_out $inst $chain
+      dict set chains $inst [insert_before $inst [ladder [expr {$step - 1}]]]
+      dict set ::chain_steps $inst [expr {$step - 1}]
+      incr trimmed
+    }
+  }
+  utl::info FLW 966 "Fresh round $round: $trimmed chains trimmed."
+  global_route -end_incremental
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
+  set network [clock_network $balance_clock]
+  set final_arrivals [sink_arrivals $network]
+  lassign [summary $final_arrivals "fresh round $round"] early late
+  set ordered [lsort -real -stride 2 -index 1 -decreasing $final_arrivals]
+  foreach {name value} [concat [lrange $ordered 0 4] [lrange $ordered end-4 end]] {
+    utl::info FLW 966 [format "fresh %6.1f ps  %s" $value $name]
+  }
+}
 utl::info FLW 966 [format "Clock balance took %.1f s." [expr {([clock milliseconds] - $balance_start) / 1000.0}]]
 
 # A tree that misses either limit stops the flow.
