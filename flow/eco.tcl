@@ -75,6 +75,9 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
 }
 
+# Flops that ended far from their leaf buffer move to a near leaf
+source [file join [file dirname [info script]] eco_clock.tcl]
+
 # Long clock wires, then slew and capacitance, then setup and hold
 repair_clock_nets
 repair_design -slew_margin 10 -cap_margin 10 -verbose
@@ -218,6 +221,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+set touched [dict merge $touched $::eco_clock_nets]
 dict for {name net} $touched {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
