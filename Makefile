@@ -156,7 +156,7 @@ final: route
 # Timing repair on the extracted routed database, incremental routing, then
 # the final stage and GDS again, in the flow variant "eco".
 ECO_RESULTS = $(WORK_HOME)/results/asap7/bsd/eco
-ECO_INPUTS  = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/config.mk flow/eco.tcl flow/layer_rc.tcl \
+ECO_INPUTS  = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/config.mk flow/eco.tcl flow/eco_clock.tcl flow/layer_rc.tcl \
               $(REGION_INPUTS)
 
 .PHONY: eco
@@ -208,24 +208,129 @@ clock-check-test: cts
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# GDS, abstract, timing views at SS and FF (one session each), netlist,
-# parasitics and constraints of the routed block, in build/handoff. The
-# timing views are written from a copy of the SDC without port drivers.
-HANDOFF_DIR     = build/handoff
-HANDOFF_RESULTS ?= $(RESULTS)
+# GDS, abstract, timing views at SS, TT and FF, netlist, parasitics and the
+# constraints of each mode, in HANDOFF_DIR. handoff-views only reads the
+# routed results of HANDOFF_VARIANT (base, or eco after make eco) and runs no
+# flow stage. HANDOFF_RUN names the run; it and the commit go into the first
+# line of each view.
+HANDOFF_VARIANT ?= base
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_RESULTS ?= $(WORK_HOME)/results/asap7/bsd/$(HANDOFF_VARIANT)
+HANDOFF_RUN     ?=
 
-.PHONY: handoff
+# The commit is the last one that changed the sources of the views, so that
+# committing the views themselves leaves their first line unchanged and
+# sign-off's rebuilt check can compare them byte for byte.
+HANDOFF_SOURCES  = rtl constraints flow Makefile
+HANDOFF_COMMIT  ?= $(shell git log -1 --format=%H -- $(HANDOFF_SOURCES))$(if \
+                   $(shell git status --porcelain --untracked-files=no -- $(HANDOFF_SOURCES)),-modified)
+HANDOFF_HEADER   = run $(HANDOFF_RUN), commit $(HANDOFF_COMMIT)
+HANDOFF_WORK     = $(HANDOFF_DIR)/work
+HANDOFF_SESSION  = HANDOFF_ODB=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF_RESULTS)/6_final.spef \
+                   HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_HEADER="$(HANDOFF_HEADER)" FLOW_HOME=$(FLOW_HOME)
+HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/handoff.tcl
 
-handoff: final
-	mkdir -p $(HANDOFF_DIR)
-	grep -v '^set_driving_cell' $(SDC_FILE) > $(HANDOFF_DIR)/bsd_views.sdc
-	for corner in SS FF; do \
-	  HANDOFF_ODB=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF_RESULTS)/6_final.spef \
-	  HANDOFF_SDC=$(HANDOFF_DIR)/bsd_views.sdc HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
-	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/handoff.tcl || exit 1; \
+# Committed views: the abstract, the timing views and the constraints. The
+# GDS, netlist and parasitics stay in HANDOFF_DIR.
+HANDOFF_KEPT      = bsd.lef bsd_SS.lib bsd_TT.lib bsd_FF.lib bsd_func.sdc bsd_shift.sdc
+HANDOFF_COMMITTED = handoff
+
+.PHONY: handoff handoff-views handoff-copy handoff-check handoff-check-bad
+
+handoff: $(if $(filter eco,$(HANDOFF_VARIANT)),eco,final)
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views:
+	@if [ -z "$(HANDOFF_RUN)" ]; then echo "handoff-views: set HANDOFF_RUN to the run's name"; exit 1; fi
+	@for file in 6_final.odb 6_final.spef 6_final.v 6_final.gds; do \
+	  if [ ! -f $(HANDOFF_RESULTS)/$$file ]; then echo "handoff-views: $(HANDOFF_RESULTS)/$$file not found"; exit 1; fi; \
 	done
+	rm -rf $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_WORK)
+
+# Timing views and abstract. write_timing_model counts a port's driving
+# cell into its arcs, so the views are written from a copy of the SDC
+# without drivers.
+	grep -q '^set_driving_cell' $(SDC_FILE) || { echo "handoff-views: no set_driving_cell line in $(SDC_FILE)"; exit 1; }
+	grep -v '^set_driving_cell' $(SDC_FILE) > $(HANDOFF_WORK)/bsd_views.sdc
+	if grep -q 'set_driving_cell' $(HANDOFF_WORK)/bsd_views.sdc; then \
+	  echo "handoff-views: a set_driving_cell is left in $(HANDOFF_WORK)/bsd_views.sdc"; exit 1; \
+	fi
+	for corner in SS TT FF; do \
+	  views=lib; if [ $$corner = SS ]; then views="lib lef"; fi; \
+	  $(HANDOFF_SESSION) HANDOFF_SDC=$(HANDOFF_WORK)/bsd_views.sdc HANDOFF_CORNER=$$corner HANDOFF_MODE=func \
+	    HANDOFF_VIEWS="$$views" $(HANDOFF_OPENROAD) > $(HANDOFF_WORK)/views_$$corner.log || \
+	    { tail -5 $(HANDOFF_WORK)/views_$$corner.log; exit 1; }; \
+	done
+
+# Constraints of each mode, budgets resolved at SS
+	for mode in func shift; do \
+	  $(HANDOFF_SESSION) HANDOFF_SDC=$(SDC_FILE) HANDOFF_CORNER=SS HANDOFF_MODE=$$mode \
+	    HANDOFF_VIEWS=sdc $(HANDOFF_OPENROAD) > $(HANDOFF_WORK)/constraints_$$mode.log || \
+	    { tail -5 $(HANDOFF_WORK)/constraints_$$mode.log; exit 1; }; \
+	done
+
+# An integrator reads the constraints elsewhere, so they must source no
+# file and name no path of this machine.
+	for mode in func shift; do \
+	  if grep -n -E '^[[:space:]]*source[[:space:]]|(^|[[:space:]{"])/[[:alnum:]_.]' $(HANDOFF_DIR)/bsd_$$mode.sdc; then \
+	    echo "handoff-views: bsd_$$mode.sdc sources a file or names a path"; exit 1; \
+	  fi; \
+	done
+
+# Netlist, parasitics and layout
+	{ echo "// bsd netlist, scan inserted: $(HANDOFF_HEADER)"; cat $(HANDOFF_RESULTS)/6_final.v; } > $(HANDOFF_DIR)/bsd.v
+	{ echo "// bsd parasitics: $(HANDOFF_HEADER)"; cat $(HANDOFF_RESULTS)/6_final.spef; } > $(HANDOFF_DIR)/bsd.spef
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/bsd.gds
-	cp $(SDC_FILE) $(HANDOFF_DIR)/bsd.sdc
+
+# The GDS has no comment line, so a list of the views names the run and
+# commit for all of them.
+	cd $(HANDOFF_DIR) && { echo "bsd hand-off views: $(HANDOFF_HEADER)"; \
+	  sha256sum bsd.gds bsd.v bsd.spef $(HANDOFF_KEPT); } > bsd_views.txt
+
+# Copies the views that are committed into HANDOFF_COMMITTED, where
+# sign-off's rebuilt check compares them with the ones just built.
+handoff-copy:
+	@for file in $(HANDOFF_KEPT); do \
+	  if [ ! -f $(HANDOFF_DIR)/$$file ]; then echo "handoff-copy: $(HANDOFF_DIR)/$$file not found"; exit 1; fi; \
+	done
+	@if grep -q -- '-modified' $(HANDOFF_DIR)/bsd.lef; then \
+	  echo "handoff-copy: the views were built from uncommitted sources"; exit 1; \
+	fi
+	mkdir -p $(HANDOFF_COMMITTED)
+	cd $(HANDOFF_DIR) && cp $(HANDOFF_KEPT) $(abspath $(HANDOFF_COMMITTED))/
+
+# Checks of the views: the timing views' port arcs against the block's own
+# timing at each corner, and the abstract against the netlist and the
+# routed database. The three corners run side by side, a thread each.
+# handoff-check-bad plants a fault in a copy of each view and passes only
+# when the check finds it; it reads the SS port paths that handoff-check
+# wrote, since each timing session reports every link and AHB port edge.
+HANDOFF_CHECK_WORK ?= $(HANDOFF_DIR)/check
+
+handoff-check:
+	mkdir -p $(HANDOFF_CHECK_WORK)
+	status=0; \
+	python3 tests/handoff/check_lef.py --views $(HANDOFF_DIR) --odb $(HANDOFF_RESULTS)/6_final.odb \
+	  --work $(HANDOFF_CHECK_WORK)/lef || status=1; \
+	for corner in SS TT FF; do \
+	  FLOW_HOME=$(FLOW_HOME) python3 tests/handoff/check_liberty.py --views $(HANDOFF_DIR) --odb $(HANDOFF_RESULTS)/6_final.odb \
+	    --corner $$corner --work $(HANDOFF_CHECK_WORK)/lib_$$corner > $(HANDOFF_CHECK_WORK)/lib_$$corner.log 2>&1 & \
+	done; \
+	for corner in SS TT FF; do \
+	  wait -n || status=1; \
+	done; \
+	for corner in SS TT FF; do \
+	  cat $(HANDOFF_CHECK_WORK)/lib_$$corner.log; \
+	done; \
+	exit $$status
+
+handoff-check-bad:
+	python3 tests/handoff/check_lef.py --views $(HANDOFF_DIR) --odb $(HANDOFF_RESULTS)/6_final.odb \
+	  --work $(HANDOFF_CHECK_WORK)/lef_bad --plant pin_layer --expect-fail
+	FLOW_HOME=$(FLOW_HOME) python3 tests/handoff/check_liberty.py --views $(HANDOFF_DIR) --odb $(HANDOFF_RESULTS)/6_final.odb \
+	  --corner SS --work $(HANDOFF_CHECK_WORK)/lib_bad --plant setup --expect-fail \
+	  --timing $(HANDOFF_CHECK_WORK)/lib_SS/port_timing.txt
 
 # ----------------------------------------------------------------------------
 # Loops and macro row
@@ -286,7 +391,7 @@ early-place: place
 floorplan-check: global-place
 	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 
-ci: model-test bench synth early global-place floorplan-check
+ci: model-test bench bench-reset-bad synth early global-place floorplan-check
 
 # The full sign-off run, then the project's own checks on the same layout.
 # Every part runs; the target fails when any of them fails.

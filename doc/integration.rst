@@ -6,40 +6,127 @@
 Integration notes
 =================
 
+The block is handed over as one flat hard macro of 270.486 x 181.710 um,
+with 6 lookup lanes and 15 SRAM macros. It sits beside the neural
+accelerator, whose link ports face its west edge. Figures marked
+"(closing run)" are filled in from the routed database that the views are
+built from.
+
 1. Hand-off views
 =================
 
-The block is handed over as one flat hard macro. ``make handoff`` builds the
-views listed below in ``build/handoff`` from the routed database. The
-timing views are written one corner a session, from a copy of the SDC
-without its port drivers, so that no arc carries a driver's delay. The
-kit has one RC set, so one SPEF file serves both corners.
+``make handoff`` builds the routed database and then runs
+``make handoff-views``, which reads the routed results and writes the views
+below into ``HANDOFF_DIR`` (default ``build/handoff``). ``HANDOFF_VARIANT``
+selects the base flow or the ECO variant (``base`` or ``eco``), and
+``HANDOFF_RUN`` gives the run's name. The views are listed in the following
+table.
 
-==============  ===============================================================
-View            Contents
-==============  ===============================================================
-GDS             the routed layout, fill included
-LEF             the abstract: outline, pins, obstructions on M1 to M7, supply
-                pins on the M9 straps
-Liberty         timing models at SS and FF, one corner per file, mode func
-Netlist         the scan-inserted netlist of the routed layout
-SPEF            extracted parasitics of the routed layout
-SDC             the constraints of both modes; SIGNOFF_MODE selects func
-                or shift
-==============  ===============================================================
+==================  ===========================================================
+File                Contents
+==================  ===========================================================
+bsd.gds             routed layout
+bsd.lef             abstract: die size, signal pins on the west (M4) and south
+                    (M5) edges, VDD and VSS pins on the M9 straps, obstructions
+                    over the whole die on M1 to M8
+bsd_SS.lib          timing view at SS (0.63 V, 100 C), mode func
+bsd_TT.lib          timing view at TT, mode func
+bsd_FF.lib          timing view at FF, mode func
+bsd.v               scan-inserted netlist of the routed layout
+bsd.spef            extracted parasitics of the routed layout
+bsd_func.sdc        constraints of the functional mode
+bsd_shift.sdc       constraints of scan shift
+bsd_views.txt       run, commit and SHA-256 of each file above
+==================  ===========================================================
 
-2. Placement beside the accelerator
-===================================
+The first line of each text view names the run and the commit. The commit is
+the last one that changed ``rtl/``, ``constraints/``, ``flow/`` or the
+Makefile, marked ``-modified`` when those held uncommitted changes. The GDS
+has no comment line, so ``bsd_views.txt`` names it.
 
-The block is built with 6 lookup lanes and 15 SRAM macros. Its die is
-270.486 x 181.710 um, 3:2 width to height. The link ports lie on the west edge, so the accelerator sits to
-the west. AHB, the core clock, the resets and the scan ports lie on the
-south edge. The north and east edges have no pins.
+The abstract, the three timing views and the two SDC files are committed in
+``handoff/`` (``make handoff-copy``, which refuses views built from
+uncommitted sources). Once they are committed, sign-off compares them with
+the views just built (``[[rebuilt]]`` in ``signoff/bsd.toml``), so the views
+are rebuilt with the same ``HANDOFF_RUN`` before each sign-off run. The
+GDS, netlist and parasitics are not committed.
 
-The link port budgets are taken from the mean clock arrival at the port
-registers. Inputs arrive 360 ps after that edge and outputs are required
-410 ps before the next one. The accelerator's interface registers are
-clocked with an insertion delay of 350 ps, which the block's tree matches.
+The kit has one RC set, so one SPEF serves every corner. The two SDC files
+are plain commands written by the timer and source nothing. Their port
+budgets count from the clock pin of one register near the mean clock
+arrival (``-reference_pin``), chosen at SS. The reasons for their
+exceptions are given in ``constraints/bsd.sdc``, from which they are
+written.
+
+Each timing view is written in a session with one corner, from the
+functional SDC without its port drivers, so that no arc holds a driver's
+delay. The views hold the block's nominal delays. They leave out the SDC's
+5% derates and the clock uncertainty, which the integrator's constraints
+apply. The SRAM macros have typical views only, so timing figures at SS
+and FF through them are estimates.
+
+``make handoff-check`` compares the views with the routed database. The
+abstract's size, pins, directions, edges, layers, supply pins and
+obstructions are compared with the die, the block terms and the netlist's
+ports. At each corner the timing views' setup, hold and clock-to-output
+arcs at the ``cand_``, ``res_`` and ``ahb_`` ports are compared with the
+block's own timing of the same database, parasitics and SDC, with the
+derates removed, within 2 ps. A clock-to-output arc is read at the port's
+load plus the pin capacitance that the view gives, as a timer reads it.
+``make handoff-check-bad`` plants a fault in a copy of each view (a pin
+moved to another layer, 5 ps added to one setup arc) and passes only when
+the check finds it. Neither check has run on a routed database yet. Their
+results on the closing run are (closing run).
+
+2. Pins and budgets
+===================
+
+Pins lie on the west and south edges only. Their groups are listed in the
+following table, with positions from ``flow/pins.tcl`` on the die above.
+West pins are 0.144 x 0.024 um on M4, south pins 0.024 x 0.144 um on M5.
+
+======  =====  ========================  ==========================================
+Edge    Pins   Position (um)             Ports
+======  =====  ========================  ==========================================
+west    261    y 2.000 to 90.855         ``res_*``
+west    259    y 90.855 to 179.710       ``cand_*``
+south   105    x 28.243 to 133.243       ``ahb_*`` in name order, ``hresetn``,
+                                         ``hclk``, ``rst_n``
+south   1      x 135.243 (centre)        ``clk``
+south   34     x 137.243 to 171.243      ``scan_en``, ``test_mode``, ``scan_in``,
+                                         ``scan_out``
+======  =====  ========================  ==========================================
+
+The south pins stand at a 1 um pitch.
+
+The budgets of the functional mode are given in the following table. Input
+delays are the time after the clock edge at which the data arrive; output
+delays are the time before the next edge at which the receiver needs them.
+Both count from the mean clock arrival at the block's registers, so the
+accelerator's interface registers are meant to be clocked at that arrival
+(section 3). Every minimum delay is 0 ps.
+
+=============  =====  =======  =======  ======  =====  =========================================
+Group          Clock  Input    Output   Driver  Load   Ports
+=============  =====  =======  =======  ======  =====  =========================================
+link in        clk    360 ps            BUFx2          ``cand_valid``, ``cand_sop``,
+                                                       ``cand_data``, ``res_ready``
+link out       clk             410 ps           5 fF   ``cand_ready``, ``res_valid``,
+                                                       ``res_type``, ``res_last``, ``res_data``
+AHB in         hclk   1375 ps           BUFx2          other ``ahb_*`` ports
+AHB out        hclk            1375 ps          8 fF   ``ahb_hrdata``, ``ahb_hreadyout``,
+                                                       ``ahb_hresp``, ``ahb_irq``
+core static    clk    364 ps            BUFx4          ``rst_n``, ``scan_en``, ``test_mode``
+AHB reset      hclk   1000 ps           BUFx4          ``hresetn``
+scan on clk    clk    364 ps   410 ps   BUFx4   8 fF   ``scan_in[14:0]``, ``scan_out[14:0]``
+scan on hclk   hclk   1000 ps  1125 ps  BUFx4   8 fF   ``scan_in[15]``, ``scan_out[15]``
+=============  =====  =======  =======  ======  =====  =========================================
+
+The link budgets are the requirement's 360 ps and 410 ps. AHB takes 55% of
+the 2.5 ns ``hclk`` period each way. The other ports take 40% of their
+clock's period in and 45% out. In scan shift both clocks run at 10 ns, every
+port's budget is 3000 ps each way, and every port is driven by BUFx4 and
+loaded with 8 fF.
 
 The 6 lanes take 6 candidates a cycle and a link beat carries 8, so the
 block lowers ``cand_ready`` within a step in sustained traffic. A
@@ -48,32 +135,152 @@ With ``res_ready`` high, its BEAM beat is valid at most 14 cycles after the
 eighth candidate beat is accepted (specification, section 10). Each failure
 hop adds a cycle to its lane.
 
-3. Clocks and resets
-====================
+3. Clocks
+=========
 
-``clk`` enters at the centre of the south edge, ``hclk`` west of it. The two
-clocks are asynchronous. Every crossing between them is inside the block.
+``clk`` enters at the centre of the south edge. One tree from that pin
+clocks every flop and all 15 SRAM clock pins. Its insertion delay is at
+most 350 ps at SS and its skew at most 80 ps (specification, section 12).
+The port budgets count from the mean clock arrival at the registers, so
+the accelerator's interface registers should be clocked with the insertion
+delay in the table below.
+
+============================================  ===============  ===============
+Figure                                        SS               FF
+============================================  ===============  ===============
+mean clock arrival at the registers (ps)      (closing run)    (closing run)
+earliest and latest sink (ps)                 (closing run)    (closing run)
+link port registers, spread (ps)              (closing run)    (closing run)
+============================================  ===============  ===============
+
+The timing views carry the earliest and latest sink of each clock as the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and
+``hclk``. ``hclk`` enters west of ``clk`` and clocks the AHB slave, the
+crossing's ``hclk`` side and the interrupt flop only. The two clocks are
+asynchronous, and every crossing between them is inside the block.
+
+4. Resets
+=========
 
 ``rst_n`` can be asserted at any time. ``hresetn`` must be released on a
-rising ``hclk`` edge, as AHB-Lite requires. Each reset must stay low for at
-least 25 ns. A reset of one domain alone leaves the other running: after
-``hresetn`` alone the core keeps decoding, and after ``rst_n`` alone the AHB
-slave answers ERROR until the core leaves reset.
+rising ``hclk`` edge, as AHB-Lite requires. ``rst_n`` must stay low for at
+least 10 ``clk`` cycles (9.09 ns) and ``hresetn`` for at least 2 ``hclk``
+cycles (5 ns) (specification, section 9.2). A reset of one domain alone
+leaves the other running: after ``hresetn`` alone the core keeps decoding,
+and after ``rst_n`` alone the AHB slave answers ERROR until the core leaves
+reset.
 
-4. Software start-up
-====================
+The steps to start the block from software are as follows:
 
 1. Write the graph through the arc and state windows while CONTROL.run is 0.
 2. Write HASH_SEED, SCALE, WALK_LIMIT and BIAS_EN.
 3. Set CONTROL.run to 1 and start the link.
 
 A reset of the core clears the registers but keeps the SRAM contents, so
-after ``rst_n`` only step 2 and step 3 are needed.
+after ``rst_n`` only steps 2 and 3 are needed.
 
-5. Test
+5. Power
+========
+
+The block's supply pins are its M9 straps: 25 VDD and 25 VSS straps,
+1.6 um wide and 177.408 um long, running north to south, one VDD and VSS
+pair every 10.8 um (``flow/pdn.tcl``). The chip's grid must join every
+strap. The abstract obstructs M1 to M8 over the whole die, so nothing of
+the chip's routing or grid can pass over the block below M9.
+
+Static IR drop is held to 3% per rail at TT, with each SRAM at 3 mW and the
+logic at the bench workload's activity. The block is flat, so it takes the
+whole 3% for its own grid, from the M9 pins to the cells. The drop in the
+chip's grid up to those pins is not inside that 3% and must be budgeted
+outside the block. The closing run's figures are given in the following
+table.
+
+==================  ===============  ===============
+Figure              VDD              VSS
+==================  ===============  ===============
+static IR drop      (closing run)    (closing run)
+block power         (closing run)
+==================  ===============  ===============
+
+6. Spare cells
+==============
+
+Spare gates are placed after global placement (``flow/spares.tcl``), about
+1% of the cells, in clusters on a grid that keeps 5 um from the macros.
+Each cluster holds INVx2, INVx4, BUFx2, BUFx4, NAND2x2, NOR2x2, AND2x2,
+OR2x2, XOR2x2, AO22x2, OAI21x1 and AOI22x1 (RVT), named
+``spare_N_0`` to ``spare_N_11`` in that order, and one TIELOx1 cell
+``spare_tie_N`` whose net ``spare_tie_N`` ties every spare input low. The
+outputs are open. The spares, their tie cells and tie nets are marked
+dont-touch. There is no spare flop, because a flop with a tied clock pin
+would be an unclocked register in the timing checks. The closing run
+holds (closing run) spare gates in (closing run) clusters.
+
+A metal-only change uses the spares as follows. The dont-touch mark of the
+chosen spare and its tie net is cleared, its inputs are disconnected from
+the tie net and connected to the signal nets, and its output is connected
+to the net that it drives. Inputs left unused stay on the tie net. The
+changed nets are then routed incrementally on M1 to M7, and no cell is
+placed or moved, so the base layers stay as they are. The flow holds no
+script for such a change yet.
+
+7. Scan
 =======
 
 ``scan_en`` and ``test_mode`` are held low in the functional mode. In scan
-shift both are high and both clocks run at 10 ns. The chains are 15 on
-``clk`` and 1 on ``hclk``, with ``scan_in[15:0]`` and ``scan_out[15:0]``.
-While ``scan_en`` is high every SRAM's ``ce_in`` is low.
+shift both are high and both clocks run at 10 ns. While ``scan_en`` is
+high every SRAM's ``ce_in`` is low. Every flop is a mux-D scan flop (SDFH),
+whose only output is QN, so each stage inverts. The chains are stitched
+again after the clock tree (``flow/scan_restitch.tcl``), by leaf net and
+clock arrival. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and
+no chain mixes clocks. The chains of the closing run are listed in the
+following table (``4_scan_restitch.rpt`` of that run).
+
+=========  =====  ===============  ==========================================
+Chains     Clock  Flops each       Ports
+=========  =====  ===============  ==========================================
+0 to 14    clk    (closing run)    ``scan_in[14:0]``, ``scan_out[14:0]``
+15         hclk   (closing run)    ``scan_in[15]``, ``scan_out[15]``
+=========  =====  ===============  ==========================================
+
+A chain of an odd number of flops delivers the inverse of the pattern
+shifted in. ``make scan-flush`` shifts a pattern through every chain of the
+final netlist.
+
+8. Open items and known limits
+==============================
+
+The design is not signed off. The items open at the closing run stand in
+``signoff/pending`` with their figures and are listed in the following
+table.
+
+============================================  ===============
+Item                                          Closing run
+============================================  ===============
+setup, func, SS                               (closing run)
+hold, every mode and corner                   (closing run)
+clock insertion and skew (own clock report)   (closing run)
+clock pin slew, TT                            (closing run)
+port register skew                            (closing run)
+data pin slew                                 (closing run)
+============================================  ===============
+
+The views have the following known limits:
+
+* Each output has one clock-to-output arc, from its latest path. At FF its
+  earliest path lies up to (closing run) ps under that arc, so hold at the
+  accelerator's registers must be checked with that margin or in flat
+  timing. ``make handoff-check`` prints the figure for each corner.
+* A timing view gives each output the capacitance of the block's wire to
+  the pin but not that wire's delay. Its clock-to-output arcs therefore lie
+  under the block's own figures by up to (closing run) ps.
+* The timing views leave out the 5% derates and the clock uncertainty.
+  With them, the block's own figures at the ports move by up to
+  (closing run) ps at SS.
+* The abstract has no antenna values. Nets that cross the block's edge
+  must be checked for antennas in the chip's GDS.
+* Timing through the SRAMs rests on their typical-only views, with the
+  SDC's 10% derate on them at every corner.
+* The hand-off SDC names nets and pins of the routed netlist. It holds no
+  comments, and the reasons for its exceptions stand in
+  ``constraints/bsd.sdc``.

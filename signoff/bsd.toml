@@ -120,3 +120,22 @@ reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and both of t
 # ----------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The committed abstract, timing views and constraints against the ones that
+# make handoff-views has just built. A committed file that is missing fails
+# the check, so the entries stay commented out until make handoff-copy has
+# filled handoff/ from a routed database and the files are committed.
+# [[rebuilt]]
+# committed = "handoff/bsd.lef"
+# built     = "build/handoff/bsd.lef"
+#
+# [[rebuilt]]
+# committed = "handoff/bsd_*.lib"
+# built     = "build/handoff/bsd_*.lib"
+#
+# [[rebuilt]]
+# committed = "handoff/bsd_*.sdc"
+# built     = "build/handoff/bsd_*.sdc"
