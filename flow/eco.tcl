@@ -59,7 +59,9 @@ foreach bterm [$block getBTerms] {
       lappend loads $iterm
     }
   }
-  if { [llength $loads] != 1 || [[[lindex $loads 0] getInst] getMaster] eq $buffer_master } {
+  # A buffer of any size or Vt counts: repair may have resized the one
+  # that the scan stitch placed (route-5: scan_in_buffer_13).
+  if { [llength $loads] != 1 || [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]] } {
     continue
   }
   set index  [string trim [string range $name 7 end] {[]\\}]
