@@ -224,13 +224,13 @@ Each row below is open until the run in its last column exists.
        clock tree.
      - Open. runs/place-8.rst: 2,778 sampled nets, placed against trial
        global route (capacitance x1.18, wire delay x1.10); fitted R 48.6
-       ohm/um, C 0.2046 fF/um, with 20 ps of placement margin. Trial global
-       route after placement: -88.3 ps before the fit, -23.9 ps after it
-       (placed figure +19.4 ps, 43 ps apart, about 5% of the period). Run
-       route-4 (commit 5d52de1): -2.19 ps after the tree's repair,
-       -82.0 ps at global route before repair (runs/cts-4.rst). The 10%
-       goal is not met; repair on a trial global route inside the tree
-       stage stopped with EST-0104 and is not in the flow.
+       ohm/um, C 0.2046 fF/um, with 20 ps of placement margin. Run
+       route-5 (runs/route-5.rst): +19.7 ps after placement, -47.0 ps
+       after the tree's repair, -81.2 ps at global route before repair
+       (100.9 ps from the placed figure, 11.1% of the 909 ps period),
+       -0.001 ps after it; sign-off of the routed base layout -10.7 ps.
+       The 10% goal is not met. Repair on trial-route parasitics inside
+       the tree stage stopped with EST-0104 (cts-4) and is not in the flow.
    * - PD-3
      - The clock tree is balanced on clock RC averaged over M5 and M6
        without vias, but its nets route on M4 to M6 and its leaves on M2
@@ -250,18 +250,20 @@ Each row below is open until the run in its last column exists.
        the tree stage and balanced on those parasitics. A tree that misses
        350 ps or 80 ps stops the flow. The SLVT figure is measured or
        removed.
-     - Open. Built: the trunk rule (double width and spacing, M4 to M7,
-       420 nets), balance on the parasitics of a trial global route inside
-       the tree stage, and the stop on a miss (runs/cts-4.rst: 345.9 ps,
-       64.2 ps on those parasitics; 361.4 ps and 80.0 ps in the clock
-       report on a trial route after the repair). Not built: the spine
-       from the pin, the trunk along the pin line and a tap a channel.
-       Run route-4 stopped in detailed routing: the trunk rule's double
-       width on M4 and M5 breaks their rectangles-only rule (274
-       violations after 16 passes, runs/route-4.rst); the rule now doubles
-       the width on M6 and M7 only, not run yet. No routed clock figure
-       at 6 lanes. The SLVT statement is removed from the tree settings;
-       it was not measured.
+     - Open. Built: the trunk rule (double spacing on M4 to M7, double
+       width on M6 and M7), balance on the parasitics of a global route
+       inside the tree stage, rounds on a fresh global route of every net,
+       and the stop on a miss (FLW-969; ``make cts`` stops,
+       ``make signoff`` reports). Run route-5 (runs/cts-5.rst,
+       runs/route-5.rst): fresh route 266.2 to 339.1 ps, skew 73.0 ps;
+       routed and extracted 251.6 to 333.7 ps, skew 82.1 ps (own clock
+       report), clock pin slew 63.3 ps at TT and port register skew
+       56.8 ps at sign-off. The double width on M6 and M7 breaks the
+       deck's rules M6.W.3 and M7.W.3 (an even multiple of the minimum
+       width). Not built: the spine from the pin, the trunk along the pin
+       line and a tap a channel. Hold buffers 1.27% of cell area. The
+       SLVT statement is removed from the tree settings; it was not
+       measured.
    * - PD-4
      - The link pins, the register column, the backpointer pair and the
        beam SRAM are all in the west, and the lanes run 277 um east. No
@@ -302,13 +304,16 @@ Each row below is open until the run in its last column exists.
      - Chains stitched again after the clock tree. Segments under one
        clock gate or leaf buffer, ordered by clock arrival, with lengths
        still balanced, 15 chains on ``clk`` and 1 on ``hclk``.
-     - Open. flow/scan_restitch.tcl stitches the chains again down the
-       built tree, in the tree stage before its repair. Trial on a copy of
-       route-4's tree (runs/scan-1.rst): SI links across leaf nets 8,520
-       to 994; FF link hold misses 1,918 to 14 before repair; hold repair
-       added 5,342 cells against 10,916 with the old order; flush passes,
-       and fails on a broken chain. Not yet run inside the flow or signed
-       off.
+     - Closed by run route-5 (runs/route-5.rst): the tree stage
+       stitches the chains again down the built tree (SI links across leaf
+       nets 8,504 before, 984 after; 15 chains of 867 or 868 flops on
+       ``clk``, 1 of 125 on ``hclk``); sign-off of the base layout met hold
+       in both modes at SS, TT and FF (worst +0.85 ps at FF) with 1.27% of
+       cell area in hold buffers; ``make scan-flush`` passes on its netlist
+       (16 chains, 932 shift cycles) and ``make scan-flush-bad`` fails on
+       chain 7 alone. The floorplan check now traces every test enable to
+       ``scan_en`` through up to 64 buffers; the stitch removes its 578
+       loadless ties.
    * - PD-6
      - DRT-1231 on ``u_cfg/staging[76]`` SE stopped both ECO attempts on
        route-1, although the flop did not move and the second attempt
@@ -326,13 +331,21 @@ Each row below is open until the run in its last column exists.
        access padded by 3 and 5 sites and placed again. Not run on a
        routed database yet.
    * - PD-7
-     - Figures without a record. signoff/pending gave route-3 -65.6 ps on
-       the barrier path to ``fifo_count``; runs/route-3.rst names no such
-       endpoint. The tree settings said that SLVT takes about 40 ps off
-       the insertion delay, with no run behind it.
-     - Medium
-     - Every figure in signoff/pending and the README names the record
-       that holds it; the SLVT statement is measured or removed.
-     - Closed for the documents of commit 5d52de1 and later: the SLVT
-       statement is removed from flow/cts.mk; signoff/pending and the
-       README name a run for each figure.
+     - Setup, slew and ports: route-1's sign-off missed setup at SS by
+       139.4 ps, had 295 data pins over their slew limit at SS (worst
+       558 ps against 320 ps), and 16 scan inputs met a flop with no
+       buffer (runs/route-1.rst). Slew was left to the ECO. (Figures
+       without a record, given under this number before, are part of
+       PD-4's failing case; the SLVT statement is part of PD-3.)
+     - High
+     - Every functional path closed at SS with extracted parasitics on
+       both clocks, every shift path closed, hold at FF and SS in both
+       modes; data slew and capacitance repaired in the flow stages, the
+       ECO only finishing the last few; a buffer at every port.
+     - Open. Run route-5's base layout (runs/route-5.rst): setup -10.7 ps
+       at SS on 13 of 27,891 endpoints (ingress to lane FIFO), +167.6 ps
+       at TT; shift +5,954.5 ps; hold met everywhere (+0.85 ps at FF);
+       10 data pins over their slew limit at SS (worst 460 ps against
+       320 ps); sign-off's port-buffer item passes.
+       The ECO of route-5 repaired setup to +5.1 ps before its own
+       routing; its sign-off had not ended at this commit.

@@ -213,8 +213,9 @@ OR2x2, XOR2x2, AO22x2, OAI21x1 and AOI22x1 (RVT), named
 ``spare_tie_N`` whose net ``spare_tie_N`` ties every spare input low. The
 outputs are open. The spares, their tie cells and tie nets are marked
 dont-touch. There is no spare flop, because a flop with a tied clock pin
-would be an unclocked register in the timing checks. The closing run
-holds (closing run) spare gates in (closing run) clusters.
+would be an unclocked register in the timing checks. Run route-5 holds
+720 spare gates in 60 clusters, 0.93% of 77,254 cells after global
+placement (FLW-952 of its global-placement log).
 
 A metal-only change uses the spares as follows. The dont-touch mark of the
 chosen spare and its tie net is cleared, its inputs are disconnected from
@@ -233,14 +234,15 @@ high every SRAM's ``ce_in`` is low. Every flop is a mux-D scan flop (SDFH),
 whose only output is QN, so each stage inverts. The chains are stitched
 again after the clock tree (``flow/scan_restitch.tcl``), by leaf net and
 clock arrival. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and
-no chain mixes clocks. The chains of the closing run are listed in the
-following table (``4_scan_restitch.rpt`` of that run).
+no chain mixes clocks. The chains of run route-5 are listed in the
+following table (FLW-1079 of its tree-stage log: 13,134 scan flops; SI
+links across leaf nets 8,504 before the new stitch and 984 after).
 
 =========  =====  ===============  ==========================================
 Chains     Clock  Flops each       Ports
 =========  =====  ===============  ==========================================
-0 to 14    clk    (closing run)    ``scan_in[14:0]``, ``scan_out[14:0]``
-15         hclk   (closing run)    ``scan_in[15]``, ``scan_out[15]``
+0 to 14    clk    867 or 868       ``scan_in[14:0]``, ``scan_out[14:0]``
+15         hclk   125              ``scan_in[15]``, ``scan_out[15]``
 =========  =====  ===============  ==========================================
 
 A chain of an odd number of flops delivers the inverse of the pattern

@@ -16,3 +16,5 @@ clock-grt,2026-12-23,d240efc (route-3 4_cts.odb) trials X1 X2 F1,clock tree agai
 place-8,2026-12-23,ef68b35 (6 lanes by parameter) and 1084540 + flow of 5d52de1,detailed placement (runs A B C),+19.4 (C; fitted RC; trial global route -23.9),0.0 (C; trial global route -123.6),2.3 (C),0 (trial global route 22.13% usage),,10905 (C cells),6 lanes; sorter region; signal RC fitted to a trial global route: -88.3 ps routed before the fit and -23.9 ps after
 cts-4,2026-12-23,5d52de1 (RTL 1084540),clock tree balanced on global-route parasitics,-2.19 (after repair; placement estimate),-9.7,7.9 (SS with 10 ps margin),,,,balance 281.7 to 345.9 ps skew 64.2 ps on global routes; clock report on a trial route after repair 361.4 ps and 80.0 ps
 route-4,2026-12-23,5d52de1 (RTL 1084540),detailed route (stopped),+0.13 (global route after repair; -82.0 before),,10.0 (global route after repair),0 (23.44% usage),274 after 16 passes and 570 after 17 (Rect Only on M4 and M5),,stopped; double-width trunk rule on M4 and M5 breaks RECTONLY; no GDS or sign-off
+cts-5,2026-12-23,88e0494 and 40b1757 (RTL 1084540),clock tree with a fresh-route round (two trees),-47.0 (second tree after repair; placement estimate),-137.0,10.0 (global route after repair),0 (23.54% usage),,,first tree 370.0 ps and 119.0 ps on a fresh route; second tree 339.1 ps and 73.0 ps on a fresh route; routed 333.7 ps and 82.1 ps
+route-5,2026-12-24,40b1757 (RTL 1084540),sign-off of the base layout,-10.7 (sign-off SS; 13 endpoints),-75.1,0.85 (FF),0 (23.54% usage),0 router; M6.W.3 and M7.W.3 2 markers each,11249 (cells),SIGNOFF FAIL: rtl drc slack electrical record failed; clocks open

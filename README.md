@@ -12,67 +12,78 @@ The block is flat, in ASAP7, with a 909 ps core clock (`clk`), a 2.5 ns AHB
 clock (`hclk`) and 15 SRAM macros at `NUM_LANES` = 6, on a die of
 270.486 x 181.710 um.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The picture is the placement of run route-4 (flow of commit 5d52de1, RTL of
-1084540; runs/place-8.rst): the macro row on the north edge (backpointer
-pair, then lanes 0 to 5, each an arc SRAM over a state SRAM, paired and
-mirrored around shared channels), one region a lane in the channels (grey
-boxes), the sorter and barrier-collector region in the band under the
-middle of the lane row, the commit, ingress and configuration in the west,
-and the beam SRAM in the south-west corner. The band east of the sorter
-region holds little logic.
+The picture is the routed layout of run route-5 (flow of commit 40b1757,
+RTL of 1084540; runs/route-5.rst): the macro row on the north edge
+(backpointer pair, then lanes 0 to 5, each an arc SRAM over a state SRAM,
+paired and mirrored around shared channels), the lane logic in the
+channels, the sorter and barrier collector in the band under the middle
+of the lane row, the commit, ingress and configuration in the west, and
+the beam SRAM in the south-west corner. The band east of the sorter
+region, under lanes 4 and 5, holds little logic.
 
 ## Targets and results
 
-The design is not signed off. Run route-4 (6 lanes) is the current full
-run; the rows below name, for each target, the run that measured it.
-Route-1 (8 lanes, the last full sign-off run, SIGNOFF FAIL) figures stand
-only where route-4 has no figure yet; they are marked "route-1, 8 lanes".
+The design is not signed off. Run route-5 is the closing run of this
+release candidate: 6 lanes, routed to GDS with no detailed-routing
+violation. The table gives its sign-off run on the base layout
+(`signoff run signoff/bsd.toml -j 4 --out build/signoff/base`, flow of
+40b1757) and, where the ECO ran, the ECO layout. Figures at SS with
+extracted parasitics unless named.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured (route-5, base layout) | Source |
 |---|---|---|---|
-| Step issue, failure-free | at most 11 cycles (6 lanes) | 11 cycles | bench on 1084540 (`make bench`) |
-| Step latency, failure-free | at most 14 cycles | 13 cycles; asserted at most 14 on every marked failure-free step | bench on 1084540 |
-| Die area | at most 50,100 um2 | 49,150 um2 (270.486 x 181.710 um) | route-4 floorplan |
-| Starting utilisation, outline | 53%, 3:2 | 53.0%, 266.166 x 177.390 um core | route-4 floorplan, RTL freeze |
-| Cells | about 50,000 (estimate) | 68,215 synthesised, 78,838 placed | route-4 |
-| Setup, func, SS | 0 ps or better | +0.13 ps at global route after repair (-82.0 ps before); -139.4 ps signed off on route-1, 8 lanes | route-4 (stopped in detailed routing); route-1 |
-| Hold, func and shift | 0 ps or better | +10.0 ps at global route, SS; FF -59.3 ps signed off on route-1, 8 lanes | route-4; route-1 |
-| Clock insertion delay, SS | at most 350 ps | 361.4 ps on a trial global route after the tree's repair (345.9 ps in the balance); 468.1 ps routed on route-1, 8 lanes | runs/cts-4.rst; route-1 |
-| Core clock skew, SS | at most 80 ps | 80.0 ps on a trial global route (64.2 ps in the balance); 176.9 ps on route-1 | runs/cts-4.rst; route-1 |
-| Clock pin slew, TT | at most 60 ps | 290.4 ps on route-1, 8 lanes; not measured at 6 lanes | route-1 sign-off |
-| Port register skew | within 45.45 ps of the mean | 58.3 ps on route-1, 8 lanes | route-1 sign-off |
-| Hold buffers | under 10% of cell area | 6,230 hold buffers in route-4 to global route (area share not measured); 9.71% on route-1 | route-4 logs; route-1 clock report |
-| SLVT cells | at most 28% | 1.8% after placement; 4.11% on route-1 | route-4 placement; route-1 |
-| Static IR drop, TT | at most 3% per rail | VDD 2.84%, VSS 1.23% on route-1, 8 lanes | route-1 sign-off |
-| Power, workload | reported | 135.0 mW on route-1, 8 lanes | route-1 sign-off |
-| Slew, data pins | Liberty and SDC limits | 295 pins over at SS on route-1 | route-1 sign-off |
-| Routing, DRC, LVS | no violation | route-4: 274 detailed-routing violations after 16 passes and 570 after 17, stopped (Rect Only on M4 and M5, runs/route-4.rst); route-1: 0, drc and lvs pass | route-4; route-1 |
-| Coverage | 90% lines and branches | 99.6% lines, 98.6% branches | bench on 1084540 |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | bench on 1084540 |
-| Scan flush, reset X check | pass | pass on route-1's netlist, 8 lanes; not run at 6 lanes | route-1 |
+| Step issue, failure-free | at most 11 cycles (6 lanes) | 11 cycles | sign-off bench |
+| Step latency, failure-free | at most 14 cycles | 13 cycles; asserted at most 14 on every marked failure-free step | sign-off bench |
+| Die area | at most 50,100 um2 | 49,150 um2 (270.486 x 181.710 um) | sign-off |
+| Cells | about 50,000 (estimate) | 68,215 synthesised, 74,554 placed (standard cells) | sign-off |
+| Setup, func, SS | 0 ps or better | -10.7 ps, 13 of 27,891 endpoints (TT +167.6 ps, FF +244.7 ps); shift +5,954.5 ps | sign-off |
+| Hold, func and shift | 0 ps or better | +0.85 ps at FF, the worst of the 6 mode and corner pairs | sign-off |
+| Clock insertion delay, SS | at most 350 ps | 333.7 ps | own clock report, extracted |
+| Core clock skew, SS | at most 80 ps | 82.1 ps (clk 251.6 to 333.7 ps) | own clock report, extracted |
+| Clock pin slew, TT | at most 60 ps | 63.3 ps, 42 of 13,134 pins over | sign-off clocks |
+| Port register skew | within 45.45 ps of the mean | 56.8 ps (FF), 49.0 ps (TT); 6 of 1,082 registers over | sign-off clocks |
+| Hold buffers | under 10% of cell area | 1.27% | own clock report |
+| SLVT cells | at most 28% | 3.49% | own clock report |
+| Static IR drop, TT | at most 3% | 1.46% (10.2 mV) | sign-off ir |
+| Power, workload | reported | 107.1 mW (SRAMs 91.3 mW, clock 8.5 mW) | sign-off power |
+| Slew, data pins | Liberty and SDC limits | 10 pins over at SS, worst 460 ps against 320 ps | sign-off electrical |
+| Routing | no violation | 0 router violations after 6 passes; 745,414 um of wire | sign-off routing |
+| DRC | no rule beyond a stock block's | M6.W.3 and M7.W.3, 2 markers each (double-width trunk rule) | sign-off drc |
+| LVS, equivalence, gate simulation | pass | pass | sign-off |
+| RTL against netlist (random) | no difference | 7 differences, all in cycle 0 (signoff/pending) | sign-off rtl |
+| Coverage | 90% lines and branches | 99.8% lines, 98.8% branches | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 control | 93.3%, 85.0% | sign-off mutants |
+| Scan flush, reset X check | pass; fail on a bad input | pass; 16 chains, 932 shift cycles; both -bad targets fail as they should | `make scan-flush`, `reset-xcheck` and their -bad targets |
 
-## Run route-4
+Verdict of that sign-off run: SIGNOFF FAIL; failed rtl, drc, slack,
+electrical and record (runs/signoff.csv then held route-1's figures),
+clocks open. signoff/pending lists each open item with its figure.
 
-Flow of commit 5d52de1 on the RTL of 1084540, 8 threads, from synthesis
-(`make final NUM_CORES=8`). Figures at SS with each stage's parasitics.
+## Run route-5
 
-| Stage | Figure | Source |
-|---|---|---|
-| Synthesis | 68,215 cells, 9,220.1 um2, 15 SRAMs of 15,810.4 um2 | runs/place-8.rst |
-| Placement | WNS +19.4 ps with the fitted RC and 20 ps of margin; 78,838 cells, 10,905.0 um2, 56.6% | runs/place-8.rst |
-| Placement, trial global route | WNS -23.9 ps, TNS -123.6 ps (-88.3 ps, -20.7 ns before the RC fit) | runs/place-8.rst |
-| Loops after placement | failure loop +40.5 ps, merge loop +44.1 ps; macro row 265.67 of 266.17 um | `make loop-report` |
-| Clock tree, balance on global-route parasitics | 281.7 to 345.9 ps, skew 64.2 ps | runs/cts-4.rst |
-| Clock tree after its repair, trial global route | 281.3 to 361.4 ps, skew 80.0 ps; lanes 47.5 to 62.6 ps | runs/cts-4.rst, own clock report |
-| Tree-stage repair | setup -2.19 ps, hold +7.94 ps, 4,978 hold buffers | runs/cts-4.rst |
-| Global route | no overflow, 23.44% of tracks; setup -82.0 ps before repair, +0.13 ps after; hold +10.0 ps with 1,252 hold buffers; 13.4 min | runs/cts-4.rst |
-| Detailed route | stopped after 17 passes: 274 violations after the sixteenth (273 Rect Only on M4 and M5, from the double-width trunk rule), 570 after the seventeenth | runs/route-4.rst |
+RTL of 1084540; flow files of commit 40b1757 (the stage inputs are the
+same in every later commit named here). Stage figures at SS with each
+stage's parasitics (runs/route-5.rst, runs/cts-5.rst).
 
-route-4 reached no GDS. The trunk rule now doubles the width only on M6
-and M7, where the technology allows shapes other than rectangles; that
-change has not run yet.
+| Stage | Figure |
+|---|---|
+| Synthesis | 68,215 cells, 15 SRAMs of 15,810.4 um2 |
+| Global placement | density 0.55 (band fill 0.274); 16 scan chains; 578 loadless ties removed; 720 spare gates |
+| Placement | WNS +19.7 ps with the fitted RC and margin; 78,275 cells, 10,880.5 um2, 56.5% |
+| Clock tree | fresh global route 266.2 to 339.1 ps, skew 73.0 ps, after one round on the fresh route's parasitics; scan chains stitched again (SI links across leaf nets 8,504 to 984) |
+| Tree-stage repair | WNS -47.0 ps; 1,280 hold buffers |
+| Global route | no overflow, 23.54% of tracks; setup -81.2 ps before repair, -0.001 ps after; hold +10.0 ps with 681 hold buffers; 15.0 min |
+| Detailed route | 0 violations after 6 passes (33,741, 5,668, 4,486, 289, 13, 0); 1 h 42 min at 8 threads, 33.7 GB |
+| Routed clock tree (own report, extracted) | clk 251.6 to 333.7 ps, skew 82.1 ps; lanes 42.4 to 62.8 ps a lane; SRAMs 251.6 to 291.1 ps |
+| ECO (variant eco) | 8 flops moved to a near leaf, 8 early leaves one Vt slower; setup +5.1 ps and 5 hold buffers on the routed database before its own routing; its routing and sign-off had not ended at this commit |
+
+The clock tree met 350 ps and missed 80 ps by 2.1 ps once routed. The
+ECO moves 8 flops that had ended 40 to 73 um from their leaf buffer and
+gives 8 early leaves (5 clock gates, 3 buffers) one Vt slower; on the
+routed database, before its own routing, that read 261.8 to 333.7 ps and
+71.9 ps.
 
 ## RTL freeze
 
@@ -98,60 +109,65 @@ the eighth candidate beat, is 11 cycles.
 
 ## Status
 
+Release 1.0 is not declared: closure (issue 9) is open.
+
 Closed:
 
 * Specification (doc/spec.rst), interface (doc/interface.rst), design
-  review table with the run that shows each finding
-  (doc/design_review.rst), integration notes, all at 6 lanes.
+  review table (doc/design_review.rst), integration notes
+  (doc/integration.rst), all at 6 lanes.
 * Bit-exact model, graph compiler, vector generator and 306 model tests.
 * RTL of every unit at full size, `NUM_LANES` = 6, lint clean.
-* Bench on 1084540: 12 runs pass; step issue 11, latency 13 cycles, and an
-  assertion of at most 14 cycles on every marked failure-free step;
-  coverage 99.6% lines, 98.6% branches; mutants 28 of 30, 17 of 20 control.
-* Constraints for `func` and `shift`.
+* Bench: 12 runs pass; step issue 11, latency 13 cycles, and an assertion
+  of at most 14 cycles on every marked failure-free step; coverage 99.8%
+  lines, 98.8% branches; mutants 28 of 30, 17 of 20 control.
+* Resets: minimum lengths derived in the specification, section 9.2
+  (`rst_n` 10 `clk` cycles, `hresetn` 2 `hclk` cycles); bench runs sweep
+  each reset over every cycle of a transfer, start from random flops, and
+  apply an access in the first cycle after each reset; `make
+  bench-reset-bad` shows a pulse one cycle short failing.
 * Floorplan: macro row, one region a lane, the sorter region, the band
-  density from its fill; the floorplan check holds them and fails on a
-  placement without the sorter region.
-* Signal wire RC fitted to a trial global route (`make rc-fit`).
-* Clock tree balanced on global-route parasitics, double-width trunks, and
-  a stop on a miss.
-* Global route of route-4 without overflow and with setup and hold met
-  after repair, in 13.4 min.
-* `make ci` passed on clean clones of 5d52de1 and b4ae047 with an empty
-  HOME at 4 threads.
+  density from its fill; the floorplan check holds them, with every scan
+  flop chained and every test enable on `scan_en`.
+* Full flow at 6 lanes to GDS (route-5): no global-route overflow, no
+  detailed-routing violation, LVS, equivalence, gate simulation, IR drop
+  (1.46%), crossings and constraints pass at sign-off; hold met in every
+  mode and corner with 1.27% of cell area in hold buffers; clock insertion
+  333.7 ps.
+* Scan chains stitched again down the built tree (PD-5); scan flush and
+  reset X check pass on route-5's netlist.
+* Hand-off scripts: `make handoff-views`, `handoff-check` and
+  `handoff-check-bad` (tried on a placement stand-in; not yet on the
+  routed database).
+* `make ci` passed on a clean clone of 3e57b02 with an empty HOME at 4
+  threads in 19.5 min, beside a flow run at 8 threads.
 
 Open (signoff/pending lists each item with its figure and record):
 
-* No sign-off run at 6 lanes. route-4 stopped in detailed routing on Rect
-  Only violations of the trunk rule (runs/route-4.rst); the figures of the
-  table that say route-1 come from 8 lanes.
-* Clock tree: 361.4 ps and 80.0 ps on a trial global route after the
-  tree's repair, against 350 ps and 80 ps; the latest sinks are the
-  backpointer SRAMs, on a leaf net 173 um wide. The clock plan's spine
-  from the pin, trunk along the pin line and a tap a channel are not built
-  (PD-3).
-* Estimates: the placement's +19.4 ps read -23.9 ps on a trial global
-  route, and the tree stage's -2.19 ps read -82.0 ps at global route; the
-  10% goal of PD-2 is not met. Repair on trial-route parasitics inside the
-  tree stage stopped with EST-0104 and is not in the flow.
-* Scan chains: the tree stage now stitches them again down the tree
-  (flow/scan_restitch.tcl; trial on route-4's tree in runs/scan-1.rst:
-  FF link hold misses 1,918 to 14 before repair); not yet run inside the
-  flow. The floorplan check's scan item reports 1,713 test enables not on
-  `scan_en` on the tree-stage database; `flow/scan_stitch.tcl` leaves 562
-  tie cells without loads. Both are open (PD-5).
-* The ECO's padding and pin-access check (PD-6) have not run on a routed
-  database.
+* Setup at SS: -10.7 ps on 13 endpoints of the base layout. The ECO
+  repairs it to +5.1 ps on the routed database before its own routing;
+  the ECO's routing and sign-off had not ended at this commit.
+* Core clock skew 82.1 ps against 80 ps; clock pin slew 63.3 ps against
+  60 ps at TT; port register skew 56.8 ps against 45.45 ps. The clock
+  plan's spine, trunk along the pin line and a tap a channel are not
+  built (PD-3).
+* DRC: the clock-trunk rule's double width on M6 and M7 is an even
+  multiple of the minimum width, which rules M6.W.3 and M7.W.3 forbid
+  (2 markers each in the windows drawn). The rule needs an odd multiple
+  and a new route.
+* Sign-off's RTL-to-netlist random compare: 7 differences, all in cycle
+  0, at sorter registers that synthesis names after combinational wires.
+* Estimates: placement +19.7 ps, tree stage -47.0 ps, global route -81.2
+  ps before repair; the 10% goal of PD-2 is not met.
 * The band east of the sorter region, under lanes 4 and 5, holds little
   logic (PD-4).
 * The barrier collector costs a cycle a step at full rate: the workload's
   step period is 13 cycles (12 without it); the issue figure is 11.
-* Surviving mutants: a lane's busy bit in STATUS.idle, the crossing's
-  capture condition, one bit of the configuration access state's reset
-  value (reasoned unobservable, not proved), the commit buffer's offer
-  term (changes the result payload only while `res_valid` is 0), and a
-  sorter compare of group entry 6, which is never valid at 6 lanes
-  (reasoned, the prover did not finish).
+* Hand-off views not built from the routed database; `[[rebuilt]]` is
+  commented out in signoff/bsd.toml until they are committed.
+* Surviving mutants: a lane's busy bit in STATUS.idle, a bit of a sorter
+  compare, the commit buffer's offer term, the crossing's capture
+  condition, one bit of the configuration access state's reset value.
 
 ## Cell count and lane count
 
@@ -186,7 +202,7 @@ KLayout and Python 3 with pytest.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests, bench, synthesis, early sign-off run, flow through global placement (scan chains and spare cells included), floorplan and scan check |
+| `make ci` | the test command: model tests, bench, short-reset bench runs, synthesis, early sign-off run, flow through global placement (scan chains and spare cells included), floorplan and scan check |
 | `make vectors` | regenerates `tests/cases/*.hex` from the model |
 | `make model-test` | model tests |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
@@ -198,15 +214,16 @@ KLayout and Python 3 with pytest.
 | `make images` | routed and congestion pictures |
 | `make loop-report` | placed slack of the failure loop and the merge loop at SS, and the macro row's fit |
 | `make rc-fit` | fits the placement's signal RC to a trial global route and writes `flow/wire_rc_fit.tcl` (run by hand) |
-| `make handoff` | GDS, abstract LEF, timing views at SS and FF, netlist, SPEF and SDC in `build/handoff` |
-| `make eco` | timing and slew repair on the routed database, then final stage and GDS (variant eco) |
+| `make bench-reset-bad` | resets one cycle shorter than their minimum: runs reset_core and reset_ahb must fail on read data, and pass at full length |
+| `make handoff-views HANDOFF_RUN=name` | GDS, scan-inserted netlist, SPEF, LEF abstract, Liberty at SS, TT and FF, SDC of each mode, in `build/handoff`; `make handoff` builds the flow first |
+| `make handoff-check`, `handoff-check-bad` | the views' port arcs against the block's own STA at each corner (2 ps), the LEF against the netlist and database; the same with a planted fault |
+| `make eco` | stray clock sinks moved to a near leaf, timing and slew repair on the routed database, incremental routing, final stage and GDS (variant eco) |
 | `make signoff` | every stage to GDS, the ECO, the full sign-off run and the own checks |
 
-`make ci` passed on clean clones of commits 5d52de1 (about 22 minutes)
-and b4ae047 (13 minutes) with an empty HOME at `NUM_CORES=4`, beside a flow
-run at 8 threads.
-Detailed routing needs about 33 GB of memory at 8 threads (route-4); route-4
-took 34 minutes from synthesis to global route.
+`make ci` passed on a clean clone of commit 3e57b02 in 19.5 minutes with
+an empty HOME at `NUM_CORES=4`, beside a flow run at 8 threads.
+Detailed routing peaked at 33.7 GB of memory at 8 threads (route-5) and
+took 1 h 42 min; synthesis to global route took about 50 minutes.
 `build/` is a link to a folder under `/var/cache`; it is not committed. Each
 stage restarts from the database of the stage before it, and runs again only
 when the content of its inputs changes.
