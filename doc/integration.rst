@@ -8,9 +8,9 @@ Integration notes
 
 The block is handed over as one flat hard macro of 270.486 x 181.710 um,
 with 6 lookup lanes and 15 SRAM macros. It sits beside the neural
-accelerator, whose link ports face its west edge. Figures marked
-"(closing run)" are filled in from the routed database that the views are
-built from.
+accelerator, whose link ports face its west edge. Figures come from run
+route-5's base layout (flow files of commit 40b1757; runs/route-5.rst):
+its sign-off run, the own clock report and the hand-off checks.
 
 1. Hand-off views
 =================
@@ -75,8 +75,13 @@ derates removed, within 2 ps. A clock-to-output arc is read at the port's
 load plus the pin capacitance that the view gives, as a timer reads it.
 ``make handoff-check-bad`` plants a fault in a copy of each view (a pin
 moved to another layer, 5 ps added to one setup arc) and passes only when
-the check finds it. Neither check has run on a routed database yet. Their
-results on the closing run are (closing run).
+the check finds it. On route-5's base layout (views of ``make
+handoff-views HANDOFF_RUN=route-5``): the abstract check passes; the
+setup and hold arcs agree with the block within 0.001 ps at SS, TT and FF
+(1,864 arcs a corner); 102 (SS), 84 (TT) and 96 (FF) clock-to-output arcs
+lie 2.0 to 6.6 ps under the block's own figures, over the 2 ps tolerance,
+so the timing-view check fails. ``make handoff-check-bad`` finds both
+planted faults.
 
 2. Pins and budgets
 ===================
@@ -148,9 +153,9 @@ delay in the table below.
 ============================================  ===============  ===============
 Figure                                        SS               FF
 ============================================  ===============  ===============
-mean clock arrival at the registers (ps)      (closing run)    (closing run)
-earliest and latest sink (ps)                 (closing run)    (closing run)
-link port registers, spread (ps)              (closing run)    (closing run)
+mean clock arrival at the registers (ps)      266.8            185.5
+earliest and latest sink (ps)                 251.6, 333.7     not measured
+link port registers, offset from mean (ps)    39.8             56.8
 ============================================  ===============  ===============
 
 The timing views carry the earliest and latest sink of each clock as the
@@ -198,8 +203,8 @@ table.
 ==================  ===============  ===============
 Figure              VDD              VSS
 ==================  ===============  ===============
-static IR drop      (closing run)    (closing run)
-block power         (closing run)
+static IR drop      1.46%, 10.2 mV   1.23%, 8.6 mV
+block power         107.1 mW
 ==================  ===============  ===============
 
 6. Spare cells
@@ -259,26 +264,28 @@ table.
 ============================================  ===============
 Item                                          Closing run
 ============================================  ===============
-setup, func, SS                               (closing run)
-hold, every mode and corner                   (closing run)
-clock insertion and skew (own clock report)   (closing run)
-clock pin slew, TT                            (closing run)
-port register skew                            (closing run)
-data pin slew                                 (closing run)
+setup, func, SS                               -10.7 ps
+hold, every mode and corner                   met, +0.85 ps
+clock insertion and skew (own clock report)   333.7, 82.1 ps
+clock pin slew, TT                            63.3 ps
+port register skew                            56.8 ps (FF)
+data pin slew                                 10 pins over
 ============================================  ===============
 
 The views have the following known limits:
 
 * Each output has one clock-to-output arc, from its latest path. At FF its
-  earliest path lies up to (closing run) ps under that arc, so hold at the
+  earliest path lies up to 26.9 ps under that arc (42.8 ps at SS), so hold at the
   accelerator's registers must be checked with that margin or in flat
   timing. ``make handoff-check`` prints the figure for each corner.
 * A timing view gives each output the capacitance of the block's wire to
   the pin but not that wire's delay. Its clock-to-output arcs therefore lie
-  under the block's own figures by up to (closing run) ps.
+  under the block's own figures by up to 5.2 ps at SS, 5.9 ps at TT and
+  6.6 ps at FF (``res_data[21]``); 102, 84 and 96 arcs miss the check's
+  2 ps tolerance (signoff/pending).
 * The timing views leave out the 5% derates and the clock uncertainty.
   With them, the block's own figures at the ports move by up to
-  (closing run) ps at SS.
+  36.1 ps (setup) and 31.1 ps (hold) at SS, at ``cand_valid``.
 * The abstract has no antenna values. Nets that cross the block's edge
   must be checked for antennas in the chip's GDS.
 * Timing through the SRAMs rests on their typical-only views, with the

@@ -109,3 +109,21 @@ Own checks on the base netlist: ``make scan-flush`` passes (16 chains,
 932 shift cycles) and ``make scan-flush-bad`` fails on chain 7 alone;
 ``make reset-xcheck`` passes (7 control outputs known in 375 samples) and
 ``make reset-xcheck-bad`` fails with 7 checks wrong.
+
+Hand-off views of the base layout
+=================================
+
+``make handoff-views NUM_CORES=2 HANDOFF_RUN=route-5`` (5 min), then
+``make handoff-check NUM_CORES=3`` (17 min) and ``make
+handoff-check-bad``:
+
+* Abstract: passes; 660 signal pins (520 west on M4, 140 south on M5),
+  25 VDD and 25 VSS shapes on M9, obstructions on M1 to M8.
+* Timing views, 1,864 arcs a corner: setup and hold arcs within 0.001 ps
+  of the block's STA at SS, TT and FF. Clock-to-output arcs: 102 (SS), 84
+  (TT) and 96 (FF) lie 2.0 to 6.6 ps under the block (worst
+  ``res_data[21]``: 5.2, 5.9 and 6.6 ps), over the 2 ps tolerance. The
+  earliest clock-to-output lies up to 42.8 ps (SS) and 26.9 ps (FF) under
+  the single late arc. The check fails.
+* ``make handoff-check-bad``: the moved pin (``ahb_haddr[0]`` M5 to M4)
+  and the 5 ps on ``cand_data[0]``'s setup arc are both found.

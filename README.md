@@ -137,8 +137,8 @@ Closed:
 * Scan chains stitched again down the built tree (PD-5); scan flush and
   reset X check pass on route-5's netlist.
 * Hand-off scripts: `make handoff-views`, `handoff-check` and
-  `handoff-check-bad` (tried on a placement stand-in; not yet on the
-  routed database).
+  `handoff-check-bad`, run on route-5's base layout; the planted faults
+  (a pin on another layer, 5 ps on a setup arc) are found.
 * `make ci` passed on a clean clone of 3e57b02 with an empty HOME at 4
   threads in 19.5 min, beside a flow run at 8 threads.
 
@@ -163,8 +163,12 @@ Open (signoff/pending lists each item with its figure and record):
   logic (PD-4).
 * The barrier collector costs a cycle a step at full rate: the workload's
   step period is 13 cycles (12 without it); the issue figure is 11.
-* Hand-off views not built from the routed database; `[[rebuilt]]` is
-  commented out in signoff/bsd.toml until they are committed.
+* Hand-off views: built from route-5's base layout (`make handoff-views
+  HANDOFF_RUN=route-5`); the abstract check passes, setup and hold arcs
+  agree within 0.001 ps, and 84 to 102 clock-to-output arcs a corner lie
+  up to 6.6 ps under the block's own figures, over the check's 2 ps. The
+  views are not committed and `[[rebuilt]]` stays commented out in
+  signoff/bsd.toml, since the layout is not signed off.
 * Surviving mutants: a lane's busy bit in STATUS.idle, a bit of a sorter
   compare, the commit buffer's offer term, the crossing's capture
   condition, one bit of the configuration access state's reset value.
