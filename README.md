@@ -28,8 +28,8 @@ region, under lanes 4 and 5, holds little logic.
 The design is not signed off. Run route-5 is the latest full run: 6
 lanes, routed to GDS with no detailed-routing violation. The table gives
 its sign-off run on the base layout (`signoff run signoff/bsd.toml -j 4
---out build/signoff/base`, flow files of 40b1757, commit 5f9c645 for the
-rest). Figures at SS with extracted parasitics unless named.
+--out build/signoff/base`, run on the tree of commit 3e57b02, whose flow
+files match 40b1757). Figures at SS with extracted parasitics unless named.
 
 | Target | Limit | Measured (route-5, base layout) | Source |
 |---|---|---|---|
