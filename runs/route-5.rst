@@ -127,3 +127,24 @@ handoff-check-bad``:
   the single late arc. The check fails.
 * ``make handoff-check-bad``: the moved pin (``ahb_haddr[0]`` M5 to M4)
   and the 5 ps on ``cand_data[0]``'s setup arc are both found.
+
+ECO (variant eco)
+=================
+
+``make eco NUM_CORES=8`` on route-5's final database and its extraction,
+commit 5f9c645 (``flow/eco.tcl``, ``flow/eco_clock.tcl``), 1 h 54 min.
+A first attempt (commit 464ae37) stopped with ODB-0440 before any change:
+repair had resized ``scan_in_buffer_13``, so the ECO took that scan input
+for unbuffered and created a buffer and net whose names existed.
+
+* Clock: 8 flops 40 to 73 um from their leaf buffer moved to a leaf 5 to
+  18 um away (11 clock nets); 8 early leaves one Vt slower (5 clock gates,
+  sram_clock_buffer_0 and 2, one lane-4 tree buffer).
+* Repair on the extraction: setup -10.7 ps, 28 endpoints in the ECO's
+  own timing; 27 slew misses, 22 buffers in 26 nets; 20 cells resized
+  (18 of them Vt); 5 hold buffers. 56 new or resized cells legalised with
+  one site of padding; pin access found every pin after legalisation
+  (no FLW-1033).
+* 1,258 nets routed again. Detailed routing went over the whole die:
+  33,937, 5,596, 4,454, 265, 40, 16, 16 and 0 violations in 8 passes, no
+  DRT-1231, peak 33.7 GB.
