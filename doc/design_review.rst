@@ -260,7 +260,10 @@ Each row below is open until the run in its last column exists.
        report), clock pin slew 63.3 ps at TT and port register skew
        56.8 ps at sign-off. The double width on M6 and M7 breaks the
        deck's rules M6.W.3 and M7.W.3 (an even multiple of the minimum
-       width). Not built: the spine from the pin, the trunk along the pin
+       width). The ECO moves stray sinks to a near leaf and gives early
+       leaves a slower Vt: on the ECO layout 261.9 to 334.1 ps, skew
+       72.2 ps (own clock report passes), clock pin slew 71.1 ps at TT.
+       Not built: the spine from the pin, the trunk along the pin
        line and a tap a channel. Hold buffers 1.27% of cell area. The
        SLVT statement is removed from the tree settings; it was not
        measured.
@@ -350,5 +353,6 @@ Each row below is open until the run in its last column exists.
        at TT; shift +5,954.5 ps; hold met everywhere (+0.85 ps at FF);
        10 data pins over their slew limit at SS (worst 460 ps against
        320 ps); sign-off's port-buffer item passes.
-       The ECO of route-5 repaired setup to +5.1 ps before its own
-       routing; its sign-off had not ended at this commit.
+       ECO layout (recorded sign-off): setup -0.29 ps on 1 endpoint at
+       SS, every data pin within its slew and capacitance limits, hold
+       +1.99 ps at FF.

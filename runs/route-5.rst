@@ -148,3 +148,35 @@ for unbuffered and created a buffer and net whose names existed.
 * 1,258 nets routed again. Detailed routing went over the whole die:
   33,937, 5,596, 4,454, 265, 40, 16, 16 and 0 violations in 8 passes, no
   DRT-1231, peak 33.7 GB.
+
+Sign-off of the ECO layout (recorded)
+=====================================
+
+``signoff run signoff/bsd.toml -D variant=eco -j 8 --record --out
+build/signoff/full`` on the tree of commit 3774b5d, 22 min: SIGNOFF FAIL;
+23 checks passed; drc and electrical failed; rtl, slack and clocks open.
+runs/signoff.csv holds its figures.
+
+* Setup at SS, func: -0.29 ps, ``u_sorter/g_slot[2].candidate[181]`` to
+  ``u_sorter/best[218]`` D, 1 of 27,891 endpoints. TT +162.5 ps, FF
+  +238.8 ps; shift +5,952.6 ps at SS.
+* Hold: +11.4 ps (SS), +11.1 ps (TT), +1.99 ps (FF), both modes.
+* Electrical: every data pin within its slew and capacitance limits; the
+  check failed only on its pending row, under which nothing failed.
+* Clocks: clock pin slew 71.1 ps at TT, 102 of 13,134 pins over 60 ps,
+  worst ``g_lane[5].u_lane/result[33]`` (63.3 ps and 42 pins before the
+  ECO: the slower Vt of the early leaves lengthened their slews); port
+  register skew 57.4 ps at FF and 49.5 ps at TT, 6 of 1,082 over.
+* DRC: M6.W.3, 4 markers on 107 of 532 windows; no M7.W.3 marker in these
+  windows (the pending row for it had nothing under it).
+* rtl: the same 7 cycle-0 differences as the base layout.
+* IR drop 1.46%; power 107.1 mW; 744,170 um of wire; 0 router
+  violations; LVS, equivalence, gate simulation, crossings, grid,
+  placement, macros, parasitics, corners, power, routing, mutants,
+  coverage, bench and goals pass.
+
+Own checks on the ECO layout: the clock report (runs/route-5-clock-eco.rpt)
+passes: clk 261.9 to 334.1 ps, skew 72.2 ps, lanes 41.5 to 50.4 ps a
+lane, hold buffers 1.27%, SLVT 3.50%. ``make scan-flush`` (16 chains) and
+``make reset-xcheck`` pass on the ECO netlist. Worst paths:
+runs/route-5-paths-eco.txt.

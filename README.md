@@ -26,39 +26,46 @@ region, under lanes 4 and 5, holds little logic.
 ## Targets and results
 
 The design is not signed off. Run route-5 is the latest full run: 6
-lanes, routed to GDS with no detailed-routing violation. The table gives
-its sign-off run on the base layout (`signoff run signoff/bsd.toml -j 4
---out build/signoff/base`, run on the tree of commit 3e57b02, whose flow
-files match 40b1757). Figures at SS with extracted parasitics unless named.
+lanes, routed to GDS with no detailed-routing violation, then the ECO
+(`make eco`, variant eco). The ECO layout's sign-off is the recorded run
+(`signoff run signoff/bsd.toml -D variant=eco -j 8 --record --out
+build/signoff/full`, on the tree of commit 3774b5d; runs/signoff.csv).
+The base layout's sign-off (`-j 4 --out build/signoff/base`, tree of
+3e57b02) is given beside it. Route-5's stage inputs are those of commit
+40b1757, the ECO's those of 5f9c645. Figures at SS with extracted
+parasitics unless named.
 
-| Target | Limit | Measured (route-5, base layout) | Source |
-|---|---|---|---|
-| Step issue, failure-free | at most 11 cycles (6 lanes) | 11 cycles | sign-off bench |
-| Step latency, failure-free | at most 14 cycles | 13 cycles; asserted at most 14 on every marked failure-free step | sign-off bench |
-| Die area | at most 50,100 um2 | 49,150 um2 (270.486 x 181.710 um) | sign-off |
-| Cells | about 50,000 (estimate) | 68,215 synthesised, 74,554 placed (standard cells) | sign-off |
-| Setup, func, SS | 0 ps or better | -10.7 ps, 13 of 27,891 endpoints (TT +167.6 ps, FF +244.7 ps); shift +5,954.5 ps | sign-off |
-| Hold, func and shift | 0 ps or better | +0.85 ps at FF, the worst of the 6 mode and corner pairs | sign-off |
-| Clock insertion delay, SS | at most 350 ps | 333.7 ps | own clock report, extracted |
-| Core clock skew, SS | at most 80 ps | 82.1 ps (clk 251.6 to 333.7 ps) | own clock report, extracted |
-| Clock pin slew, TT | at most 60 ps | 63.3 ps, 42 of 13,134 pins over | sign-off clocks |
-| Port register skew | within 45.45 ps of the mean | 56.8 ps (FF), 49.0 ps (TT); 6 of 1,082 registers over | sign-off clocks |
-| Hold buffers | under 10% of cell area | 1.27% | own clock report |
-| SLVT cells | at most 28% | 3.49% | own clock report |
-| Static IR drop, TT | at most 3% | 1.46% (10.2 mV) | sign-off ir |
-| Power, workload | reported | 107.1 mW (SRAMs 91.3 mW, clock 8.5 mW) | sign-off power |
-| Slew, data pins | Liberty and SDC limits | 10 pins over at SS, worst 460 ps against 320 ps | sign-off electrical |
-| Routing | no violation | 0 router violations after 6 passes; 745,414 um of wire | sign-off routing |
-| DRC | no rule beyond a stock block's | M6.W.3 and M7.W.3, 2 markers each (double-width trunk rule) | sign-off drc |
-| LVS, equivalence, gate simulation | pass | pass | sign-off |
-| RTL against netlist (random) | no difference | 7 differences, all in cycle 0 (signoff/pending) | sign-off rtl |
-| Coverage | 90% lines and branches | 99.8% lines, 98.8% branches | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 control | 93.3%, 85.0% | sign-off mutants |
-| Scan flush, reset X check | pass; fail on a bad input | pass; 16 chains, 932 shift cycles; both -bad targets fail as they should | `make scan-flush`, `reset-xcheck` and their -bad targets |
+| Target | Limit | ECO layout (recorded) | Base layout | Source |
+|---|---|---|---|---|
+| Step issue, failure-free | at most 11 cycles (6 lanes) | 11 cycles | 11 cycles | sign-off bench |
+| Step latency, failure-free | at most 14 cycles | 13 cycles; asserted at most 14 on every marked failure-free step | 13 cycles | sign-off bench |
+| Die area | at most 50,100 um2 | 49,150 um2 (270.486 x 181.710 um) | same | sign-off |
+| Cells | about 50,000 (estimate) | 68,215 synthesised, 74,581 placed | 74,554 placed | sign-off |
+| Setup, func, SS | 0 ps or better | -0.29 ps, 1 of 27,891 endpoints (TT +162.5 ps, FF +238.8 ps); shift +5,952.6 ps | -10.7 ps, 13 endpoints | sign-off slack |
+| Hold, func and shift | 0 ps or better | +1.99 ps at FF, the worst of the 6 mode and corner pairs | +0.85 ps | sign-off slack |
+| Clock insertion delay, SS | at most 350 ps | 334.1 ps | 333.7 ps | own clock report, extracted |
+| Core clock skew, SS | at most 80 ps | 72.2 ps (clk 261.9 to 334.1 ps) | 82.1 ps | own clock report, extracted |
+| Clock pin slew, TT | at most 60 ps | 71.1 ps, 102 of 13,134 pins over | 63.3 ps, 42 pins | sign-off clocks |
+| Port register skew | within 45.45 ps of the mean | 57.4 ps (FF), 49.5 ps (TT); 6 of 1,082 registers over | 56.8 ps, 49.0 ps | sign-off clocks |
+| Hold buffers | under 10% of cell area | 1.27% | 1.27% | own clock report |
+| SLVT cells | at most 28% | 3.50% | 3.49% | own clock report |
+| Static IR drop, TT | at most 3% | 1.46% (10.2 mV) | 1.46% | sign-off ir |
+| Power, workload | reported | 107.1 mW (SRAMs 91.3 mW, clock 8.5 mW) | 107.1 mW | sign-off power |
+| Slew and capacitance, data pins | Liberty and SDC limits | met | 10 pins over at SS | sign-off electrical |
+| Routing | no violation | 0; 744,170 um of wire, 871,580 vias | 0 | sign-off routing |
+| DRC | no rule beyond a stock block's | M6.W.3, 4 markers (double-width trunk rule) | M6.W.3 and M7.W.3, 2 each | sign-off drc |
+| LVS, equivalence, gate simulation, crossings | pass | pass | pass | sign-off |
+| RTL against netlist (random) | no difference | 7 differences, all in cycle 0 (signoff/pending) | same | sign-off rtl |
+| Coverage | 90% lines and branches | 99.8% lines, 98.8% branches | same | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 control | 93.3%, 85.0% | same | sign-off mutants |
+| Scan flush, reset X check | pass; fail on a bad input | pass (16 chains, 932 shift cycles); the -bad targets fail as they should (base netlist) | pass | `make scan-flush`, `reset-xcheck` |
 
-Verdict of that sign-off run: SIGNOFF FAIL; failed rtl, drc, slack,
-electrical and record (runs/signoff.csv then held route-1's figures),
-clocks open. signoff/pending lists each open item with its figure.
+Verdict of the recorded run: SIGNOFF FAIL; drc failed on M6.W.3, and
+electrical on its pending slew row, under which nothing failed any more;
+rtl, slack and clocks were open. signoff/pending now drops that row and
+lists every failure of the run: setup -0.29 ps, clock pin slew, port
+register skew, M6.W.3 and the cycle-0 RTL compare. Sign-off has not run
+again with this list.
 
 ## Run route-5
 
@@ -76,13 +83,13 @@ stage's parasitics (runs/route-5.rst, runs/cts-5.rst).
 | Global route | no overflow, 23.54% of tracks; setup -81.2 ps before repair, -0.001 ps after; hold +10.0 ps with 681 hold buffers; 15.0 min |
 | Detailed route | 0 violations after 6 passes (33,741, 5,668, 4,486, 289, 13, 0); 1 h 42 min at 8 threads, 33.7 GB |
 | Routed clock tree (own report, extracted) | clk 251.6 to 333.7 ps, skew 82.1 ps; lanes 42.4 to 62.8 ps a lane; SRAMs 251.6 to 291.1 ps |
-| ECO (variant eco) | 8 flops moved to a near leaf, 8 early leaves one Vt slower; setup +5.1 ps and 5 hold buffers on the routed database before its own routing; its routing and sign-off had not ended at this commit |
+| ECO (variant eco) | 8 flops moved to a near leaf, 8 early leaves one Vt slower; 22 slew buffers, 20 cells resized, 5 hold buffers; 1,258 nets routed again to 0 violations in 8 passes; 1 h 54 min |
 
 The clock tree met 350 ps and missed 80 ps by 2.1 ps once routed. The
 ECO moves 8 flops that had ended 40 to 73 um from their leaf buffer and
-gives 8 early leaves (5 clock gates, 3 buffers) one Vt slower; on the
-routed database, before its own routing, that read 261.8 to 333.7 ps and
-71.9 ps.
+gives 8 early leaves (5 clock gates, 3 buffers) one Vt slower: the ECO
+layout reads 261.9 to 334.1 ps, skew 72.2 ps, and the own clock report
+passes (runs/route-5-clock-eco.rpt).
 
 ## RTL freeze
 
@@ -131,8 +138,11 @@ Closed:
 * Full flow at 6 lanes to GDS (route-5): no global-route overflow, no
   detailed-routing violation, LVS, equivalence, gate simulation, IR drop
   (1.46%), crossings and constraints pass at sign-off; hold met in every
-  mode and corner with 1.27% of cell area in hold buffers; clock insertion
-  333.7 ps.
+  mode and corner with 1.27% of cell area in hold buffers; data slew met.
+* ECO as a scripted stage on the routed database (PD-6): clock fixes,
+  repair, padding and pin access, routing to 0 violations, GDS.
+* Own clock report on the ECO layout: insertion 334.1 ps, skew 72.2 ps,
+  hold buffers 1.27%, SLVT 3.50%; it passes.
 * Scan chains stitched again down the built tree (PD-5); scan flush and
   reset X check pass on route-5's netlist.
 * Hand-off scripts: `make handoff-views`, `handoff-check` and
@@ -143,17 +153,15 @@ Closed:
 
 Open (signoff/pending lists each item with its figure and record):
 
-* Setup at SS: -10.7 ps on 13 endpoints of the base layout. The ECO
-  repairs it to +5.1 ps on the routed database before its own routing;
-  the ECO's routing and sign-off had not ended at this commit.
-* Core clock skew 82.1 ps against 80 ps; clock pin slew 63.3 ps against
-  60 ps at TT; port register skew 56.8 ps against 45.45 ps. The clock
-  plan's spine, trunk along the pin line and a tap a channel are not
-  built (PD-3).
-* DRC: the clock-trunk rule's double width on M6 and M7 is an even
-  multiple of the minimum width, which rules M6.W.3 and M7.W.3 forbid
-  (2 markers each in the windows drawn). The rule needs an odd multiple
-  and a new route.
+* Setup at SS: -0.29 ps on 1 endpoint of the ECO layout (sorter slot
+  to `best`); -10.7 ps on 13 before the ECO.
+* Clock pin slew 71.1 ps against 60 ps at TT (102 pins; 63.3 ps before
+  the ECO's slower Vt on early leaves); port register skew 57.4 ps
+  against 45.45 ps (6 ingress registers). The clock plan's spine, trunk
+  along the pin line and a tap a channel are not built (PD-3).
+* DRC: the clock-trunk rule's double width on M6 and M7 (0.064 um) is not
+  in those layers' width tables (0.032, 0.16, 0.288 um): M6.W.3 and
+  M7.W.3. The rule needs a listed width or none, and a new route.
 * Sign-off's RTL-to-netlist random compare: 7 differences, all in cycle
   0, at sorter registers that synthesis names after combinational wires.
 * Estimates: placement +19.7 ps, tree stage -47.0 ps, global route -81.2
