@@ -176,6 +176,12 @@ Open (signoff/pending lists each item with its figure and record):
   up to 6.6 ps under the block's own figures, over the check's 2 ps. The
   views are not committed and `[[rebuilt]]` stays commented out in
   signoff/bsd.toml, since the layout is not signed off.
+* Reproduction: route-5 ran in a separate work folder, moved under
+  `build/flow` afterwards: synthesis to placement at 6 threads, the tree
+  stage at 3, global route to the final stage at 8, the ECO at 8. The tree
+  stage repeated exactly at 3 and 6 threads up to its first fresh route;
+  the later stages were not repeated. `make signoff` from a clean checkout
+  has not run on this tree.
 * Surviving mutants: a lane's busy bit in STATUS.idle, a bit of a sorter
   compare, the commit buffer's offer term, the crossing's capture
   condition, one bit of the configuration access state's reset value.
