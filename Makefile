@@ -49,7 +49,7 @@ PLACE_INPUTS     = $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/repair_place.
                    $(REGION_INPUTS) $(RC_INPUTS)
 CTS_INPUTS       = $(RESULTS)/3_place.odb flow/config.mk flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl \
                    flow/clock_balance.tcl flow/scan_restitch.tcl flow/route_layers.tcl $(REGION_INPUTS) $(RC_INPUTS) $(SDC_FILE)
-ROUTE_INPUTS     = $(RESULTS)/4_cts.odb flow/config.mk flow/route_pre.tcl flow/route_layers.tcl $(REGION_INPUTS)
+ROUTE_INPUTS     = $(RESULTS)/4_cts.odb flow/config.mk flow/route_pre.tcl flow/route_post.tcl flow/route_layers.tcl flow/clock_strays.tcl $(REGION_INPUTS)
 FINAL_INPUTS     = $(RESULTS)/5_route.odb flow/config.mk flow/layer_rc.tcl flow/net_names.tcl
 
 # A stage runs again only when the content of its inputs changes. Its stamp
@@ -156,7 +156,7 @@ final: route
 # Timing repair on the extracted routed database, incremental routing, then
 # the final stage and GDS again, in the flow variant "eco".
 ECO_RESULTS = $(WORK_HOME)/results/asap7/bsd/eco
-ECO_INPUTS  = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/config.mk flow/eco.tcl flow/eco_clock.tcl flow/layer_rc.tcl \
+ECO_INPUTS  = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/config.mk flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/clock_strays.tcl flow/layer_rc.tcl \
               $(REGION_INPUTS)
 
 .PHONY: eco

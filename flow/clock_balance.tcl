@@ -6,7 +6,7 @@
 # these settings and results.
 global db balance_clock delay_cells slew_limit clock_source edited_nets sink_pins chain_steps \
   removed_cells balance_count window_low window_high fit_margin shortest_delay \
-  balance_parasitics
+  balance_parasitics gate_slew_limit chain_top_margin
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -387,7 +387,7 @@ set sink_pins [subtree_pins $network]
 proc gate_lates { gates } {
   set lates [dict map {gate spread} [cell_spreads $gates] {lindex $spread 1}]
   foreach gate $gates {
-    if { [net_slew [[output_term $gate] getNet]] > $::slew_limit } {
+    if { [net_slew [[output_term $gate] getNet]] > $::gate_slew_limit } {
       dict set lates $gate 1e9
     }
   }
@@ -401,6 +401,7 @@ proc size_gates { gates master } {
   }
 }
 
+set gate_slew_limit $slew_limit
 size_gates $gates [$db findMaster [lindex $gate_cells end]]
 set best     [gate_lates $gates]
 set open     $gates
@@ -440,6 +441,85 @@ foreach entry $bypassed {
   remove [lindex $entry 0]
 }
 
+# A gate that drives its flops directly but too slowly for the clock pins'
+# slew is cloned: the clone takes the half of the loads on the far side of
+# the median along the loads' longer extent, and each gate moves to the
+# centre of its loads. route-5's largest gates drove 54 to 69 flops
+# directly; placement estimates at SS read 52.5 to 59.7 ps at their pins,
+# the routed extraction 57.3 to 73.2 ps (up to 1.35 times), and sign-off
+# 63.3 ps at TT against 60 ps (runs/route-5.rst). Gates split while their
+# estimate exceeds gate_split_slew: 42 ps times 1.35 at SS, times 0.87
+# from SS to TT, is 49 ps at TT.
+set gate_split_slew 42
+proc split_gate { gate } {
+  set block  [ord::get_db_block]
+  set net    [[output_term $gate] getNet]
+  set points {}
+  foreach iterm [net_loads $net] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lmap p $points {lindex $p 1}]
+  set ys [lmap p $points {lindex $p 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set points [lsort -integer -index $axis $points]
+  set half   [expr {[llength $points] / 2}]
+  set clone  [odb::dbInst_create $block [$gate getMaster] clock_balance_$::balance_count]
+  set output [odb::dbNet_create $block clock_balance_net_$::balance_count]
+  incr ::balance_count
+  $output setSigType CLOCK
+  foreach name {CLK ENA SE} {
+    [$clone findITerm $name] connect [[$gate findITerm $name] getNet]
+  }
+  [$clone findITerm GCLK] connect $output
+  foreach {inst part} [list $gate [lrange $points 0 [expr {$half - 1}]] $clone [lrange $points $half end]] {
+    set sum_x 0
+    set sum_y 0
+    foreach p $part {
+      if { $inst eq $clone } {
+        [lindex $p 0] disconnect
+        [lindex $p 0] connect $output
+      }
+      set sum_x [expr {$sum_x + [lindex $p 1]}]
+      set sum_y [expr {$sum_y + [lindex $p 2]}]
+    }
+    $inst setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+    $inst setPlacementStatus PLACED
+  }
+  edited [[input_term $gate] getNet] $net $output [[$gate findITerm ENA] getNet]
+  return $clone
+}
+
+set split_count 0
+foreach round {1 2} {
+  set clones {}
+  foreach gate $gates {
+    set loads [net_loads [[output_term $gate] getNet]]
+    set flops_only [expr {[llength $loads] >= 2}]
+    foreach iterm $loads {
+      if { [regexp {^(BUF|INV|CKINV|ICG)} [[[$iterm getInst] getMaster] getName]] } {
+        set flops_only 0
+      }
+    }
+    if { $flops_only && [net_slew [[output_term $gate] getNet]] > $gate_split_slew } {
+      lappend clones [split_gate $gate]
+    }
+  }
+  if { [llength $clones] == 0 } {
+    break
+  }
+  incr split_count [llength $clones]
+  lappend gates {*}$clones
+  settle
+}
+# Sizing below keeps every gate's estimate within gate_split_slew.
+set gate_slew_limit $gate_split_slew
+set network   [clock_network $balance_clock]
+set sink_pins [subtree_pins $network]
+set best      [gate_lates $gates]
+utl::info FLW 966 "$split_count clock gates cloned for slew (estimate over $gate_split_slew ps)."
+
 set unsized $gates
 foreach name [lrange $gate_cells 0 end-1] {
   size_gates $unsized [$db findMaster $name]
@@ -477,6 +557,15 @@ utl::info FLW 966 [format "Window %.1f to %.1f ps." $window_low $window_high]
 
 set fit_margin     10
 set shortest_delay 22
+# A chain lifts its subtree until the latest sink is chain_top_margin under
+# the window's top, not just until the earliest enters the window: the
+# mean arrival then rises towards the latest sinks. Sign-off holds port
+# registers within 45.45 ps of the mean; on route-5 the ingress registers,
+# the latest sinks, sat 40.3 ps (SS), 49.5 ps (TT) and 57.4 ps (FF) above
+# it (runs/route-5.rst). A fresh global route reads the latest sinks up to
+# 18 ps later than the balance's incremental routes (cts-5 trial), so the
+# margin is 20 ps.
+set chain_top_margin 20
 
 proc ladder { step } {
   set chain [lrepeat [expr {$step / 3}] [lindex $::delay_cells 0]]
@@ -511,7 +600,7 @@ proc plan_chains { network } {
     }
     set fits [expr {$late - $early <= $window_high - $window_low - $fit_margin}]
     if { $fits && $window_high - $late >= $shortest_delay } {
-      dict set steps $inst [expr {max(0, 3 * int(round(($window_low + $fit_margin / 2 - $early) / 28.0)) - 1)}]
+      dict set steps $inst [expr {max(0, int(floor(3.0 * ($window_high - $::chain_top_margin - $late) / 28.0)) - 1)}]
     } elseif { [dict exists $children $inst] } {
       lappend queue {*}[dict get $children $inst]
     } else {

@@ -108,6 +108,7 @@ export SKIP_REPORT_METRICS = 1
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_post.tcl
 
 # The SRAM views have no layout, so the merge leaves them empty.
 export GDS_ALLOW_EMPTY = fakeram.*

@@ -138,11 +138,14 @@ foreach entry $::sram_clock_pins {
 # A clock net that drives only tree cells (buffers, inverters and clock
 # gates) is a trunk or branch; leaf nets drive registers and SRAMs. Trunks
 # get double spacing on M4 to M7, which keeps neighbours' coupling off
-# them, and double width on M6 and M7, which halves their resistance there.
-# M1 to M5 allow rectangles only (LEF58_RECTONLY): with double width on M4
-# and M5 as well, run route-4's detailed routing kept 468 Rect Only
-# violations on M4 and M5 after ten iterations (runs/route-4.rst).
-create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M6:M7 *2}
+# them. They keep the layers' default width. M1 to M5 allow rectangles only
+# (LEF58_RECTONLY): with double width on M4 and M5, run route-4's detailed
+# routing kept 468 Rect Only violations after ten iterations
+# (runs/route-4.rst). M6 and M7 allow only the widths of their width table
+# (LEF58_WIDTHTABLE 0.032, 0.16, 0.288, 0.416, 0.544 um): route-5's double
+# width of 0.064 um gave sign-off's M6.W.3 and M7.W.3 markers
+# (runs/route-5.rst).
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 set trunk_count 0
 foreach net [$block getNets] {
   if { [$net getSigType] ne "CLOCK" } {
