@@ -677,7 +677,7 @@ Clock gates are inferred in synthesis (ICG
 cells), and their test enable is on ``scan_en``. ``hclk`` clocks the AHB
 slave, the crossing's ``hclk`` side and the interrupt flop only.
 
-The tree is built in five steps (``flow/cts_pre.tcl``, ``flow/cts.mk``,
+The tree is built in six steps (``flow/cts_pre.tcl``, ``flow/cts.mk``,
 ``flow/cts_post.tcl``, ``flow/clock_balance.tcl``).
 
 1. The SRAM clock pins are disconnected, so that the tree builder does not
@@ -688,16 +688,25 @@ The tree is built in five steps (``flow/cts_pre.tcl``, ``flow/cts.mk``,
 3. Each SRAM is hung on a copy of the leaf buffer of its nearest flops.
    The copy sits beside the SRAM and drives its clock pin (25 fF) alone.
 4. Every clock net that drives only tree cells (buffers, inverters, clock
-   gates) is a trunk: it gets a rule of double width and double spacing
-   on M4 to M7.
+   gates) is a trunk: it gets a rule of double spacing on M4 to M7, at
+   the layers' default width. M1 to M5 allow rectangles only, and M6 and
+   M7 allow only the widths of their width table (0.032, 0.16, 0.288,
+   0.416 and 0.544 um), so the trunk has no double width.
 5. Every net is routed globally (a trial route with the flow's layers),
    and a balancing script times the tree on the parasitics of those
    routes: it removes the builder's delay chains and dummy loads, buffers
    the port, moves the clock gates to SLVT, bypasses buffer levels below
-   them, and delays the early branches until every sink lies within 70 ps
-   of the latest. Changed nets are routed again after each round. A tree
+   them, clones a clock gate whose flops it drives with more than 42 ps
+   of slew at SS (the clone takes the far half of the flops), and delays
+   the early branches until every sink lies within 70 ps of the latest.
+   A delayed branch is lifted until its latest sink is 20 ps under the
+   latest of the block, so that the mean arrival nears the port
+   registers. Changed nets are routed again after each round. A tree
    whose latest sink is over 350 ps or whose skew is over 80 ps on those
    parasitics stops the flow.
+6. Before global routing, a flop that lies more than 35 um from its leaf
+   buffer moves to the nearest leaf within 20 um under the same clock
+   gate.
 
 Clock nets are routed on M4 to M6 (``flow/route_layers.tcl``). Insertion, skew, hold-buffer area and
 the SLVT share are measured over every sink by the project's clock report.

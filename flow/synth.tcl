@@ -11,15 +11,22 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 # ----------------------------------------------------------------------------
 # Coarse synthesis, hierarchy kept by unit
 # ----------------------------------------------------------------------------
+# Constants and tied ports cross the kept hierarchy (-hieropt, opt -hier).
+# The ingress ties index[0] low on the even lanes and drives marker and
+# dropped from one flop, so the lanes lose those copies, as in the flat RTL.
+# Without it, 36 flops that only ever hold 0 stayed in the netlist, and
+# sign-off's rtl check, which reads the RTL flat, found 7 differences in
+# its random runs at the sorter's group[k].index[0] (route-5). With it the
+# check proves 13256 of 13256 registers' next states (runs/route-6.rst).
 hierarchy -check -top $::env(DESIGN_NAME)
 synth -run :fine
 keep_hierarchy
-synth -flatten -run coarse:fine {*}$::env(SYNTH_ARGS)
-synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
+synth -flatten -hieropt -run coarse:fine {*}$::env(SYNTH_ARGS)
+synth -top $::env(DESIGN_NAME) -hieropt -run fine: {*}$::env(SYNTH_ARGS)
 
 chformal -remove
 delete t:\$print
-opt -purge
+opt -purge -hier
 
 # Registers keep their RTL names
 yosys rename -wire t:*DFF*
