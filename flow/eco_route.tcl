@@ -6,8 +6,10 @@
 # block alone. Uses eco.tcl's block, before (masters and locations before
 # the repair) and the clock ECO's nets (::eco_clock_nets).
 
-# Long clock wires, then slew and capacitance, then setup and hold
-repair_clock_nets
+# Slew and capacitance, then setup and hold. The clock nets are the tree
+# stage's: on route-6's routed database repair_clock_nets stopped with
+# RSZ-0074 on a clock gate's net (g_lane[0].u_lane/_3458_, "found route to
+# 1 pins, expected 30") and is not run here.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold  -hold_margin 5 -verbose
