@@ -156,7 +156,7 @@ final: route
 # Timing repair on the extracted routed database, incremental routing, then
 # the final stage and GDS again, in the flow variant "eco".
 ECO_RESULTS = $(WORK_HOME)/results/asap7/bsd/eco
-ECO_INPUTS  = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/config.mk flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/clock_strays.tcl flow/layer_rc.tcl \
+ECO_INPUTS  = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/config.mk flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/clock_strays.tcl flow/route_layers.tcl flow/layer_rc.tcl \
               $(REGION_INPUTS)
 
 .PHONY: eco
@@ -398,12 +398,21 @@ ci: model-test bench bench-reset-bad synth early global-place floorplan-check
 # The layout judged is the ECO variant's.
 ECO_NETLIST = $(ECO_RESULTS)/6_final.v
 
+# The hand-off views are built first, since sign-off's rebuilt check
+# compares the committed ones with them. RUN_NAME is the run that the
+# committed views name in their first line. SIGNOFF_RECORD = --record
+# records the run's figures in runs/signoff.csv.
+RUN_NAME       ?= route-6
+SIGNOFF_RECORD ?=
+
 signoff: CLOCK_LIMITS = report
 signoff: eco
 	status=0; \
-	$(SIGNOFF) -D variant=eco -j $(NUM_CORES) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory handoff-views HANDOFF_VARIANT=eco HANDOFF_RUN=$(RUN_NAME) || status=1; \
+	$(SIGNOFF) -D variant=eco -j $(NUM_CORES) $(SIGNOFF_RECORD) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory scan-flush NETLIST=$(ECO_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck NETLIST=$(ECO_NETLIST) || status=1; \
 	CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_OUT=$(REPORTS)/clock_eco \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/clock_report.tcl || status=1; \
+	$(MAKE) --no-print-directory handoff-check HANDOFF_VARIANT=eco || status=1; \
 	exit $$status
