@@ -10,7 +10,19 @@
 # stage's: on route-6's routed database repair_clock_nets stopped with
 # RSZ-0074 on a clock gate's net (g_lane[0].u_lane/_3458_, "found route to
 # 1 pins, expected 30") and is not run here.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# repair_design builds its buffer trees from the global routes. On route-6
+# it stopped with RSZ-0074 on net5875, a three-pin net in the first row
+# ("found route to 1 pins, expected 2"), with a fresh global route too.
+# It then runs again on placement estimates, and the extraction is read
+# again for the nets that it kept.
+if { [catch { repair_design -slew_margin 10 -cap_margin 10 -verbose } message] } {
+  utl::warn FLW 1047 "ECO: repair_design on global routes stopped ($message); it runs again on placement estimates."
+  estimate_parasitics -placement
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+}
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold  -hold_margin 5 -verbose
 
