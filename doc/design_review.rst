@@ -231,6 +231,12 @@ Each row below is open until the run in its last column exists.
        -0.001 ps after it; sign-off of the routed base layout -10.7 ps.
        The 10% goal is not met. Repair on trial-route parasitics inside
        the tree stage stopped with EST-0104 (cts-4) and is not in the flow.
+       Run route-6 (runs/route-6.rst): +16.3 ps after placement, -149.4
+       ps after the tree's repair, -65.6 ps at global route before repair
+       (81.9 ps from the placed figure, 9.0% of the period), -2.21 ps
+       after it; sign-off of the base layout -6.66 ps. One run in two
+       within 10%, and the tree-stage figure predicts neither: the row
+       stays open.
    * - PD-3
      - The clock tree is balanced on clock RC averaged over M5 and M6
        without vias, but its nets route on M4 to M6 and its leaves on M2
@@ -250,23 +256,21 @@ Each row below is open until the run in its last column exists.
        the tree stage and balanced on those parasitics. A tree that misses
        350 ps or 80 ps stops the flow. The SLVT figure is measured or
        removed.
-     - Open. Built: the trunk rule (double spacing on M4 to M7, double
-       width on M6 and M7), balance on the parasitics of a global route
-       inside the tree stage, rounds on a fresh global route of every net,
-       and the stop on a miss (FLW-969; ``make cts`` stops,
-       ``make signoff`` reports). Run route-5 (runs/cts-5.rst,
-       runs/route-5.rst): fresh route 266.2 to 339.1 ps, skew 73.0 ps;
-       routed and extracted 251.6 to 333.7 ps, skew 82.1 ps (own clock
-       report), clock pin slew 63.3 ps at TT and port register skew
-       56.8 ps at sign-off. The double width on M6 and M7 breaks the
-       deck's rules M6.W.3 and M7.W.3 (an even multiple of the minimum
-       width). The ECO moves stray sinks to a near leaf and gives early
-       leaves a slower Vt: on the ECO layout 261.9 to 334.1 ps, skew
-       72.2 ps (own clock report passes), clock pin slew 71.1 ps at TT.
-       Not built: the spine from the pin, the trunk along the pin
-       line and a tap a channel. Hold buffers 1.27% of cell area. The
-       SLVT statement is removed from the tree settings; it was not
-       measured.
+     - Open. Built: the trunk rule (double spacing on M4 to M7; M6 and M7
+       allow only the widths of their width table, so no double width),
+       balance on the parasitics of a global route inside the tree stage,
+       rounds on a fresh global route of every net, clock gates cloned
+       where they drive their flops with more than 42 ps of slew, delay
+       chains that lift a subtree to 20 ps under the latest sink, stray
+       sinks moved before global route, and the stop on a miss (FLW-969;
+       ``make cts`` stops, ``make signoff`` reports). Run route-6
+       (runs/route-6.rst), base layout: own clock report 247.6 to 316.4
+       ps, skew 68.9 ps, hold buffers 1.84%, SLVT 3.83%; sign-off's clock
+       pin slew 44.7 ps at TT and port register skew 34.8 ps at FF pass;
+       no DRC marker. Route-5 had read 82.1 ps of skew, 63.3 ps of pin
+       slew and 56.8 ps of port skew. Not built: the spine from the pin,
+       the trunk along the pin line and a tap a channel. The SLVT
+       statement is removed from the tree settings; it was not measured.
    * - PD-4
      - The link pins, the register column, the backpointer pair and the
        beam SRAM are all in the west, and the lanes run 277 um east. No
@@ -348,11 +352,11 @@ Each row below is open until the run in its last column exists.
        both clocks, every shift path closed, hold at FF and SS in both
        modes; data slew and capacitance repaired in the flow stages, the
        ECO only finishing the last few; a buffer at every port.
-     - Open. Run route-5's base layout (runs/route-5.rst): setup -10.7 ps
-       at SS on 13 of 27,891 endpoints (ingress to lane FIFO), +167.6 ps
-       at TT; shift +5,954.5 ps; hold met everywhere (+0.85 ps at FF);
-       10 data pins over their slew limit at SS (worst 460 ps against
-       320 ps); sign-off's port-buffer item passes.
-       ECO layout (recorded sign-off): setup -0.29 ps on 1 endpoint at
-       SS, every data pin within its slew and capacitance limits, hold
-       +1.99 ps at FF.
+     - Open. Run route-6's base layout (runs/route-6.rst): setup -6.66 ps
+       at SS on 15 of 27,808 endpoints, +175.7 ps at TT; shift +5,974.4
+       ps; hold -0.56 ps at FF on 1 scan input, +3.4 ps at SS; 1 data pin
+       over its slew limit (351.4 ps against 320 ps) after the global-route
+       stage's second slew repair (route-5: 10 pins, worst 460 ps);
+       sign-off's port-buffer item passes. The ECO's Vt round took setup
+       to +5.39 ps in the flow's timing; the ECO layout's sign-off is not
+       in yet. Route-5's ECO layout read -0.29 ps on 1 endpoint.

@@ -93,12 +93,21 @@ failed; clocks open. Figures:
 * DRC: M6.W.3 and M7.W.3, 2 markers each, on 107 of the die's 532
   windows: a width that is an even multiple of the minimum, from the
   clock-trunk rule's double width on M6 and M7.
-* rtl: 7 differences in 64 random runs of 20,000 cycles, all in cycle 0,
-  at ``u_sorter.g_slot[k].candidate[103 + 126k]`` (k = 0 to 6). These are
-  netlist registers that synthesis named after the sorter's combinational
-  ``candidate`` wires; the RTL holds no register of that name, and the
-  difference is in the random start state only. Equivalence (6 of 6) and
-  gate simulation (24 of 24) pass. Not proved.
+* rtl: 7 differences in 64 random runs of 20,000 cycles, each reported
+  in cycle 0, at ``u_sorter.g_slot[k].candidate[103 + 126k]`` (k = 0 to
+  6). Equivalence (6 of 6) and gate simulation (24 of 24) pass. The
+  first reading (a register named after a combinational wire) was wrong.
+  A later reading (commit 9e45227's tree, rtl check alone on the
+  synthesised netlist): ``entry_t`` is 63 bits, so the bit is bit 40,
+  ``index[0]``, of ``group[k]``. At 6 lanes the ingress ties ``index[0]``
+  low on lanes 0, 2 and 4. Synthesis kept the hierarchy, so 36 flops that
+  only ever hold that 0 stayed in the netlist (lane FIFO bit 58 to
+  ``result[40]``, and the sorter's ``lane_entry`` and ``sort_entry``
+  bits); the check reads the RTL flat and folds them to 0. From a random
+  start they carry random bits into ``group[k].index[0]``. Renaming the
+  flops after their RTL registers left 6 differences. Synthesis with
+  ``-hieropt`` and ``opt -hier`` (commit e459406) removes the flops, and
+  the check then proves 13256 of 13256 registers' next states.
 * IR drop 1.46% (10.2 mV) on VDD at TT; power 107.1 mW on the workload,
   91.3 mW of it in the SRAMs; 745,414 um of wire, 870,818 vias; LVS,
   equivalence, gate simulation, crossings, grid, placement, macros,

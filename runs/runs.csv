@@ -19,3 +19,5 @@ route-4,2026-12-23,5d52de1 (RTL 1084540),detailed route (stopped),+0.13 (global 
 cts-5,2026-12-23,88e0494 and 40b1757 (RTL 1084540),clock tree with a fresh-route round (two trees),-47.0 (second tree after repair; placement estimate),-137.0,10.0 (global route after repair),0 (23.54% usage),,,first tree 370.0 ps and 119.0 ps on a fresh route; second tree 339.1 ps and 73.0 ps on a fresh route; routed 333.7 ps and 82.1 ps
 route-5,2026-12-24,40b1757 (RTL 1084540),sign-off of the base layout,-10.7 (sign-off SS; 13 endpoints),-75.1,0.85 (FF),0 (23.54% usage),0 router; M6.W.3 and M7.W.3 2 markers each,11249 (cells),SIGNOFF FAIL: rtl drc slack electrical record failed; clocks open
 route-5-eco,2026-12-24,5f9c645 ECO on route-5 (tree 3774b5d),sign-off of the ECO layout (recorded),-0.29 (sign-off SS; 1 endpoint),-0.29,1.99 (FF),0,0 router; M6.W.3 4 markers,11251 (cells),SIGNOFF FAIL: drc (M6.W.3) and electrical (empty pending row) failed; rtl slack clocks open; own clock report passes 334.1 ps 72.2 ps
+route-6-trial,2026-12-24,cec6ee3,global route (stopped at detailed route),-2.51 (global route after repair),,5.81 (global route after repair),0,,,tree 265.4 to 338.9 ps and 73.5 ps on a fresh route; stopped: synthesis still kept 36 constant flops
+route-6,2026-12-24,e459406 (clean clone; make signoff NUM_CORES=8),sign-off of the base layout (not recorded),-6.66 (sign-off SS; 15 endpoints),-68.9,-0.56 (FF; 1 endpoint),0 (23.50% usage),0 router; DRC pass,11241 (cells),SIGNOFF FAIL: slack electrical (1 slew pin) and clocks (stale pending rows) failed; clock pin slew 44.7 ps; port skew 34.8 ps; own clock report 316.4 ps 68.9 ps

@@ -14,82 +14,86 @@ clock (`hclk`) and 15 SRAM macros at `NUM_LANES` = 6, on a die of
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed layout of run route-5 (flow of commit 40b1757,
-RTL of 1084540; runs/route-5.rst): the macro row on the north edge
-(backpointer pair, then lanes 0 to 5, each an arc SRAM over a state SRAM,
-paired and mirrored around shared channels), the lane logic in the
-channels, the sorter and barrier collector in the band under the middle
-of the lane row, the commit, ingress and configuration in the west, and
-the beam SRAM in the south-west corner. The band east of the sorter
-region, under lanes 4 and 5, holds little logic.
+The picture is the routed base layout of run route-6 (a clean clone of
+commit e459406, `make signoff NUM_CORES=8`; runs/route-6.rst): the macro
+row on the north edge (backpointer pair, then lanes 0 to 5, each an arc
+SRAM over a state SRAM, paired and mirrored around shared channels), the
+lane logic in the channels, the sorter and barrier collector in the band
+under the middle of the lane row, the commit, ingress and configuration in
+the west, and the beam SRAM in the south-west corner. The band east of the
+sorter region, under lanes 4 and 5, holds little logic.
 
 ## Targets and results
 
-The design is not signed off. Run route-5 is the latest full run: 6
-lanes, routed to GDS with no detailed-routing violation, then the ECO
-(`make eco`, variant eco). The ECO layout's sign-off is the recorded run
-(`signoff run signoff/bsd.toml -D variant=eco -j 8 --record --out
-build/signoff/full`, on the tree of commit 3774b5d; runs/signoff.csv).
-The base layout's sign-off (`-j 4 --out build/signoff/base`, tree of
-3e57b02) is given beside it. Route-5's stage inputs are those of commit
-40b1757, the ECO's those of 5f9c645. Figures at SS with extracted
+The design is not signed off yet. Run route-6 is the latest full run: a
+clean clone of commit e459406 and one `make signoff NUM_CORES=8` with an
+empty build/, every stage at 8 threads. Its base layout (routed to GDS,
+0 detailed-routing violations) was signed off without recording
+(`signoff run signoff/bsd.toml -j 4 --out build/signoff/base`, pending
+rows of e459406). The ECO stage stopped twice on RSZ-0074; its script was
+changed (commits 68a6062, f09dcb8, 2f4af0c) and the stage ran again in the
+same clone, every earlier stage unchanged (runs/route-6.rst). The ECO
+layout's sign-off is the run that `make signoff` makes after the ECO; its
+figures are not in this table yet. Route-5's recorded ECO sign-off
+(commit 3774b5d) is given for comparison. Figures at SS with extracted
 parasitics unless named.
 
-| Target | Limit | ECO layout (recorded) | Base layout | Source |
+| Target | Limit | route-6 base layout | route-5 ECO layout (recorded) | Source |
 |---|---|---|---|---|
 | Step issue, failure-free | at most 11 cycles (6 lanes) | 11 cycles | 11 cycles | sign-off bench |
 | Step latency, failure-free | at most 14 cycles | 13 cycles; asserted at most 14 on every marked failure-free step | 13 cycles | sign-off bench |
 | Die area | at most 50,100 um2 | 49,150 um2 (270.486 x 181.710 um) | same | sign-off |
-| Cells | about 50,000 (estimate) | 68,215 synthesised, 74,581 placed | 74,554 placed | sign-off |
-| Setup, func, SS | 0 ps or better | -0.29 ps, 1 of 27,891 endpoints (TT +162.5 ps, FF +238.8 ps); shift +5,952.6 ps | -10.7 ps, 13 endpoints | sign-off slack |
-| Hold, func and shift | 0 ps or better | +1.99 ps at FF, the worst of the 6 mode and corner pairs | +0.85 ps | sign-off slack |
-| Clock insertion delay, SS | at most 350 ps | 334.1 ps | 333.7 ps | own clock report, extracted |
-| Core clock skew, SS | at most 80 ps | 72.2 ps (clk 261.9 to 334.1 ps) | 82.1 ps | own clock report, extracted |
-| Clock pin slew, TT | at most 60 ps | 71.1 ps, 102 of 13,134 pins over | 63.3 ps, 42 pins | sign-off clocks |
-| Port register skew | within 45.45 ps of the mean | 57.4 ps (FF), 49.5 ps (TT); 6 of 1,082 registers over | 56.8 ps, 49.0 ps | sign-off clocks |
-| Hold buffers | under 10% of cell area | 1.27% | 1.27% | own clock report |
-| SLVT cells | at most 28% | 3.50% | 3.49% | own clock report |
-| Static IR drop, TT | at most 3% | 1.46% (10.2 mV) | 1.46% | sign-off ir |
-| Power, workload | reported | 107.1 mW (SRAMs 91.3 mW, clock 8.5 mW) | 107.1 mW | sign-off power |
-| Slew and capacitance, data pins | Liberty and SDC limits | met | 10 pins over at SS | sign-off electrical |
-| Routing | no violation | 0; 744,170 um of wire, 871,580 vias | 0 | sign-off routing |
-| DRC | no rule beyond a stock block's | M6.W.3, 4 markers (double-width trunk rule) | M6.W.3 and M7.W.3, 2 each | sign-off drc |
+| Cells | about 50,000 (estimate) | 67,777 synthesised, 74,869 placed | 68,215, 74,581 | sign-off |
+| Setup, func, SS | 0 ps or better | -6.66 ps, 15 of 27,808 endpoints (TT +175.7 ps, FF +254.7 ps); shift +5,974.4 ps | -0.29 ps, 1 endpoint | sign-off slack |
+| Hold, func and shift | 0 ps or better | -0.56 ps at FF, 1 endpoint (`scan_in[15]` to an SI pin); +3.4 ps at SS | +1.99 ps | sign-off slack |
+| Clock insertion delay, SS | at most 350 ps | 316.4 ps | 334.1 ps | own clock report, extracted |
+| Core clock skew, SS | at most 80 ps | 68.9 ps (clk 247.6 to 316.4 ps) | 72.2 ps | own clock report, extracted |
+| Clock pin slew, TT | at most 60 ps | 44.7 ps, 0 pins over | 71.1 ps, 102 pins | sign-off clocks |
+| Port register skew | within 45.45 ps of the mean | 34.8 ps (FF), 32.0 ps (TT), 29.1 ps (SS) | 57.4 ps (FF) | sign-off clocks |
+| Hold buffers | under 10% of cell area | 1.84% | 1.27% | own clock report |
+| SLVT cells | at most 28% | 3.83% | 3.50% | own clock report |
+| Static IR drop, TT | at most 3% | 1.60% (11.2 mV) | 1.46% | sign-off ir |
+| Power, workload | reported | 107.2 mW (SRAMs 91.3 mW, clock 8.6 mW) | 107.1 mW | sign-off power |
+| Slew and capacitance, data pins | Liberty and SDC limits | 1 pin over at SS (`u_cfg/_2689_/A`, 351.4 ps against 320 ps) | met | sign-off electrical |
+| Routing | no violation | 0; 745,762 um of wire, 868,920 vias | 0 | sign-off routing |
+| DRC | no rule beyond a stock block's | pass | M6.W.3, 4 markers | sign-off drc |
 | LVS, equivalence, gate simulation, crossings | pass | pass | pass | sign-off |
-| RTL against netlist (random) | no difference | 7 differences, all in cycle 0 (signoff/pending) | same | sign-off rtl |
+| RTL against netlist, random compare included | no difference | pass (6 of 6 items) | 7 differences | sign-off rtl |
 | Coverage | 90% lines and branches | 99.8% lines, 98.8% branches | same | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 control | 93.3%, 85.0% | same | sign-off mutants |
-| Scan flush, reset X check | pass; fail on a bad input | pass (16 chains, 932 shift cycles); the -bad targets fail as they should (base netlist) | pass | `make scan-flush`, `reset-xcheck` |
 
-Verdict of the recorded run: SIGNOFF FAIL; drc failed on M6.W.3, and
-electrical on its pending slew row, under which nothing failed any more;
-rtl, slack and clocks were open. signoff/pending now drops that row and
-lists every failure of the run: setup -0.29 ps, clock pin slew, port
-register skew, M6.W.3 and the cycle-0 RTL compare. Sign-off has not run
-again with this list.
+Verdict of route-6's base sign-off: SIGNOFF FAIL; 25 checks passed;
+slack (setup -6.66 ps, hold -0.56 ps), electrical (1 slew pin) and clocks
+failed. Clocks failed only on the two pending rows of e459406 (pin slew,
+port skew), under which nothing failed any more; signoff/pending now has
+no sign-off row. The ECO exists for the three timing and slew misses.
 
-## Run route-5
+## Run route-6
 
-RTL of 1084540; flow files of commit 40b1757 (the stage inputs are the
-same in every later commit named here). Stage figures at SS with each
-stage's parasitics (runs/route-5.rst, runs/cts-5.rst).
+Clean clone of commit e459406, `make signoff NUM_CORES=8`, started
+03:23 UTC. Stage figures at SS with each stage's parasitics
+(runs/route-6.rst).
 
 | Stage | Figure |
 |---|---|
-| Synthesis | 68,215 cells, 15 SRAMs of 15,810.4 um2 |
-| Global placement | density 0.55 (band fill 0.274); 16 scan chains; 578 loadless ties removed; 720 spare gates |
-| Placement | WNS +19.7 ps with the fitted RC and margin; 78,275 cells, 10,880.5 um2, 56.5% |
-| Clock tree | fresh global route 266.2 to 339.1 ps, skew 73.0 ps, after one round on the fresh route's parasitics; scan chains stitched again (SI links across leaf nets 8,504 to 984) |
-| Tree-stage repair | WNS -47.0 ps; 1,280 hold buffers |
-| Global route | no overflow, 23.54% of tracks; setup -81.2 ps before repair, -0.001 ps after; hold +10.0 ps with 681 hold buffers; 15.0 min |
-| Detailed route | 0 violations after 6 passes (33,741, 5,668, 4,486, 289, 13, 0); 1 h 42 min at 8 threads, 33.7 GB |
-| Routed clock tree (own report, extracted) | clk 251.6 to 333.7 ps, skew 82.1 ps; lanes 42.4 to 62.8 ps a lane; SRAMs 251.6 to 291.1 ps |
-| ECO (variant eco) | 8 flops moved to a near leaf, 8 early leaves one Vt slower; 22 slew buffers, 20 cells resized, 5 hold buffers; 1,258 nets routed again to 0 violations in 8 passes; 1 h 54 min |
+| Synthesis | 67,777 cells, 13,080 flops, 15 SRAMs of 15,810.4 um2 |
+| Global placement | density 0.55 (band fill 0.271); 16 scan chains; 708 spare gates |
+| Placement | WNS +16.3 ps; 77,654 cells, 10,788.9 um2, 56.3% |
+| Clock tree | 16 clock gates cloned; fresh global route 268.9 to 342.2 ps, skew 73.3 ps after two rounds; scan chains stitched again |
+| Tree-stage repair | WNS -149.4 ps; 2,006 hold buffers |
+| Global route | no overflow, 23.50%; 6 stray sinks moved first; setup -65.6 ps before repair, -2.21 ps after; hold +7.62 ps; 827 hold buffers; 1 slew miss after the second slew repair |
+| Detailed route | 0 violations after 6 passes (33,765, 5,399, 4,329, 189, 11, 0); 1 h 52 min at 8 threads, 32.3 GB |
+| Routed clock tree (own report, extracted) | clk 247.6 to 316.4 ps, skew 68.9 ps; lanes 47.3 to 63.8 ps a lane; SRAMs 248.5 to 316.4 ps |
+| ECO (variant eco) | Vt round: setup -6.66 to +5.39 ps by 59 Vt swaps; hold -3.10 ps and 1 slew miss left, so the full repair ran: 6 slew repairs, 5 hold buffers, 71 cells legalised, routing again |
 
-The clock tree met 350 ps and missed 80 ps by 2.1 ps once routed. The
-ECO moves 8 flops that had ended 40 to 73 um from their leaf buffer and
-gives 8 early leaves (5 clock gates, 3 buffers) one Vt slower: the ECO
-layout reads 261.9 to 334.1 ps, skew 72.2 ps, and the own clock report
-passes (runs/route-5-clock-eco.rpt).
+What changed against route-5, each for a figure of route-5: synthesis
+keeps no constant flop across the hierarchy (the rtl check's random
+compare); the clock-trunk rule has double spacing and the default width
+(M6.W.3); clock gates that drive their flops too slowly are cloned (clock
+pin slew); delay chains lift a subtree to 20 ps under the window's top
+(port register skew); stray sinks move before global route; slew is
+repaired again after the global-route timing repair; the ECO tries a
+Vt-only round first.
 
 ## RTL freeze
 
@@ -104,7 +108,9 @@ PD-4 and the locked latency goal). Its synthesis gives 68,215 cells,
 is 266.166 x 177.390 um (657 rows of 4,929 sites), the die 270.486 x
 181.710 um (49,150 um2, locked limit 50,100 um2). `flow/outline.tcl`
 writes that outline. Later RTL changes need a reason from a report, a
-review or a failing test, named in the commit.
+review or a failing test, named in the commit. The RTL has not changed
+since. Commit e459406 changes synthesis only (constants cross the kept
+hierarchy): 67,777 cells and 13,080 flops, against 68,215 and 13,134.
 
 The barrier collector registers, for each step number, that every lane has
 finished the step before, so no path runs from one lane's flops to another
@@ -135,53 +141,49 @@ Closed:
 * Floorplan: macro row, one region a lane, the sorter region, the band
   density from its fill; the floorplan check holds them, with every scan
   flop chained and every test enable on `scan_en`.
-* Full flow at 6 lanes to GDS (route-5): no global-route overflow, no
-  detailed-routing violation, LVS, equivalence, gate simulation, IR drop
-  (1.46%), crossings and constraints pass at sign-off; hold met in every
-  mode and corner with 1.27% of cell area in hold buffers; data slew met.
+* Full flow at 6 lanes to GDS from a clean clone with one `make signoff`
+  at 8 threads (route-6): no global-route overflow, no detailed-routing
+  violation; at sign-off of the base layout LVS, DRC, equivalence, the
+  RTL compare with its random runs, gate simulation, IR drop (1.60%),
+  crossings and constraints pass.
+* Clock tree (route-6 base layout): own clock report 316.4 ps and 68.9 ps
+  skew, hold buffers 1.84%, SLVT 3.83%; sign-off's clock pin slew 44.7 ps
+  at TT and port register skew 34.8 ps at FF pass.
 * ECO as a scripted stage on the routed database (PD-6): clock fixes,
   repair, padding and pin access, routing to 0 violations, GDS.
-* Own clock report on the ECO layout: insertion 334.1 ps, skew 72.2 ps,
-  hold buffers 1.27%, SLVT 3.50%; it passes.
 * Scan chains stitched again down the built tree (PD-5); scan flush and
   reset X check pass on route-5's netlist.
 * Hand-off scripts: `make handoff-views`, `handoff-check` and
   `handoff-check-bad`, run on route-5's base layout; the planted faults
   (a pin on another layer, 5 ps on a setup arc) are found.
-* `make ci` passed on a clean clone of 3e57b02 with an empty HOME at 4
-  threads in 19.5 min, beside a flow run at 8 threads.
+* `make ci` passed on a clean clone of e459406 with an empty HOME at 4
+  threads in 23.5 min, beside route-6's detailed routing at 8 threads.
 
 Open (signoff/pending lists each item with its figure and record):
 
-* Setup at SS: -0.29 ps on 1 endpoint of the ECO layout (sorter slot
-  to `best`); -10.7 ps on 13 before the ECO.
-* Clock pin slew 71.1 ps against 60 ps at TT (102 pins; 63.3 ps before
-  the ECO's slower Vt on early leaves); port register skew 57.4 ps
-  against 45.45 ps (6 ingress registers). The clock plan's spine, trunk
-  along the pin line and a tap a channel are not built (PD-3).
-* DRC: the clock-trunk rule's double width on M6 and M7 (0.064 um) is not
-  in those layers' width tables (0.032, 0.16, 0.288 um): M6.W.3 and
-  M7.W.3. The rule needs a listed width or none, and a new route.
-* Sign-off's RTL-to-netlist random compare: 7 differences, all in cycle
-  0, at sorter registers that synthesis names after combinational wires.
-* Estimates: placement +19.7 ps, tree stage -47.0 ps, global route -81.2
+* Sign-off of route-6's ECO layout: the ECO stopped twice on RSZ-0074 and
+  runs again (runs/route-6.rst). The base layout misses setup by 6.66 ps
+  (15 endpoints), hold by 0.56 ps at FF (1 scan input) and the slew limit
+  on 1 pin; the ECO's Vt round alone took setup to +5.39 ps.
+* The clock plan's spine, trunk along the pin line and a tap a channel
+  are not built (PD-3); the tree passes its limits without them.
+* Estimates: placement +16.3 ps, tree stage -149.4 ps, global route -65.6
   ps before repair; the 10% goal of PD-2 is not met.
 * The band east of the sorter region, under lanes 4 and 5, holds little
   logic (PD-4).
 * The barrier collector costs a cycle a step at full rate: the workload's
   step period is 13 cycles (12 without it); the issue figure is 11.
-* Hand-off views: built from route-5's base layout (`make handoff-views
-  HANDOFF_RUN=route-5`); the abstract check passes, setup and hold arcs
-  agree within 0.001 ps, and 84 to 102 clock-to-output arcs a corner lie
-  up to 6.6 ps under the block's own figures, over the check's 2 ps. The
-  views are not committed and `[[rebuilt]]` stays commented out in
-  signoff/bsd.toml, since the layout is not signed off.
-* Reproduction: route-5 ran in a separate work folder, moved under
-  `build/flow` afterwards: synthesis to placement at 6 threads, the tree
-  stage at 3, global route to the final stage at 8, the ECO at 8. The tree
-  stage repeated exactly at 3 and 6 threads up to its first fresh route;
-  the later stages were not repeated. `make signoff` from a clean checkout
-  has not run on this tree.
+* Hand-off views: on route-5's base layout the abstract check passed,
+  setup and hold arcs agreed within 0.001 ps, and 84 to 102
+  clock-to-output arcs a corner lay up to 6.6 ps under the block's own
+  figures, over the check's 2 ps. `make signoff` now builds the views of
+  the ECO layout (HANDOFF_RUN route-6) before the sign-off run and checks
+  them after it. The views are not committed and `[[rebuilt]]` stays
+  commented out in signoff/bsd.toml.
+* Reproduction: route-6 is one `make signoff NUM_CORES=8` in a clean
+  clone of e459406, but its ECO stage ran three times with the ECO script
+  of commits 68a6062, f09dcb8 and 2f4af0c; no single commit has yet been
+  built from an empty build/ through the ECO in one invocation.
 * Surviving mutants: a lane's busy bit in STATUS.idle, a bit of a sorter
   compare, the commit buffer's offer term, the crossing's capture
   condition, one bit of the configuration access state's reset value.
@@ -234,13 +236,13 @@ KLayout and Python 3 with pytest.
 | `make bench-reset-bad` | resets one cycle shorter than their minimum: runs reset_core and reset_ahb must fail on read data, and pass at full length |
 | `make handoff-views HANDOFF_RUN=name` | GDS, scan-inserted netlist, SPEF, LEF abstract, Liberty at SS, TT and FF, SDC of each mode, in `build/handoff`; `make handoff` builds the flow first |
 | `make handoff-check`, `handoff-check-bad` | the views' port arcs against the block's own STA at each corner (2 ps), the LEF against the netlist and database; the same with a planted fault |
-| `make eco` | stray clock sinks moved to a near leaf, timing and slew repair on the routed database, incremental routing, final stage and GDS (variant eco) |
-| `make signoff` | every stage to GDS, the ECO, the full sign-off run and the own checks |
+| `make eco` | on the routed database: stray clock sinks moved to a near leaf; a Vt-only setup round, which ends the stage with no routing when it closes setup, hold, slew and capacitance; else slew, setup and hold repair, legalisation, incremental routing; final stage and GDS (variant eco) |
+| `make signoff` | every stage to GDS, the ECO, the hand-off views (`RUN_NAME`, default route-6), the full sign-off run (`SIGNOFF_RECORD=--record` records it), scan flush, reset X check, own clock report and the views' check |
 
-`make ci` passed on a clean clone of commit 3e57b02 in 19.5 minutes with
+`make ci` passed on a clean clone of commit e459406 in 23.5 minutes with
 an empty HOME at `NUM_CORES=4`, beside a flow run at 8 threads.
-Detailed routing peaked at 33.7 GB of memory at 8 threads (route-5) and
-took 1 h 42 min; synthesis to global route took about 50 minutes.
+Detailed routing peaked at 32.3 GB of memory at 8 threads (route-6) and
+took 1 h 52 min; synthesis to global route took about 70 minutes.
 `build/` is a link to a folder under `/var/cache`; it is not committed. Each
 stage restarts from the database of the stage before it, and runs again only
 when the content of its inputs changes.
