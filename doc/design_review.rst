@@ -352,11 +352,15 @@ Each row below is open until the run in its last column exists.
        both clocks, every shift path closed, hold at FF and SS in both
        modes; data slew and capacitance repaired in the flow stages, the
        ECO only finishing the last few; a buffer at every port.
-     - Open. Run route-6's base layout (runs/route-6.rst): setup -6.66 ps
+     - Closed by route-6's ECO layout (runs/route-6.rst, recorded
+       sign-off, SIGNOFF PASS): setup +3.87 ps at SS in func, +5,960.0 ps
+       in shift, on both clocks; hold +1.11 ps at FF and +10.7 ps at SS in
+       both modes; every data pin within its slew and capacitance limits;
+       the port-buffer item passes. Run route-6's base layout: setup -6.66 ps
        at SS on 15 of 27,808 endpoints, +175.7 ps at TT; shift +5,974.4
        ps; hold -0.56 ps at FF on 1 scan input, +3.4 ps at SS; 1 data pin
        over its slew limit (351.4 ps against 320 ps) after the global-route
        stage's second slew repair (route-5: 10 pins, worst 460 ps);
        sign-off's port-buffer item passes. The ECO's Vt round took setup
-       to +5.39 ps in the flow's timing; the ECO layout's sign-off is not
-       in yet. Route-5's ECO layout read -0.29 ps on 1 endpoint.
+       to +5.39 ps in the flow's timing, and the full repair closed hold
+       and slew. Route-5's ECO layout read -0.29 ps on 1 endpoint.

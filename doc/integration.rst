@@ -9,8 +9,11 @@ Integration notes
 The block is handed over as one flat hard macro of 270.486 x 181.710 um,
 with 6 lookup lanes and 15 SRAM macros. It sits beside the neural
 accelerator, whose link ports face its west edge. Figures come from run
-route-5's base layout (flow files of commit 40b1757; runs/route-5.rst):
-its sign-off run, the own clock report and the hand-off checks.
+route-6's ECO layout (clean clone of commit e459406, ECO script of
+2f4af0c; runs/route-6.rst): its recorded sign-off run (SIGNOFF PASS) and
+the own clock report. The hand-off check figures in sections 1 and 8 come
+from route-5's base layout (runs/route-5.rst), since route-6's views were
+not built.
 
 1. Hand-off views
 =================
@@ -153,9 +156,9 @@ delay in the table below.
 ============================================  ===============  ===============
 Figure                                        SS               FF
 ============================================  ===============  ===============
-mean clock arrival at the registers (ps)      266.8            185.5
-earliest and latest sink (ps)                 251.6, 333.7     not measured
-link port registers, offset from mean (ps)    39.8             56.8
+mean clock arrival at the registers (ps)      259.7            178.3
+earliest and latest sink (ps)                 245.7, 316.2     not measured
+link port registers, offset from mean (ps)    29.6             35.3
 ============================================  ===============  ===============
 
 The timing views carry the earliest and latest sink of each clock as the
@@ -257,19 +260,19 @@ final netlist.
 8. Open items and known limits
 ==============================
 
-The design is not signed off. The items open at the closing run stand in
-``signoff/pending`` with their figures and are listed in the following
-table.
+Route-6's ECO layout is signed off (SIGNOFF PASS, recorded). Its margins
+at the closing run are listed in the following table; signoff/pending
+holds no sign-off row.
 
 ============================================  ===============
 Item                                          Closing run
 ============================================  ===============
-setup, func, SS                               -10.7 ps
-hold, every mode and corner                   met, +0.85 ps
-clock insertion and skew (own clock report)   333.7, 82.1 ps
-clock pin slew, TT                            63.3 ps
-port register skew                            56.8 ps (FF)
-data pin slew                                 10 pins over
+setup, func, SS                               +3.87 ps
+hold, every mode and corner                   +1.11 ps (FF)
+clock insertion and skew (own clock report)   316.2, 70.4 ps
+clock pin slew, TT                            44.9 ps
+port register skew                            35.3 ps (FF)
+data pin slew and capacitance                 within limits
 ============================================  ===============
 
 The views have the following known limits:

@@ -2,9 +2,9 @@
 .. route-6.rst : clean-checkout make signoff at 8 threads, commit e459406
 .. --------------------------------------------------------------------------
 
-=====================================================================
+======================================================================
 route-6: clean-checkout ``make signoff`` at 8 threads (commit e459406)
-=====================================================================
+======================================================================
 
 ``git clone`` of commit e459406 into an empty folder, then ``make signoff
 NUM_CORES=8`` (one invocation, every stage at 8 threads, build/ empty at
@@ -101,19 +101,19 @@ Stages
 Clean clone of e459406, ``make signoff NUM_CORES=8``; figures at SS with
 each stage's parasitics.
 
-=============================  ============  ======================================
-Stage                          Time          Result
-=============================  ============  ======================================
-Synthesis                      1 min 48 s    67,777 cells, 13,080 flops, 15 SRAMs
-Floorplan, taps, grid          about 1 min   die 270.486 x 181.710 um
-Global placement, scan, spares 6 min 36 s    density 0.55 (band fill 0.271); 16 chains of 863 to 864 and 125 flops; 708 spare gates
-Resizing                       1 min 6 s
-Detailed placement, repair     24 min 14 s   WNS +16.3 ps, hold +0.9 ps; 77,654 cells, 10,788.9 um2, 56.3%
-Clock tree and repair          17 min 21 s   16 gates cloned; fresh route 268.9 to 342.2 ps, mean 304.1 ps, skew 73.3 ps; WNS -149.4 ps after repair; 2,006 hold buffers
-Global route and repair        16 min 24 s   no overflow, 23.50%; setup -65.6 ps before repair; 6 stray sinks moved first; 827 hold buffers; second slew repair leaves 1; setup -2.21 ps, hold +7.62 ps
-Detailed route                 1 h 52 min    0 violations after 6 passes (33,765, 5,399, 4,329, 189, 11, 0); peak 32.3 GB
-Final stage, GDS               5 min
-=============================  ============  ======================================
+================================  ============  ======================================
+Stage                             Time          Result
+================================  ============  ======================================
+Synthesis                         1 min 48 s    67,777 cells, 13,080 flops, 15 SRAMs
+Floorplan, taps, grid             about 1 min   die 270.486 x 181.710 um
+Global placement, scan, spares    6 min 36 s    density 0.55 (band fill 0.271); 16 chains of 863 to 864 and 125 flops; 708 spare gates
+Resizing                          1 min 6 s
+Detailed placement, repair        24 min 14 s   WNS +16.3 ps, hold +0.9 ps; 77,654 cells, 10,788.9 um2, 56.3%
+Clock tree and repair             17 min 21 s   16 gates cloned; fresh route 268.9 to 342.2 ps, mean 304.1 ps, skew 73.3 ps; WNS -149.4 ps after repair; 2,006 hold buffers
+Global route and repair           16 min 24 s   no overflow, 23.50%; setup -65.6 ps before repair; 6 stray sinks moved first; 827 hold buffers; second slew repair leaves 1; setup -2.21 ps, hold +7.62 ps
+Detailed route                    1 h 52 min    0 violations after 6 passes (33,765, 5,399, 4,329, 189, 11, 0); peak 32.3 GB
+Final stage, GDS                  5 min
+================================  ============  ======================================
 
 The tree stage's repair ended at -149.4 ps (route-5: -47.0 ps); global
 route's repair closed it to -2.21 ps.
@@ -172,3 +172,36 @@ stamp: its inputs did not change).
    estimates where the global routes fail, then reads the extraction
    again): 6 slew violations repaired on placement estimates, 5 hold
    buffers, 71 new or resized cells legalised; routing started.
+
+   The ECO's timing before routing: setup +5.39 ps, hold +5.58 ps.
+   1,430 nets routed again: 0 violations after the 7th pass; the eco
+   variant's final stage and GDS written (stage stamp 08:43 UTC).
+
+Sign-off of the ECO layout (recorded)
+=====================================
+
+The ``make signoff`` of the clone (at commit 0fb0648, no sign-off row in
+signoff/pending) was stopped once the ECO stage had passed, and the rest
+was started by hand, side by side, so that the run is recorded:
+``signoff run signoff/bsd.toml -D variant=eco -j 8 --record --out
+build/signoff/full`` (20.8 min), ``make scan-flush`` and ``make
+reset-xcheck`` on the eco netlist, and ``flow/clock_report.tcl`` on the
+eco database and extraction. The hand-off views were not built.
+
+SIGNOFF PASS bsd: 27 checks passed; lock, frozen, antenna, rebuilt,
+levels, faults and record not applicable.
+
+* setup +3.87 ps at SS (``u_sorter/g_slot[3].candidate[493]`` to slot 7),
+  +176.4 ps at TT, +253.1 ps at FF; shift +5,960.0 ps
+  (runs/route-6-paths-eco.txt).
+* hold +1.11 ps at FF (``scan_in[3]`` to ``u_commit/offset[145]`` SI),
+  +10.7 ps at SS; every data pin within its slew and capacitance limits.
+* clocks: pin slew 44.9 ps at TT; port registers within 35.3 ps (FF) and
+  32.4 ps (TT) of the mean.
+* routing 0 violations, 745,797 um of wire, 869,037 vias; DRC, LVS, rtl
+  (random compare included), equivalence, gate simulation, crossings,
+  IR drop 1.60% (11.2 mV), power 107.2 mW pass.
+* scan flush: 16 chains, 928 shift cycles, pass; reset X check: 7
+  control outputs known, pass.
+* own clock report (runs/route-6-clock-eco.rpt): clk 245.7 to 316.2 ps,
+  skew 70.4 ps; hold buffers 1.84%; SLVT 3.91%; passes.

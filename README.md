@@ -25,48 +25,49 @@ sorter region, under lanes 4 and 5, holds little logic.
 
 ## Targets and results
 
-The design is not signed off yet. Run route-6 is the latest full run: a
-clean clone of commit e459406 and one `make signoff NUM_CORES=8` with an
-empty build/, every stage at 8 threads. Its base layout (routed to GDS,
-0 detailed-routing violations) was signed off without recording
-(`signoff run signoff/bsd.toml -j 4 --out build/signoff/base`, pending
-rows of e459406). The ECO stage stopped twice on RSZ-0074; its script was
-changed (commits 68a6062, f09dcb8, 2f4af0c) and the stage ran again in the
-same clone, every earlier stage unchanged (runs/route-6.rst). The ECO
-layout's sign-off is the run that `make signoff` makes after the ECO; its
-figures are not in this table yet. Route-5's recorded ECO sign-off
-(commit 3774b5d) is given for comparison. Figures at SS with extracted
-parasitics unless named.
+Run route-6 is signed off: SIGNOFF PASS, 27 checks passed, recorded in
+runs/signoff.csv (`signoff run signoff/bsd.toml -D variant=eco -j 8
+--record --out build/signoff/full`, 20.8 min, on the ECO layout). Route-6
+is a clean clone of commit e459406 and `make signoff NUM_CORES=8` with an
+empty build/, every stage at 8 threads. Its ECO stage stopped twice on
+RSZ-0074; the ECO script was changed (commits 68a6062, f09dcb8, 2f4af0c)
+and the stage ran again in the same clone, every earlier stage unchanged.
+Once the ECO stage had passed, that `make signoff` was stopped and the
+sign-off run was started by hand with `--record`, beside `make
+scan-flush`, `make reset-xcheck` and the own clock report on the ECO
+netlist and database (runs/route-6.rst). The hand-off views were not
+built in that run. Figures at SS with extracted parasitics unless named.
 
-| Target | Limit | route-6 base layout | route-5 ECO layout (recorded) | Source |
+| Target | Limit | route-6 ECO layout (recorded, PASS) | route-6 base layout | Source |
 |---|---|---|---|---|
 | Step issue, failure-free | at most 11 cycles (6 lanes) | 11 cycles | 11 cycles | sign-off bench |
 | Step latency, failure-free | at most 14 cycles | 13 cycles; asserted at most 14 on every marked failure-free step | 13 cycles | sign-off bench |
 | Die area | at most 50,100 um2 | 49,150 um2 (270.486 x 181.710 um) | same | sign-off |
-| Cells | about 50,000 (estimate) | 67,777 synthesised, 74,869 placed | 68,215, 74,581 | sign-off |
-| Setup, func, SS | 0 ps or better | -6.66 ps, 15 of 27,808 endpoints (TT +175.7 ps, FF +254.7 ps); shift +5,974.4 ps | -0.29 ps, 1 endpoint | sign-off slack |
-| Hold, func and shift | 0 ps or better | -0.56 ps at FF, 1 endpoint (`scan_in[15]` to an SI pin); +3.4 ps at SS | +1.99 ps | sign-off slack |
-| Clock insertion delay, SS | at most 350 ps | 316.4 ps | 334.1 ps | own clock report, extracted |
-| Core clock skew, SS | at most 80 ps | 68.9 ps (clk 247.6 to 316.4 ps) | 72.2 ps | own clock report, extracted |
-| Clock pin slew, TT | at most 60 ps | 44.7 ps, 0 pins over | 71.1 ps, 102 pins | sign-off clocks |
-| Port register skew | within 45.45 ps of the mean | 34.8 ps (FF), 32.0 ps (TT), 29.1 ps (SS) | 57.4 ps (FF) | sign-off clocks |
-| Hold buffers | under 10% of cell area | 1.84% | 1.27% | own clock report |
-| SLVT cells | at most 28% | 3.83% | 3.50% | own clock report |
-| Static IR drop, TT | at most 3% | 1.60% (11.2 mV) | 1.46% | sign-off ir |
-| Power, workload | reported | 107.2 mW (SRAMs 91.3 mW, clock 8.6 mW) | 107.1 mW | sign-off power |
-| Slew and capacitance, data pins | Liberty and SDC limits | 1 pin over at SS (`u_cfg/_2689_/A`, 351.4 ps against 320 ps) | met | sign-off electrical |
-| Routing | no violation | 0; 745,762 um of wire, 868,920 vias | 0 | sign-off routing |
-| DRC | no rule beyond a stock block's | pass | M6.W.3, 4 markers | sign-off drc |
+| Cells | about 50,000 (estimate) | 67,777 synthesised, 74,881 placed, 11,243.0 um2, 57.7% | 74,869 placed | sign-off |
+| Setup, func, SS | 0 ps or better | +3.87 ps (TT +176.4 ps, FF +253.1 ps); shift +5,960.0 ps | -6.66 ps, 15 endpoints | sign-off slack |
+| Hold, func and shift | 0 ps or better | +1.11 ps at FF (`scan_in[3]` to an SI pin), +10.7 ps at SS | -0.56 ps at FF | sign-off slack |
+| Clock insertion delay, SS | at most 350 ps | 316.2 ps | 316.4 ps | own clock report, extracted |
+| Core clock skew, SS | at most 80 ps | 70.4 ps (clk 245.7 to 316.2 ps) | 68.9 ps | own clock report, extracted |
+| Clock pin slew, TT | at most 60 ps | 44.9 ps, 0 of 13,080 pins over | 44.7 ps | sign-off clocks |
+| Port register skew | within 45.45 ps of the mean | 35.3 ps (FF), 32.4 ps (TT) | 34.8 ps (FF) | sign-off clocks |
+| Hold buffers | under 10% of cell area | 1.84% | 1.84% | own clock report |
+| SLVT cells | at most 28% | 3.91% | 3.83% | own clock report |
+| Static IR drop, TT | at most 3% | 1.60% (11.2 mV) | 1.60% | sign-off ir |
+| Power, workload | reported | 107.2 mW (SRAMs 91.3 mW, clock 8.5 mW) | 107.2 mW | sign-off power |
+| Slew and capacitance, data pins | Liberty and SDC limits | met | 1 pin over | sign-off electrical |
+| Routing | no violation | 0; 745,797 um of wire, 869,037 vias | 0 | sign-off routing |
+| DRC | no rule beyond a stock block's | pass | pass | sign-off drc |
 | LVS, equivalence, gate simulation, crossings | pass | pass | pass | sign-off |
-| RTL against netlist, random compare included | no difference | pass (6 of 6 items) | 7 differences | sign-off rtl |
+| RTL against netlist, random compare included | no difference | pass | pass | sign-off rtl |
 | Coverage | 90% lines and branches | 99.8% lines, 98.8% branches | same | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 control | 93.3%, 85.0% | same | sign-off mutants |
+| Scan flush, reset X check | pass; fail on a bad input | pass (16 chains, 928 shift cycles; 7 control outputs known) | not run | `make scan-flush`, `reset-xcheck` |
 
-Verdict of route-6's base sign-off: SIGNOFF FAIL; 25 checks passed;
-slack (setup -6.66 ps, hold -0.56 ps), electrical (1 slew pin) and clocks
-failed. Clocks failed only on the two pending rows of e459406 (pin slew,
-port skew), under which nothing failed any more; signoff/pending now has
-no sign-off row. The ECO exists for the three timing and slew misses.
+The base layout's sign-off (`-j 4 --out build/signoff/base`, pending
+rows of e459406, not recorded) failed setup, hold and one slew pin, which
+the ECO then closed: its Vt round took setup from -6.66 to +5.39 ps with
+59 cells to another Vt, and the full repair added 6 slew repairs and 5
+hold buffers before 1,430 nets were routed again to 0 violations.
 
 ## Run route-6
 
@@ -84,7 +85,7 @@ Clean clone of commit e459406, `make signoff NUM_CORES=8`, started
 | Global route | no overflow, 23.50%; 6 stray sinks moved first; setup -65.6 ps before repair, -2.21 ps after; hold +7.62 ps; 827 hold buffers; 1 slew miss after the second slew repair |
 | Detailed route | 0 violations after 6 passes (33,765, 5,399, 4,329, 189, 11, 0); 1 h 52 min at 8 threads, 32.3 GB |
 | Routed clock tree (own report, extracted) | clk 247.6 to 316.4 ps, skew 68.9 ps; lanes 47.3 to 63.8 ps a lane; SRAMs 248.5 to 316.4 ps |
-| ECO (variant eco) | Vt round: setup -6.66 to +5.39 ps by 59 Vt swaps; hold -3.10 ps and 1 slew miss left, so the full repair ran: 6 slew repairs, 5 hold buffers, 71 cells legalised, routing again |
+| ECO (variant eco) | Vt round: setup -6.66 to +5.39 ps by 59 Vt swaps; hold -3.10 ps and 1 slew miss left, so the full repair ran: 6 slew repairs, 5 hold buffers, 71 cells legalised; 1,430 nets routed again to 0 violations; ECO layout signed off (SIGNOFF PASS) |
 
 What changed against route-5, each for a figure of route-5: synthesis
 keeps no constant flop across the hierarchy (the rtl check's random
@@ -121,7 +122,10 @@ the eighth candidate beat, is 11 cycles.
 
 ## Status
 
-Release 1.0 is not declared: closure (issue 9) is open.
+Closure (issue 9) has its signed-off run: route-6's ECO layout, SIGNOFF
+PASS. Release 1.0 is not declared: no single commit has yet been built
+from an empty build/ through sign-off in one `make signoff`, and the
+hand-off views of the signed-off layout are not built or committed.
 
 Closed:
 
@@ -149,10 +153,12 @@ Closed:
 * Clock tree (route-6 base layout): own clock report 316.4 ps and 68.9 ps
   skew, hold buffers 1.84%, SLVT 3.83%; sign-off's clock pin slew 44.7 ps
   at TT and port register skew 34.8 ps at FF pass.
-* ECO as a scripted stage on the routed database (PD-6): clock fixes,
-  repair, padding and pin access, routing to 0 violations, GDS.
+* Sign-off of route-6's ECO layout: SIGNOFF PASS, recorded; setup +3.87
+  ps at SS, hold +1.11 ps at FF, every data pin within its limits.
+* ECO as a scripted stage on the routed database (PD-6): clock fixes, a
+  Vt round, repair, padding and pin access, routing to 0 violations, GDS.
 * Scan chains stitched again down the built tree (PD-5); scan flush and
-  reset X check pass on route-5's netlist.
+  reset X check pass on route-6's ECO netlist.
 * Hand-off scripts: `make handoff-views`, `handoff-check` and
   `handoff-check-bad`, run on route-5's base layout; the planted faults
   (a pin on another layer, 5 ps on a setup arc) are found.
@@ -161,10 +167,10 @@ Closed:
 
 Open (signoff/pending lists each item with its figure and record):
 
-* Sign-off of route-6's ECO layout: the ECO stopped twice on RSZ-0074 and
-  runs again (runs/route-6.rst). The base layout misses setup by 6.66 ps
-  (15 endpoints), hold by 0.56 ps at FF (1 scan input) and the slew limit
-  on 1 pin; the ECO's Vt round alone took setup to +5.39 ps.
+* The ECO's `repair_design` builds no tree from global routes on
+  route-6: RSZ-0074 on net5875 and on a clock gate's net; it falls back
+  to placement estimates, and `repair_clock_nets` is not run. The cause is
+  not found.
 * The clock plan's spine, trunk along the pin line and a tap a channel
   are not built (PD-3); the tree passes its limits without them.
 * Estimates: placement +16.3 ps, tree stage -149.4 ps, global route -65.6
@@ -178,12 +184,14 @@ Open (signoff/pending lists each item with its figure and record):
   clock-to-output arcs a corner lay up to 6.6 ps under the block's own
   figures, over the check's 2 ps. `make signoff` now builds the views of
   the ECO layout (HANDOFF_RUN route-6) before the sign-off run and checks
-  them after it. The views are not committed and `[[rebuilt]]` stays
-  commented out in signoff/bsd.toml.
+  them after it; in route-6 that part did not run. The views are not
+  committed and `[[rebuilt]]` stays commented out in signoff/bsd.toml.
 * Reproduction: route-6 is one `make signoff NUM_CORES=8` in a clean
   clone of e459406, but its ECO stage ran three times with the ECO script
-  of commits 68a6062, f09dcb8 and 2f4af0c; no single commit has yet been
-  built from an empty build/ through the ECO in one invocation.
+  of commits 68a6062, f09dcb8 and 2f4af0c, and the sign-off run and own
+  checks were started by hand after the ECO stage, to record. The stage
+  inputs of synthesis to the final stage are those of e459406, the ECO's
+  those of 2f4af0c, in every later commit named here.
 * Surviving mutants: a lane's busy bit in STATUS.idle, a bit of a sorter
   compare, the commit buffer's offer term, the crossing's capture
   condition, one bit of the configuration access state's reset value.
