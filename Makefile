@@ -402,7 +402,7 @@ ECO_NETLIST = $(ECO_RESULTS)/6_final.v
 # compares the committed ones with them. RUN_NAME is the run that the
 # committed views name in their first line. SIGNOFF_RECORD = --record
 # records the run's figures in runs/signoff.csv.
-RUN_NAME       ?= route-6
+RUN_NAME       ?= route-7
 SIGNOFF_RECORD ?=
 
 signoff: CLOCK_LIMITS = report

@@ -41,10 +41,11 @@ foreach inst [$block getInsts] {
 # Repair
 # ----------------------------------------------------------------------------
 remove_fillers
-# Guides of every net from a fresh global route. The stored guides lack the
-# nets that the global-route stage's second slew repair added
-# (flow/route_post.tcl): on route-6 repair_design stopped with RSZ-0074 on
-# net5875 ("found route to 1 pins, expected 2").
+# Guides of every net from a fresh global route, before the incremental one.
+# It was added for route-6, where repair_design stopped with RSZ-0074 on
+# net5875 ("found route to 1 pins, expected 2") on the stored guides. The
+# fresh route did not remove that stop; its cause is not known. The
+# fallback to placement estimates in eco_route.tcl handles it.
 set_global_routing_layer_adjustment M2-M7 0.25
 source [file join [file dirname [info script]] route_layers.tcl]
 global_route -congestion_iterations 30

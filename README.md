@@ -245,7 +245,7 @@ KLayout and Python 3 with pytest.
 | `make handoff-views HANDOFF_RUN=name` | GDS, scan-inserted netlist, SPEF, LEF abstract, Liberty at SS, TT and FF, SDC of each mode, in `build/handoff`; `make handoff` builds the flow first |
 | `make handoff-check`, `handoff-check-bad` | the views' port arcs against the block's own STA at each corner (2 ps), the LEF against the netlist and database; the same with a planted fault |
 | `make eco` | on the routed database: stray clock sinks moved to a near leaf; a Vt-only setup round, which ends the stage with no routing when it closes setup, hold, slew and capacitance; else slew, setup and hold repair, legalisation, incremental routing; final stage and GDS (variant eco) |
-| `make signoff` | every stage to GDS, the ECO, the hand-off views (`RUN_NAME`, default route-6), the full sign-off run (`SIGNOFF_RECORD=--record` records it), scan flush, reset X check, own clock report and the views' check |
+| `make signoff` | every stage to GDS, the ECO, the hand-off views (`RUN_NAME`, default route-7), the full sign-off run (`SIGNOFF_RECORD=--record` records it), scan flush, reset X check, own clock report and the views' check |
 
 `make ci` passed on a clean clone of commit e459406 in 23.5 minutes with
 an empty HOME at `NUM_CORES=4`, beside a flow run at 8 threads.
