@@ -125,17 +125,18 @@ workload = "test=workload"
 # Hand-off views
 # ----------------------------------------------------------------------------
 # The committed abstract, timing views and constraints against the ones that
-# make handoff-views has just built. A committed file that is missing fails
-# the check, so the entries stay commented out until make handoff-copy has
-# filled handoff/ from a routed database and the files are committed.
-# [[rebuilt]]
-# committed = "handoff/bsd.lef"
-# built     = "build/handoff/bsd.lef"
-#
-# [[rebuilt]]
-# committed = "handoff/bsd_*.lib"
-# built     = "build/handoff/bsd_*.lib"
-#
-# [[rebuilt]]
-# committed = "handoff/bsd_*.sdc"
-# built     = "build/handoff/bsd_*.sdc"
+# make handoff-views has just built (make signoff builds them before the
+# sign-off run). The committed views were built by make handoff-views from
+# route-6's ECO layout and carry the name of run route-7, whose make signoff
+# builds them again; a committed file that is missing fails the check.
+[[rebuilt]]
+committed = "handoff/bsd.lef"
+built     = "build/handoff/bsd.lef"
+
+[[rebuilt]]
+committed = "handoff/bsd_*.lib"
+built     = "build/handoff/bsd_*.lib"
+
+[[rebuilt]]
+committed = "handoff/bsd_*.sdc"
+built     = "build/handoff/bsd_*.sdc"
