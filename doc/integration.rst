@@ -78,13 +78,23 @@ derates removed, within 2 ps. A clock-to-output arc is read at the port's
 load plus the pin capacitance that the view gives, as a timer reads it.
 ``make handoff-check-bad`` plants a fault in a copy of each view (a pin
 moved to another layer, 5 ps added to one setup arc) and passes only when
-the check finds it. On route-5's base layout (views of ``make
-handoff-views HANDOFF_RUN=route-5``): the abstract check passes; the
-setup and hold arcs agree with the block within 0.001 ps at SS, TT and FF
-(1,864 arcs a corner); 102 (SS), 84 (TT) and 96 (FF) clock-to-output arcs
-lie 2.0 to 6.6 ps under the block's own figures, over the 2 ps tolerance,
-so the timing-view check fails. ``make handoff-check-bad`` finds both
-planted faults.
+the check finds it. On route-6's ECO layout (views of ``make
+handoff-views HANDOFF_VARIANT=eco HANDOFF_RUN=route-7`` at commit
+7e4c5c5; runs/route-6.rst): the abstract check passes; the setup and
+hold arcs agree with the block within 0.002 ps at SS, TT and FF (1,864
+arcs a corner); 108 (SS), 98 (TT) and 102 (FF) clock-to-output arc edges
+lie 2.0 to 6.4 ps under the block's own figures, over the 2 ps tolerance,
+so the timing-view check fails. The views count the port wire's
+capacitance but not its delay. ``make handoff-check-bad`` on the same
+views found both planted faults (``ahb_haddr[0]`` moved from M5 to M4; the
+setup arc of ``cand_data[0]`` 5 ps later).
+
+Each view holds one clock-to-output arc per edge, the late one. The
+block's early clock-to-output lies up to 41.6 ps (SS), 28.3 ps (TT) and
+20.7 ps (FF) under it. A top that checks hold at the ``res_`` ports with
+these views reads the block's outputs up to that much later than they can
+change: add that margin to the hold checks of the ``res_`` ports, or
+check them with the block's netlist and parasitics.
 
 2. Pins and budgets
 ===================

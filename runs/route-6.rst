@@ -205,3 +205,36 @@ levels, faults and record not applicable.
   control outputs known, pass.
 * own clock report (runs/route-6-clock-eco.rpt): clk 245.7 to 316.2 ps,
   skew 70.4 ps; hold buffers 1.84%; SLVT 3.91%; passes.
+
+Hand-off views of the ECO layout
+================================
+
+After the recorded sign-off, the clone was moved to commit 7e4c5c5 and
+``make handoff-views HANDOFF_VARIANT=eco HANDOFF_RUN=route-7
+NUM_CORES=8`` run on the ECO layout (6 min 29 s), with no flow stage run.
+The views carry the name route-7, the run that is to build them again from
+a clean clone; ``make handoff-copy`` copied them to ``handoff/`` (commit
+e0e334e). ``signoff run signoff/bsd.toml -D variant=eco --only rebuilt``
+with the ``[[rebuilt]]`` entries of e0e334e: 6 of 6 items pass.
+
+``make handoff-check HANDOFF_VARIANT=eco NUM_CORES=8`` (9 min 12 s): FAIL.
+
+* abstract: 270.486 x 181.71 um, die the same; 660 signal pins, 660
+  netlist ports (west 520 on M4, south 140 on M5); VDD and VSS 25 shapes
+  each on M9; obstructions on M1 to M8. Pass.
+* timing views, 1,864 arcs a corner, tolerance 2 ps: setup and hold agree
+  within 0.002 ps at SS, TT and FF. Clock-to-output: 108 (SS), 98 (TT)
+  and 102 (FF) arc edges lie under the block's own figure by more than
+  2 ps; worst -4.8 ps at ``res_data[22]`` (SS), -5.7 ps and -6.4 ps at
+  ``res_data[245]`` (TT, FF). The views count the port wire's
+  capacitance but not its delay.
+* 8 ports have no arc and no path (``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``,
+  ``ahb_htrans[0]``): the block does not read them.
+* The views hold one clock-to-output arc per edge, the late one. The early
+  clock-to-output lies up to 41.6 ps (SS), 28.3 ps (TT) and 20.7 ps (FF)
+  under it, so a top that checks hold at a ``res_`` port with the view
+  reads the block's output up to that much later than it can be.
+
+``make handoff-check-bad HANDOFF_VARIANT=eco NUM_CORES=2`` on the same
+views (3.4 s): both planted faults found (``ahb_haddr[0]`` moved from M5
+to M4; the setup rise arc of ``cand_data[0]`` from -9.92 to -4.92 ps).
