@@ -2,9 +2,9 @@
 .. mutants-e0e334e.rst : analysis of the five surviving mutants, commit e0e334e
 .. --------------------------------------------------------------------------
 
-=====================================================
+======================================================
 Surviving mutants on commit e0e334e: analysis and runs
-=====================================================
+======================================================
 
 Sign-off's mutants check on commit e0e334e (``signoff run signoff/bsd.toml
 --only lock,design,bench,coverage,mutants -j 3``, 5 min 44 s, in a clone)
@@ -30,9 +30,9 @@ Runs made for the analysis (scratch files, not committed):
 Sign-off's own proofs for the five ended without a result (20 s CPU
 limit each), not with a counterexample.
 
-==  =================================================  ==================================================================
+=== =================================================  ==================================================================
 #   Mutant                                             Outcome
-==  =================================================  ==================================================================
+=== =================================================  ==================================================================
 13  ``rtl/bsd.sv:381``: ``lane_busy[4]`` stuck at 0    No output differs on any run that starts from reset. While lane
     in STATUS.idle's OR                                4 holds an entry, either its credit is out of the ingress (ingress
                                                        busy) or the sorter still waits for lane 4's last flag (sorter
@@ -60,6 +60,6 @@ limit each), not with a counterexample.
                                                        run reset_core. With a 9-cycle ``rst_n`` pulse (one under the
                                                        minimum) the condition appears once, and that run already fails
                                                        on the unchanged design.
-==  =================================================  ==================================================================
+=== =================================================  ==================================================================
 
 Open: no other seed of the mutant draw was run.
