@@ -236,7 +236,7 @@ Each row below is open until the run in its last column exists.
        (81.9 ps from the placed figure, 9.0% of the period), -2.21 ps
        after it; sign-off of the base layout -6.66 ps. One run in two
        within 10%, and the tree-stage figure predicts neither: the row
-       stays open.
+       stays open. Route-7 repeats route-6's stage figures exactly.
    * - PD-3
      - The clock tree is balanced on clock RC averaged over M5 and M6
        without vias, but its nets route on M4 to M6 and its leaves on M2
@@ -364,3 +364,7 @@ Each row below is open until the run in its last column exists.
        sign-off's port-buffer item passes. The ECO's Vt round took setup
        to +5.39 ps in the flow's timing, and the full repair closed hold
        and slew. Route-5's ECO layout read -0.29 ps on 1 endpoint.
+       Run route-7 (runs/route-7.rst), one clean-checkout ``make
+       signoff`` of commit e0e334e with nothing run by hand, gave the same
+       ECO netlist and the same recorded figures (SIGNOFF PASS, 28
+       checks).

@@ -9,11 +9,11 @@ Integration notes
 The block is handed over as one flat hard macro of 270.486 x 181.710 um,
 with 6 lookup lanes and 15 SRAM macros. It sits beside the neural
 accelerator, whose link ports face its west edge. Figures come from run
-route-6's ECO layout (clean clone of commit e459406, ECO script of
-2f4af0c; runs/route-6.rst): its recorded sign-off run (SIGNOFF PASS) and
-the own clock report. The hand-off check figures in sections 1 and 8 come
-from route-5's base layout (runs/route-5.rst), since route-6's views were
-not built.
+route-7's ECO layout (clean clone of commit e0e334e, one ``make signoff
+NUM_CORES=8 SIGNOFF_RECORD=--record``; runs/route-7.rst): its recorded
+sign-off run (SIGNOFF PASS), the own clock report and the hand-off check
+that the same ``make signoff`` ran. Route-7 repeats route-6's layout
+(runs/route-6.rst) stage by stage.
 
 1. Hand-off views
 =================
@@ -78,15 +78,15 @@ derates removed, within 2 ps. A clock-to-output arc is read at the port's
 load plus the pin capacitance that the view gives, as a timer reads it.
 ``make handoff-check-bad`` plants a fault in a copy of each view (a pin
 moved to another layer, 5 ps added to one setup arc) and passes only when
-the check finds it. On route-6's ECO layout (views of ``make
-handoff-views HANDOFF_VARIANT=eco HANDOFF_RUN=route-7`` at commit
-7e4c5c5; runs/route-6.rst): the abstract check passes; the setup and
+the check finds it. On route-7's ECO layout (views of ``make
+handoff-views HANDOFF_VARIANT=eco HANDOFF_RUN=route-7``, sources of commit
+7e4c5c5, run by ``make signoff``; runs/route-7.rst): the abstract check passes; the setup and
 hold arcs agree with the block within 0.002 ps at SS, TT and FF (1,864
 arcs a corner); 108 (SS), 98 (TT) and 102 (FF) clock-to-output arc edges
 lie 2.0 to 6.4 ps under the block's own figures, over the 2 ps tolerance,
 so the timing-view check fails. The views count the port wire's
 capacitance but not its delay. ``make handoff-check-bad`` on the same
-views found both planted faults (``ahb_haddr[0]`` moved from M5 to M4; the
+views (built from route-6's layout) found both planted faults (``ahb_haddr[0]`` moved from M5 to M4; the
 setup arc of ``cand_data[0]`` 5 ps later).
 
 Each view holds one clock-to-output arc per edge, the late one. The
@@ -216,8 +216,8 @@ table.
 ==================  ===============  ===============
 Figure              VDD              VSS
 ==================  ===============  ===============
-static IR drop      1.46%, 10.2 mV   1.23%, 8.6 mV
-block power         107.1 mW
+static IR drop      1.60%, 11.2 mV   1.23%, 8.6 mV
+block power         107.2 mW
 ==================  ===============  ===============
 
 6. Spare cells
@@ -231,8 +231,8 @@ OR2x2, XOR2x2, AO22x2, OAI21x1 and AOI22x1 (RVT), named
 ``spare_tie_N`` whose net ``spare_tie_N`` ties every spare input low. The
 outputs are open. The spares, their tie cells and tie nets are marked
 dont-touch. There is no spare flop, because a flop with a tied clock pin
-would be an unclocked register in the timing checks. Run route-5 holds
-720 spare gates in 60 clusters, 0.93% of 77,254 cells after global
+would be an unclocked register in the timing checks. Run route-7 holds
+708 spare gates in 59 clusters, 0.92% of 76,644 cells after global
 placement (FLW-952 of its global-placement log).
 
 A metal-only change uses the spares as follows. The dont-touch mark of the
@@ -252,14 +252,14 @@ high every SRAM's ``ce_in`` is low. Every flop is a mux-D scan flop (SDFH),
 whose only output is QN, so each stage inverts. The chains are stitched
 again after the clock tree (``flow/scan_restitch.tcl``), by leaf net and
 clock arrival. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and
-no chain mixes clocks. The chains of run route-5 are listed in the
-following table (FLW-1079 of its tree-stage log: 13,134 scan flops; SI
-links across leaf nets 8,504 before the new stitch and 984 after).
+no chain mixes clocks. The chains of run route-7 are listed in the
+following table (FLW-1079 of its tree-stage log: 13,080 scan flops; SI
+links across leaf nets 8,574 before the new stitch and 988 after).
 
 =========  =====  ===============  ==========================================
 Chains     Clock  Flops each       Ports
 =========  =====  ===============  ==========================================
-0 to 14    clk    867 or 868       ``scan_in[14:0]``, ``scan_out[14:0]``
+0 to 14    clk    863 or 864       ``scan_in[14:0]``, ``scan_out[14:0]``
 15         hclk   125              ``scan_in[15]``, ``scan_out[15]``
 =========  =====  ===============  ==========================================
 
@@ -270,7 +270,7 @@ final netlist.
 8. Open items and known limits
 ==============================
 
-Route-6's ECO layout is signed off (SIGNOFF PASS, recorded). Its margins
+Route-7's ECO layout is signed off (SIGNOFF PASS, recorded). Its margins
 at the closing run are listed in the following table; signoff/pending
 holds no sign-off row.
 
@@ -287,18 +287,20 @@ data pin slew and capacitance                 within limits
 
 The views have the following known limits:
 
-* Each output has one clock-to-output arc, from its latest path. At FF its
-  earliest path lies up to 26.9 ps under that arc (42.8 ps at SS), so hold at the
-  accelerator's registers must be checked with that margin or in flat
-  timing. ``make handoff-check`` prints the figure for each corner.
+* Each output has one clock-to-output arc, from its latest path. Its
+  earliest path lies up to 20.7 ps under that arc at FF (28.3 ps at TT,
+  41.6 ps at SS), so hold at the accelerator's registers must be checked
+  with that margin or in flat timing. ``make handoff-check`` prints the
+  figure for each corner.
 * A timing view gives each output the capacitance of the block's wire to
   the pin but not that wire's delay. Its clock-to-output arcs therefore lie
-  under the block's own figures by up to 5.2 ps at SS, 5.9 ps at TT and
-  6.6 ps at FF (``res_data[21]``); 102, 84 and 96 arcs miss the check's
-  2 ps tolerance (signoff/pending).
-* The timing views leave out the 5% derates and the clock uncertainty.
-  With them, the block's own figures at the ports move by up to
-  36.1 ps (setup) and 31.1 ps (hold) at SS, at ``cand_valid``.
+  under the block's own figures by up to 4.8 ps at SS (``res_data[22]``),
+  5.7 ps at TT and 6.4 ps at FF (``res_data[245]``); 108, 98 and 102 arc
+  edges miss the check's 2 ps tolerance (signoff/pending).
+* The timing views leave out the SDC's derates. With them, the block's
+  own figures at the ports move by up to 30.4 ps (setup, ``res_ready``),
+  25.8 ps (hold, ``cand_data[43]``) and 28.2 ps (clock-to-output,
+  ``res_data[245]``) at SS (``make handoff-check``, route-7).
 * The abstract has no antenna values. Nets that cross the block's edge
   must be checked for antennas in the chip's GDS.
 * Timing through the SRAMs rests on their typical-only views, with the

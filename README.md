@@ -12,89 +12,182 @@ The block is flat, in ASAP7, with a 909 ps core clock (`clk`), a 2.5 ns AHB
 clock (`hclk`) and 15 SRAM macros at `NUM_LANES` = 6, on a die of
 270.486 x 181.710 um.
 
-![Routed layout](doc/images/routed.png)
+**Version 1.0** is the commit tagged `v1.0`, the first that carries this
+paragraph. Its figures come from run route-7: a
+`git clone` of commit e0e334e into an empty folder and one `make signoff
+NUM_CORES=8 SIGNOFF_RECORD=--record`, every stage at 8 threads, build/
+empty at the start (runs/route-7.rst). The commits after e0e334e up to
+`v1.0` change only documents and run records; no stage input, bench or
+sign-off setting changed. Route-7's ECO layout is signed off: SIGNOFF PASS, 28
+checks, recorded.
 
-The picture is the routed base layout of run route-6 (a clean clone of
-commit e459406, `make signoff NUM_CORES=8`; runs/route-6.rst): the macro
-row on the north edge (backpointer pair, then lanes 0 to 5, each an arc
-SRAM over a state SRAM, paired and mirrored around shared channels), the
-lane logic in the channels, the sorter and barrier collector in the band
-under the middle of the lane row, the commit, ingress and configuration in
-the west, and the beam SRAM in the south-west corner. The band east of the
-sorter region, under lanes 4 and 5, holds little logic.
+<img src="doc/images/routed.png" width="600" alt="Routed layout of route-7">
+
+Routed base layout of route-7, before the ECO (flow/image.tcl as `make
+images` runs it, by hand on route-7's database; the file equals route-6's
+picture byte for byte): the macro row on the north edge
+(backpointer pair, then lanes 0 to 5, each an arc SRAM over a state SRAM,
+paired and mirrored around shared channels), the lane logic in the
+channels, the sorter and barrier collector in the band under the middle
+of the lane row, the commit, ingress and configuration in the west, and
+the beam SRAM in the south-west corner. The band east of the sorter
+region, under lanes 4 and 5, holds little logic.
 
 ## Targets and results
 
-Run route-6 is signed off: SIGNOFF PASS, 27 checks passed, recorded in
-runs/signoff.csv (`signoff run signoff/bsd.toml -D variant=eco -j 8
---record --out build/signoff/full`, 20.8 min, on the ECO layout). Route-6
-is a clean clone of commit e459406 and `make signoff NUM_CORES=8` with an
-empty build/, every stage at 8 threads. Its ECO stage stopped twice on
-RSZ-0074; the ECO script was changed (commits 68a6062, f09dcb8, 2f4af0c)
-and the stage ran again in the same clone, every earlier stage unchanged.
-Once the ECO stage had passed, that `make signoff` was stopped and the
-sign-off run was started by hand with `--record`, beside `make
-scan-flush`, `make reset-xcheck` and the own clock report on the ECO
-netlist and database (runs/route-6.rst). The hand-off views were not
-built in that run. Figures at SS with extracted parasitics unless named.
+Run route-7, ECO layout, recorded sign-off (`signoff run signoff/bsd.toml
+-D variant=eco -j 8 --record --out build/signoff/full`, started by `make
+signoff`, 21.4 min): SIGNOFF PASS, 28 checks passed. runs/signoff.csv is
+its record. Figures at SS with extracted parasitics unless named. Route-6
+(a clean clone of e459406, the same stage inputs; runs/route-6.rst) gave
+the same figures, recorded by hand after its ECO stage.
 
-| Target | Limit | route-6 ECO layout (recorded, PASS) | route-6 base layout | Source |
-|---|---|---|---|---|
-| Step issue, failure-free | at most 11 cycles (6 lanes) | 11 cycles | 11 cycles | sign-off bench |
-| Step latency, failure-free | at most 14 cycles | 13 cycles; asserted at most 14 on every marked failure-free step | 13 cycles | sign-off bench |
-| Die area | at most 50,100 um2 | 49,150 um2 (270.486 x 181.710 um) | same | sign-off |
-| Cells | about 50,000 (estimate) | 67,777 synthesised, 74,881 placed, 11,243.0 um2, 57.7% | 74,869 placed | sign-off |
-| Setup, func, SS | 0 ps or better | +3.87 ps (TT +176.4 ps, FF +253.1 ps); shift +5,960.0 ps | -6.66 ps, 15 endpoints | sign-off slack |
-| Hold, func and shift | 0 ps or better | +1.11 ps at FF (`scan_in[3]` to an SI pin), +10.7 ps at SS | -0.56 ps at FF | sign-off slack |
-| Clock insertion delay, SS | at most 350 ps | 316.2 ps | 316.4 ps | own clock report, extracted |
-| Core clock skew, SS | at most 80 ps | 70.4 ps (clk 245.7 to 316.2 ps) | 68.9 ps | own clock report, extracted |
-| Clock pin slew, TT | at most 60 ps | 44.9 ps, 0 of 13,080 pins over | 44.7 ps | sign-off clocks |
-| Port register skew | within 45.45 ps of the mean | 35.3 ps (FF), 32.4 ps (TT) | 34.8 ps (FF) | sign-off clocks |
-| Hold buffers | under 10% of cell area | 1.84% | 1.84% | own clock report |
-| SLVT cells | at most 28% | 3.91% | 3.83% | own clock report |
-| Static IR drop, TT | at most 3% | 1.60% (11.2 mV) | 1.60% | sign-off ir |
-| Power, workload | reported | 107.2 mW (SRAMs 91.3 mW, clock 8.5 mW) | 107.2 mW | sign-off power |
-| Slew and capacitance, data pins | Liberty and SDC limits | met | 1 pin over | sign-off electrical |
-| Routing | no violation | 0; 745,797 um of wire, 869,037 vias | 0 | sign-off routing |
-| DRC | no rule beyond a stock block's | pass | pass | sign-off drc |
-| LVS, equivalence, gate simulation, crossings | pass | pass | pass | sign-off |
-| RTL against netlist, random compare included | no difference | pass | pass | sign-off rtl |
-| Coverage | 90% lines and branches | 99.8% lines, 98.8% branches | same | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 control | 93.3%, 85.0% | same | sign-off mutants |
-| Scan flush, reset X check | pass; fail on a bad input | pass (16 chains, 928 shift cycles; 7 control outputs known) | not run | `make scan-flush`, `reset-xcheck` |
+| Target | Limit | route-7 ECO layout (recorded, PASS) | Source |
+|---|---|---|---|
+| Step issue, failure-free | at most 11 cycles (6 lanes) | 11 cycles | sign-off bench |
+| Step latency, failure-free | at most 14 cycles | 13 cycles; asserted at most 14 on every marked failure-free step | sign-off bench |
+| Die area | at most 50,100 um2 | 49,150 um2 (270.486 x 181.710 um) | sign-off |
+| Cells | about 50,000 (estimate) | 67,777 synthesised, 74,881 placed, 11,243.0 um2, 57.7% | sign-off, own clock report |
+| Setup, func, SS | 0 ps or better | +3.87 ps (TT +176.4 ps, FF +253.1 ps); shift +5,960.0 ps | sign-off slack |
+| Hold, func and shift | 0 ps or better | +1.11 ps at FF (`scan_in[3]` to an SI pin), +10.7 ps at SS | sign-off slack |
+| Clock insertion delay, SS | at most 350 ps | 316.2 ps | own clock report, extracted |
+| Core clock skew, SS | at most 80 ps | 70.4 ps (clk 245.7 to 316.2 ps) | own clock report, extracted |
+| Clock pin slew, TT | at most 60 ps | 44.9 ps, 0 of 13,080 pins over | sign-off clocks |
+| Port register skew | within 45.45 ps of the mean | 35.3 ps (FF), 32.4 ps (TT) | sign-off clocks |
+| Hold buffers | under 10% of cell area | 1.84% | own clock report |
+| SLVT cells | at most 28% | 3.91% | own clock report |
+| Static IR drop, TT | at most 3% | 1.60% (11.2 mV) | sign-off ir |
+| Power, workload | reported | 107.2 mW (SRAMs 91.3 mW, clock 8.5 mW) | sign-off power |
+| Slew and capacitance, data pins | Liberty and SDC limits | met | sign-off electrical |
+| Routing | no violation | 0; 745,797 um of wire, 869,037 vias | sign-off routing |
+| DRC | no rule beyond a stock block's | pass | sign-off drc |
+| LVS, equivalence, gate simulation, crossings | pass | pass | sign-off |
+| RTL against netlist, random compare included | no difference | pass | sign-off rtl |
+| Coverage | 90% lines and branches | 99.8% lines, 98.8% branches | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 control | 93.3%, 85.0% | sign-off mutants |
+| Hand-off views against committed | equal | 6 of 6 | sign-off rebuilt |
+| Scan flush, reset X check | pass; fail on a bad input | pass (16 chains, 928 shift cycles; 7 control outputs known) | `make scan-flush`, `reset-xcheck` |
+| Timing views against the block's STA | within 2 ps | setup and hold within 0.002 ps; clock-to-output 108 (SS), 98 (TT) and 102 (FF) arc edges 2.0 to 6.4 ps under (open) | `make handoff-check` |
 
-The base layout's sign-off (`-j 4 --out build/signoff/base`, pending
-rows of e459406, not recorded) failed setup, hold and one slew pin, which
-the ECO then closed: its Vt round took setup from -6.66 to +5.39 ps with
-59 cells to another Vt, and the full repair added 6 slew repairs and 5
-hold buffers before 1,430 nets were routed again to 0 violations.
+The base layout (before the ECO) failed setup (-6.66 ps, 15 endpoints),
+hold (-0.56 ps at FF) and one slew pin at route-6's unrecorded sign-off;
+the ECO closed them: its Vt round took setup to +5.39 ps with 59 cells to
+another Vt, and the full repair added 7 buffers on 6 slew nets and 5 hold
+buffers before 1,430 nets were routed again to 0 violations.
 
-## Run route-6
+## Run route-7
 
-Clean clone of commit e459406, `make signoff NUM_CORES=8`, started
-03:23 UTC. Stage figures at SS with each stage's parasitics
-(runs/route-6.rst).
+Clean clone of commit e0e334e, `make signoff NUM_CORES=8
+SIGNOFF_RECORD=--record`, started 09:59 UTC on 2026-12-24 and not
+touched until it ended at 15:04:58 UTC (runs/route-7.rst). Each stage's metrics
+equal route-6's; the figures are route-6's stage figures (runs/route-6.rst).
 
-| Stage | Figure |
-|---|---|
-| Synthesis | 67,777 cells, 13,080 flops, 15 SRAMs of 15,810.4 um2 |
-| Global placement | density 0.55 (band fill 0.271); 16 scan chains; 708 spare gates |
-| Placement | WNS +16.3 ps; 77,654 cells, 10,788.9 um2, 56.3% |
-| Clock tree | 16 clock gates cloned; fresh global route 268.9 to 342.2 ps, skew 73.3 ps after two rounds; scan chains stitched again |
-| Tree-stage repair | WNS -149.4 ps; 2,006 hold buffers |
-| Global route | no overflow, 23.50%; 6 stray sinks moved first; setup -65.6 ps before repair, -2.21 ps after; hold +7.62 ps; 827 hold buffers; 1 slew miss after the second slew repair |
-| Detailed route | 0 violations after 6 passes (33,765, 5,399, 4,329, 189, 11, 0); 1 h 52 min at 8 threads, 32.3 GB |
-| Routed clock tree (own report, extracted) | clk 247.6 to 316.4 ps, skew 68.9 ps; lanes 47.3 to 63.8 ps a lane; SRAMs 248.5 to 316.4 ps |
-| ECO (variant eco) | Vt round: setup -6.66 to +5.39 ps by 59 Vt swaps; hold -3.10 ps and 1 slew miss left, so the full repair ran: 6 slew repairs, 5 hold buffers, 71 cells legalised; 1,430 nets routed again to 0 violations; ECO layout signed off (SIGNOFF PASS) |
+| Stage | Ended | Figure |
+|---|---|---|
+| Synthesis | 10:01 | 67,777 cells, 13,080 flops, 15 SRAMs of 15,810.4 um2; netlist equal to route-6's |
+| Global placement | 10:08 | density 0.55 (band fill 0.271); 16 scan chains; 708 spare gates |
+| Placement | 10:29 | WNS +16.3 ps; 77,654 cells, 10,788.9 um2, 56.3% |
+| Clock tree | 10:45 | 16 clock gates cloned; fresh global route 268.9 to 342.2 ps, skew 73.3 ps; scan chains stitched again; repair WNS -149.4 ps, 2,006 hold buffers |
+| Global route | 11:02 | no overflow, 23.50%; setup -65.6 ps before repair, -2.21 ps after; hold +7.62 ps; 1 slew miss left |
+| Detailed route | 12:42 | 0 violations after 6 passes (33,765, 5,399, 4,329, 189, 11, 0); 1 h 39 min at 8 threads, 33.5 GB |
+| Final stage, GDS | 12:46 | |
+| ECO | 14:24 | Vt round +5.39 ps; repair, 5 hold buffers; 1,430 nets routed again to 0 violations (1 h 20 min, 34.6 GB); ECO netlist equal to route-6's |
+| Hand-off views | 14:30 | LEF, Liberty and SDC equal to the committed ones |
+| Sign-off, recorded | 14:51 | SIGNOFF PASS, 28 checks |
+| Scan flush, reset X check, clock report | 14:53 | pass |
+| Hand-off check | 15:04 | FAIL (listed): abstract passes; 108 (SS), 98 (TT) and 102 (FF) clock-to-output arc edges 2.0 to 6.4 ps under the block's STA; `make` exits with status 2 |
 
-What changed against route-5, each for a figure of route-5: synthesis
-keeps no constant flop across the hierarchy (the rtl check's random
-compare); the clock-trunk rule has double spacing and the default width
-(M6.W.3); clock gates that drive their flops too slowly are cloned (clock
-pin slew); delay chains lift a subtree to 20 ps under the window's top
-(port register skew); stray sinks move before global route; slew is
-repaired again after the global-route timing repair; the ECO tries a
-Vt-only round first.
+## Status
+
+Closure (issue 9) and release 1.0 (issue 10) have their run: route-7, a
+clean-checkout `make signoff` that reproduced route-6 stage by stage and
+signed off its ECO layout (SIGNOFF PASS, recorded). The hand-off views
+were built in it and equal the committed ones; their own timing-view
+check fails on the clock-to-output arcs (open, below), so release 1.0
+carries that listed miss.
+
+Closed:
+
+* Specification (doc/spec.rst), interface (doc/interface.rst), design
+  review table (doc/design_review.rst), integration notes
+  (doc/integration.rst), all at 6 lanes.
+* Bit-exact model, graph compiler, vector generator and 306 model tests.
+* RTL of every unit at full size, `NUM_LANES` = 6, lint clean.
+* Bench: 12 runs pass; step issue 11, latency 13 cycles, and an assertion
+  of at most 14 cycles on every marked failure-free step; coverage 99.8%
+  lines, 98.8% branches; mutants 28 of 30, 17 of 20 control.
+* Resets: minimum lengths derived in the specification, section 9.2
+  (`rst_n` 10 `clk` cycles, `hresetn` 2 `hclk` cycles); bench runs sweep
+  each reset over every cycle of a transfer, start from random flops, and
+  apply an access in the first cycle after each reset; `make
+  bench-reset-bad` shows a pulse one cycle short failing.
+* Floorplan: macro row, one region a lane, the sorter region, the band
+  density from its fill; the floorplan check holds them, with every scan
+  flop chained and every test enable on `scan_en`.
+* Full flow at 6 lanes to GDS, the ECO, the hand-off views, the recorded
+  sign-off and the own checks from a clean clone in one `make signoff` at
+  8 threads (route-7, 5 h 6 min): no global-route overflow, no
+  detailed-routing violation, SIGNOFF PASS.
+* Repeatability: route-7 and route-6 give the same synthesised netlist,
+  the same metrics at every stage, the same router violation counts pass
+  by pass, the same ECO netlist and the same hand-off views (LEF, Liberty
+  and SDC byte for byte; the GDS differs in its header's date only).
+* Clock tree (route-7 ECO layout): own clock report 316.2 ps insertion,
+  70.4 ps skew, hold buffers 1.84%, SLVT 3.91%; sign-off's clock pin slew
+  (44.9 ps) and port register skew (35.3 ps) pass.
+* ECO as a scripted stage on the routed database (PD-6): clock fixes, a
+  Vt round, repair, padding and pin access, routing to 0 violations, GDS.
+* Scan chains stitched again down the built tree (PD-5); scan flush and
+  reset X check pass on the ECO netlist.
+* Hand-off views: GDS, scan-inserted netlist, SPEF, LEF abstract, Liberty
+  at SS, TT and FF, SDC of each mode, built by `make signoff`; the LEF,
+  Liberty and SDC committed in `handoff/` and compared by sign-off's
+  rebuilt check (6 of 6 items pass). The abstract check passes; setup and
+  hold arcs agree with the block's STA within 0.002 ps; `make
+  handoff-check-bad` finds both planted faults.
+* Own clock report committed (runs/route-7-clock.rpt), per lane and per
+  SRAM.
+* Release bars: `signoff run --release` on route-7's ECO layout gives
+  SIGNOFF PASS, 29 checks; its record check (18 of 18 items) compares the
+  run with runs/signoff.csv (`-j 6 --out build/signoff/release` in
+  route-7's clone after its `make signoff`, 27.5 min).
+
+Open (signoff/pending lists the timing-view miss with its figure and
+record):
+
+* Timing views: in route-7, 108 (SS), 98 (TT) and 102 (FF)
+  clock-to-output arc edges lie 2.0 to 6.4 ps under the block's own STA,
+  over the check's 2 ps; worst `res_data[22]` at SS (-4.8 ps) and
+  `res_data[245]` at TT (-5.7 ps) and FF (-6.4 ps). The views count the
+  port wire's capacitance but not its delay. The `signoff` recipe returns
+  1 on this miss, and `make` exits with status 2.
+* Each timing view holds one clock-to-output arc per edge, the late one;
+  the early clock-to-output lies up to 41.6 ps (SS), 28.3 ps (TT) and
+  20.7 ps (FF) under it. A top's hold check at the `res_` ports needs that
+  margin or flat timing (doc/integration.rst, sections 1 and 8).
+* The ECO's `repair_design` builds no tree from global routes:
+  RSZ-0074 on net5875 in route-6 and route-7; it falls back to placement
+  estimates, and `repair_clock_nets` is not run. The cause is not found.
+* The clock plan's spine, trunk along the pin line and a tap a channel
+  are not built (PD-3); the tree passes its limits without them.
+* Estimates: placement +16.3 ps, tree stage -149.4 ps, global route -65.6
+  ps before repair; the 10% goal of PD-2 is met by route-6 and route-7
+  (81.9 ps, 9.0% of the period) but not by route-5, and the tree-stage
+  figure predicts neither.
+* The tree's fresh rounds keep the last result, not the best: a trial
+  with a 45 ps window read 53.0 ps of skew after round 1 and 75.2 ps after
+  round 2 (runs/route-6.rst).
+* The band east of the sorter region, under lanes 4 and 5, holds little
+  logic (PD-4).
+* The barrier collector costs a cycle a step at full rate: the workload's
+  step period is 13 cycles (12 without it); the issue figure is 11.
+* Surviving mutants (5 of 50 drawn): none has a test inside the
+  specification. Four change no output within it (a lane's busy bit in
+  STATUS.idle and a sorter compare copy that holds no valid entry at 6
+  lanes; the crossing's capture condition and the access state's reset
+  value only under resets shorter than their minimum), and one changes
+  `res_` outputs only while `res_valid` is 0 (runs/mutants-e0e334e.rst).
+  No other seed of the draw was run.
 
 ## RTL freeze
 
@@ -119,82 +212,6 @@ lane's in one cycle. It costs a cycle at each step boundary: the workload
 runs one step every 13 cycles against 12 without it (a bench probe outside
 the repository, on 1084540). The bench's issue figure, from the first to
 the eighth candidate beat, is 11 cycles.
-
-## Status
-
-Closure (issue 9) has its signed-off run: route-6's ECO layout, SIGNOFF
-PASS. Release 1.0 is not declared: no single commit has yet been built
-from an empty build/ through sign-off in one `make signoff`, and the
-hand-off views of the signed-off layout are not built or committed.
-
-Closed:
-
-* Specification (doc/spec.rst), interface (doc/interface.rst), design
-  review table (doc/design_review.rst), integration notes
-  (doc/integration.rst), all at 6 lanes.
-* Bit-exact model, graph compiler, vector generator and 306 model tests.
-* RTL of every unit at full size, `NUM_LANES` = 6, lint clean.
-* Bench: 12 runs pass; step issue 11, latency 13 cycles, and an assertion
-  of at most 14 cycles on every marked failure-free step; coverage 99.8%
-  lines, 98.8% branches; mutants 28 of 30, 17 of 20 control.
-* Resets: minimum lengths derived in the specification, section 9.2
-  (`rst_n` 10 `clk` cycles, `hresetn` 2 `hclk` cycles); bench runs sweep
-  each reset over every cycle of a transfer, start from random flops, and
-  apply an access in the first cycle after each reset; `make
-  bench-reset-bad` shows a pulse one cycle short failing.
-* Floorplan: macro row, one region a lane, the sorter region, the band
-  density from its fill; the floorplan check holds them, with every scan
-  flop chained and every test enable on `scan_en`.
-* Full flow at 6 lanes to GDS from a clean clone with one `make signoff`
-  at 8 threads (route-6): no global-route overflow, no detailed-routing
-  violation; at sign-off of the base layout LVS, DRC, equivalence, the
-  RTL compare with its random runs, gate simulation, IR drop (1.60%),
-  crossings and constraints pass.
-* Clock tree (route-6 base layout): own clock report 316.4 ps and 68.9 ps
-  skew, hold buffers 1.84%, SLVT 3.83%; sign-off's clock pin slew 44.7 ps
-  at TT and port register skew 34.8 ps at FF pass.
-* Sign-off of route-6's ECO layout: SIGNOFF PASS, recorded; setup +3.87
-  ps at SS, hold +1.11 ps at FF, every data pin within its limits.
-* ECO as a scripted stage on the routed database (PD-6): clock fixes, a
-  Vt round, repair, padding and pin access, routing to 0 violations, GDS.
-* Scan chains stitched again down the built tree (PD-5); scan flush and
-  reset X check pass on route-6's ECO netlist.
-* Hand-off scripts: `make handoff-views`, `handoff-check` and
-  `handoff-check-bad`, run on route-5's base layout; the planted faults
-  (a pin on another layer, 5 ps on a setup arc) are found.
-* `make ci` passed on a clean clone of e459406 with an empty HOME at 4
-  threads in 23.5 min, beside route-6's detailed routing at 8 threads.
-
-Open (signoff/pending lists each item with its figure and record):
-
-* The ECO's `repair_design` builds no tree from global routes on
-  route-6: RSZ-0074 on net5875 and on a clock gate's net; it falls back
-  to placement estimates, and `repair_clock_nets` is not run. The cause is
-  not found.
-* The clock plan's spine, trunk along the pin line and a tap a channel
-  are not built (PD-3); the tree passes its limits without them.
-* Estimates: placement +16.3 ps, tree stage -149.4 ps, global route -65.6
-  ps before repair; the 10% goal of PD-2 is not met.
-* The band east of the sorter region, under lanes 4 and 5, holds little
-  logic (PD-4).
-* The barrier collector costs a cycle a step at full rate: the workload's
-  step period is 13 cycles (12 without it); the issue figure is 11.
-* Hand-off views: on route-5's base layout the abstract check passed,
-  setup and hold arcs agreed within 0.001 ps, and 84 to 102
-  clock-to-output arcs a corner lay up to 6.6 ps under the block's own
-  figures, over the check's 2 ps. `make signoff` now builds the views of
-  the ECO layout (HANDOFF_RUN route-6) before the sign-off run and checks
-  them after it; in route-6 that part did not run. The views are not
-  committed and `[[rebuilt]]` stays commented out in signoff/bsd.toml.
-* Reproduction: route-6 is one `make signoff NUM_CORES=8` in a clean
-  clone of e459406, but its ECO stage ran three times with the ECO script
-  of commits 68a6062, f09dcb8 and 2f4af0c, and the sign-off run and own
-  checks were started by hand after the ECO stage, to record. The stage
-  inputs of synthesis to the final stage are those of e459406, the ECO's
-  those of 2f4af0c, in every later commit named here.
-* Surviving mutants: a lane's busy bit in STATUS.idle, a bit of a sorter
-  compare, the commit buffer's offer term, the crossing's capture
-  condition, one bit of the configuration access state's reset value.
 
 ## Cell count and lane count
 
@@ -249,8 +266,12 @@ KLayout and Python 3 with pytest.
 
 `make ci` passed on a clean clone of commit e459406 in 23.5 minutes with
 an empty HOME at `NUM_CORES=4`, beside a flow run at 8 threads.
-Detailed routing peaked at 32.3 GB of memory at 8 threads (route-6) and
-took 1 h 52 min; synthesis to global route took about 70 minutes.
+At 8 threads (route-7, alone on 15 cores): synthesis to global route 63
+minutes; detailed routing 1 h 39 min, peak 33.5 GB; the ECO 1 h 38 min,
+its routing peak 34.6 GB; the hand-off views 6 minutes, the sign-off run
+21 minutes, the own checks 13 minutes; `make signoff` 5 h 6 min in all.
+Runs at a fixed thread count repeat: route-6 and route-7 match stage by
+stage at 8 threads.
 `build/` is a link to a folder under `/var/cache`; it is not committed. Each
 stage restarts from the database of the stage before it, and runs again only
 when the content of its inputs changes.
@@ -267,4 +288,5 @@ when the content of its inputs changes.
 | `flow/` | flow settings and Tcl scripts by stage |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, design review, integration notes |
+| `handoff/` | committed hand-off views: LEF abstract, Liberty at SS, TT and FF, SDC of each mode (generated by `make handoff-views`; header names run and commit) |
 | `runs/` | run table and run records |
