@@ -229,10 +229,15 @@ HANDOFF_WORK     = $(HANDOFF_DIR)/work
 HANDOFF_SESSION  = HANDOFF_ODB=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF_RESULTS)/6_final.spef \
                    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_HEADER="$(HANDOFF_HEADER)" FLOW_HOME=$(FLOW_HOME)
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/handoff.tcl
+# The three corners' timing sessions run side by side, a third of the
+# threads each.
+HANDOFF_THREADS  = $(shell echo $$(( $(NUM_CORES) / 3 > 0 ? $(NUM_CORES) / 3 : 1 )))
 
-# Committed views: the abstract, the timing views and the constraints. The
-# GDS, netlist and parasitics stay in HANDOFF_DIR.
-HANDOFF_KEPT      = bsd.lef bsd_SS.lib bsd_TT.lib bsd_FF.lib bsd_func.sdc bsd_shift.sdc
+# Committed views: the abstract, the timing views (latest and earliest
+# clock-to-output) and the constraints. The GDS, netlist and parasitics stay
+# in HANDOFF_DIR.
+HANDOFF_KEPT      = bsd.lef bsd_SS.lib bsd_SS_early.lib bsd_TT.lib bsd_TT_early.lib bsd_FF.lib bsd_FF_early.lib \
+                    bsd_func.sdc bsd_shift.sdc
 HANDOFF_COMMITTED = handoff
 
 .PHONY: handoff handoff-views handoff-copy handoff-check handoff-check-bad
@@ -256,12 +261,20 @@ handoff-views:
 	if grep -q 'set_driving_cell' $(HANDOFF_WORK)/bsd_views.sdc; then \
 	  echo "handoff-views: a set_driving_cell is left in $(HANDOFF_WORK)/bsd_views.sdc"; exit 1; \
 	fi
+	status=0; \
 	for corner in SS TT FF; do \
 	  views=lib; if [ $$corner = SS ]; then views="lib lef"; fi; \
 	  $(HANDOFF_SESSION) HANDOFF_SDC=$(HANDOFF_WORK)/bsd_views.sdc HANDOFF_CORNER=$$corner HANDOFF_MODE=func \
-	    HANDOFF_VIEWS="$$views" $(HANDOFF_OPENROAD) > $(HANDOFF_WORK)/views_$$corner.log || \
-	    { tail -5 $(HANDOFF_WORK)/views_$$corner.log; exit 1; }; \
-	done
+	    HANDOFF_VIEWS="$$views" openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl \
+	    > $(HANDOFF_WORK)/views_$$corner.log 2>&1 & \
+	done; \
+	for corner in SS TT FF; do \
+	  wait -n || status=1; \
+	done; \
+	for corner in SS TT FF; do \
+	  grep -q 'FLW-1004' $(HANDOFF_WORK)/views_$$corner.log || { tail -5 $(HANDOFF_WORK)/views_$$corner.log; status=1; }; \
+	done; \
+	exit $$status
 
 # Constraints of each mode, budgets resolved at SS
 	for mode in func shift; do \
@@ -328,9 +341,11 @@ handoff-check:
 handoff-check-bad:
 	python3 tests/handoff/check_lef.py --views $(HANDOFF_DIR) --odb $(HANDOFF_RESULTS)/6_final.odb \
 	  --work $(HANDOFF_CHECK_WORK)/lef_bad --plant pin_layer --expect-fail
-	FLOW_HOME=$(FLOW_HOME) python3 tests/handoff/check_liberty.py --views $(HANDOFF_DIR) --odb $(HANDOFF_RESULTS)/6_final.odb \
-	  --corner SS --work $(HANDOFF_CHECK_WORK)/lib_bad --plant setup --expect-fail \
-	  --timing $(HANDOFF_CHECK_WORK)/lib_SS/port_timing.txt
+	for fault in setup early; do \
+	  FLOW_HOME=$(FLOW_HOME) python3 tests/handoff/check_liberty.py --views $(HANDOFF_DIR) --odb $(HANDOFF_RESULTS)/6_final.odb \
+	    --corner SS --work $(HANDOFF_CHECK_WORK)/lib_bad_$$fault --plant $$fault --expect-fail \
+	    --timing $(HANDOFF_CHECK_WORK)/lib_SS/port_timing.txt || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Loops and macro row
@@ -402,7 +417,7 @@ ECO_NETLIST = $(ECO_RESULTS)/6_final.v
 # compares the committed ones with them. RUN_NAME is the run that the
 # committed views name in their first line. SIGNOFF_RECORD = --record
 # records the run's figures in runs/signoff.csv.
-RUN_NAME       ?= route-7
+RUN_NAME       ?= route-8
 SIGNOFF_RECORD ?=
 
 signoff: CLOCK_LIMITS = report

@@ -84,16 +84,153 @@ set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)
 
 # ----------------------------------------------------------------------------
-# Timing view
+# Timing views
 # ----------------------------------------------------------------------------
 # The SDC given here has no port drivers: write_timing_model would count the
-# clock port's driver into every arc. The model leaves out the SDC's derates
+# clock port's driver into every arc. The views leave out the SDC's derates
 # and uncertainty, which the integrator's own constraints apply.
+#
+# write_timing_model gives each output the driving cell's delay table at the
+# lumped load, and leaves out the delay and slew of the block's wire from
+# that cell to the pin. Its clock-to-output arcs are therefore replaced here
+# by the block's own STA: for each external load in the list below (fF), the
+# load is set on every output, the parasitics are read again, and the
+# latest and earliest arrival and slew at each output are read. A table's
+# index is the pin's capacitance (the view's own, which the integrator's
+# timer adds to the net's load) plus the external load. bsd_CORNER.lib holds
+# the latest arrivals; bsd_CORNER_early.lib, the same view with the earliest
+# ones, is read for min analysis (read_liberty -min).
+set loads {0 2.88 5.76 11.52 23.04 46.08 92.16}
+
+# Reads one table group's index and values lines, and returns the text with
+# them replaced: {kind {index values}} per port in the dict tables.
+proc replace_output_tables { text tables } {
+  set result {}
+  set port ""
+  set arc 0
+  set kind ""
+  set replaced {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin_name] } {
+      set port $pin_name
+      set arc 0
+    } elseif { [regexp {^\s*bus\(} $line] } {
+      set port ""
+      set arc 0
+    } elseif { [regexp {^\s*timing\(\)\s*\{} $line] } {
+      set arc 0
+    } elseif { [regexp {^\s*timing_type\s*:\s*rising_edge\s*;} $line] } {
+      if { ![dict exists $tables $port] } {
+        utl::error FLW 1010 "Output $port has a clock-to-output arc and no figures from the load sweep."
+      }
+      if { [dict exists $replaced $port] } {
+        utl::error FLW 1010 "Output $port has more than one clock-to-output arc."
+      }
+      dict set replaced $port {}
+      set arc 1
+    } elseif { $arc && [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(\w+\)\s*\{} $line -> table] } {
+      set kind $table
+    } elseif { $kind ne "" && [regexp {^(\s*)index_1\(} $line -> indent] } {
+      set line "${indent}index_1(\"[join [lindex [dict get $tables $port $kind] 0] {, }]\");"
+    } elseif { $kind ne "" && [regexp {^(\s*)values\(} $line -> indent] } {
+      set line "${indent}values(\"[join [lindex [dict get $tables $port $kind] 1] {,}]\");"
+      dict lappend replaced $port $kind
+      set kind ""
+    }
+    lappend result $line
+  }
+  foreach port [dict keys $tables] {
+    if { ![dict exists $replaced $port] } {
+      utl::error FLW 1011 "Output $port has figures from the load sweep and no clock-to-output arc in the view."
+    }
+    if { [lsort [dict get $replaced $port]] ne {cell_fall cell_rise fall_transition rise_transition} } {
+      utl::error FLW 1011 "Output $port: tables replaced [dict get $replaced $port], not the four of its arc."
+    }
+  }
+  return [join $result "\n"]
+}
+
 if { "lib" in $views } {
   set name bsd_$corner
   write_timing_model -library_name $name -cell_name bsd $out/$name.lib.new
-  write_with_header $out/$name.lib.new $out/$name.lib "/* bsd timing view, corner $corner, mode $mode: $header */"
-  utl::info FLW 1004 "Timing view $out/$name.lib written."
+  set input [open $out/$name.lib.new r]
+  set model [read $input]
+  close $input
+  file delete $out/$name.lib.new
+
+  # Outputs with a clock-to-output arc in the model, and their capacitance
+  set arced {}
+  set capacitance {}
+  array unset sweep
+  set port ""
+  foreach line [split $model "\n"] {
+    if { [regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin_name] } {
+      set port $pin_name
+    } elseif { [regexp {^\s*bus\(} $line] } {
+      # A bus group has a capacitance of its own.
+      set port ""
+    } elseif { [regexp {^\s*capacitance\s*:\s*([-0-9.eE+]+)\s*;} $line -> value] && $port ne "" } {
+      if { [dict exists $capacitance $port] } {
+        utl::error FLW 1012 "Pin $port has two capacitance attributes in the model."
+      }
+      dict set capacitance $port $value
+    } elseif { [regexp {^\s*timing_type\s*:\s*rising_edge\s*;} $line] } {
+      dict set arced $port 1
+    }
+  }
+  if { [dict size $arced] == 0 } {
+    utl::error FLW 1012 "The model has no clock-to-output arc."
+  }
+  foreach port [dict keys $arced] {
+    if { ![dict exists $capacitance $port] } {
+      utl::error FLW 1012 "Output $port has no capacitance in the model."
+    }
+  }
+
+  # The load sweep, without derates, as the model is written
+  unset_timing_derate
+  set outputs [get_ports [dict keys $arced]]
+  foreach load $loads {
+    set_load $load $outputs
+    read_spef $::env(HANDOFF_SPEF)
+    foreach port [dict keys $arced] {
+      set pin [sta::get_port_pin [get_ports $port]]
+      foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall
+                        slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+        set value [get_property $pin $property]
+        if { ![string is double -strict $value] || $value < 0 || $value > 1e5 } {
+          utl::error FLW 1013 "Output $port: $property is '$value' at $load fF."
+        }
+        lappend sweep($port,$property) [format %.5f $value]
+      }
+    }
+  }
+
+  # Tables of each view
+  foreach {suffix side} {"" max _early min} {
+    set tables {}
+    foreach port [dict keys $arced] {
+      set index {}
+      foreach load $loads {
+        lappend index [format %.5f [expr {[dict get $capacitance $port] + $load}]]
+      }
+      foreach {kind property} [list cell_rise arrival_${side}_rise cell_fall arrival_${side}_fall \
+                                    rise_transition slew_${side}_rise fall_transition slew_${side}_fall] {
+        dict set tables $port $kind [list $index $sweep($port,$property)]
+      }
+    }
+    set text [replace_output_tables $model $tables]
+    if { $suffix ne "" } {
+      if { ![regsub {^library\s*\(\s*"?bsd_[A-Z]+"?\s*\)} $text "library (${name}${suffix})" text] } {
+        utl::error FLW 1014 "No library group at the start of the model."
+      }
+    }
+    set output [open $out/$name$suffix.lib w]
+    puts $output "/* bsd timing view, corner $corner, mode $mode, [expr {$side eq {max} ? {latest} : {earliest}}] clock-to-output: $header */"
+    puts -nonewline $output $text
+    close $output
+    utl::info FLW 1004 "Timing view $out/$name$suffix.lib written, [dict size $arced] clock-to-output arcs from the load sweep."
+  }
 }
 
 # ----------------------------------------------------------------------------

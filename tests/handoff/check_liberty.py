@@ -15,7 +15,7 @@ HERE      = Path(__file__).resolve().parent
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 TIMEOUT   = 3600     # s for the timing session
 TOLERANCE = 2.0      # ps
-PLANTED   = 5.0      # ps added to one setup constraint by --plant setup
+PLANTED   = 5.0      # ps by which --plant moves one table
 PORTS     = re.compile(r"^(cand_|res_|ahb_)")
 
 
@@ -118,8 +118,11 @@ def table_value(table, load):
     return values[segment] + (load - low) / (high - low) * (values[segment + 1] - values[segment])
 
 
-def liberty_arcs(path, loads):
-    """{(port, kind, edge): {related pin: ps}} of the link and AHB ports."""
+def liberty_arcs(path, loads, output_kind="late"):
+    """{(port, kind, edge): {related pin: ps}} of the link and AHB ports.
+
+    A clock-to-output arc is of kind output_kind: "late" in the view of the
+    latest arrivals, "early" in the view of the earliest ones."""
     text = path.read_text()
     if not text.startswith("/* bsd timing view"):
         raise CheckError(f"{path}: first line does not name the run and commit")
@@ -130,9 +133,9 @@ def liberty_arcs(path, loads):
     if len(cells) != 1:
         raise CheckError(f"{path}: {len(cells)} cells named bsd")
     arcs = {}
-    kinds = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "late"}
+    kinds = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": output_kind}
     tables = {"setup": ("rise_constraint", "fall_constraint"), "hold": ("rise_constraint", "fall_constraint"),
-              "late": ("cell_rise", "cell_fall")}
+              output_kind: ("cell_rise", "cell_fall")}
     pins = []
     for child in cells[0][3]:
         if child[0] == "pin":
@@ -167,7 +170,7 @@ def liberty_arcs(path, loads):
                 by_clock = arcs.setdefault((port, kind, edge), {})
                 if related in by_clock:
                     raise CheckError(f"{path}: pin {port} has two {timing_type} arcs related to {related}")
-                by_clock[related] = table_value(found[0], load if kind == "late" else None)
+                by_clock[related] = table_value(found[0], load if kind == output_kind else None)
     return arcs
 
 
@@ -279,24 +282,34 @@ def block_figures(path):
 # ----------------------------------------------------------------------------
 # Comparison
 # ----------------------------------------------------------------------------
-def plant_setup(source, target):
-    """Adds PLANTED ps to the first setup constraint of cand_data[0]."""
+PLANTS = {
+    # fault: (view, port, timing type, table, ps added, miss that the check must report)
+    "setup": ("late", "cand_data[0]", "setup_rising", "rise_constraint", PLANTED, "cand_data[0] setup rise:"),
+    "early": ("early", "res_data[0]", "rising_edge", "cell_rise", -PLANTED, "res_data[0] early rise:"),
+}
+
+
+def plant(source, target, fault):
+    """Adds PLANTS[fault]'s ps to every value of one table of one port."""
+    _, port, timing_type, table, delta, _ = PLANTS[fault]
     text = source.read_text()
-    start = text.find('pin("cand_data[0]")')
-    setup = text.find("timing_type : setup_rising;", start)
-    values = re.compile(r'values\("(-?[\d.]+)"\)').search(text, setup)
-    if start < 0 or setup < 0 or not values:
-        raise CheckError("no setup constraint of cand_data[0] to plant a fault in")
-    planted = f'values("{float(values.group(1)) + PLANTED:.5f}")'
-    target.write_text(text[:values.start()] + planted + text[values.end():])
-    print(f"planted: setup rise constraint of cand_data[0] {values.group(1)} -> {planted[8:-2]} ps")
+    start = text.find(f'pin("{port}")')
+    arc = text.find(f"timing_type : {timing_type};", start)
+    group = text.find(f"{table}(", arc)
+    values = re.compile(r'values\("([^"]*)"\)').search(text, group)
+    following = text.find('pin("', start + 1)
+    if start < 0 or arc < 0 or group < 0 or not values or (0 <= following < values.start()):
+        raise CheckError(f"no {timing_type} {table} table of {port} to plant a fault in")
+    old = [float(value) for value in values.group(1).split(",")]
+    new = ",".join(f"{value + delta:.5f}" for value in old)
+    target.write_text(text[:values.start()] + f'values("{new}")' + text[values.end():])
+    print(f"planted: {timing_type} {table} of {port} {delta:+.1f} ps ({old[0]:.3f} -> {old[0] + delta:.3f} ps first)")
 
 
 def compare(arcs, figures, tolerance):
     misses = []
     worst = {}
     ocv = {}
-    early = {}
     counted = 0
     unarced = []
     ports = sorted({key[1] for key in figures})
@@ -307,11 +320,6 @@ def compare(arcs, figures, tolerance):
                     continue
                 block = figures[("nominal", port, kind, edge)]
                 derated = figures.get(("sdc", port, kind, edge))
-                if kind == "early":
-                    model = arcs.get((port, "late", edge), {})
-                    if block and block[0] in model:
-                        early[edge] = max(early.get(edge, 0.0), model[block[0]] - block[1])
-                    continue
                 model = arcs.get((port, kind, edge), {})
                 if block is None and not model:
                     unarced.append(f"{port} {kind} {edge}")
@@ -332,13 +340,26 @@ def compare(arcs, figures, tolerance):
                     misses.append(f"{port} {kind} {edge}: view {model[1]:.2f} ps, block {block[1]:.2f} ps, "
                                   f"difference {difference:+.2f} ps")
                 if derated:
-                    optimism = derated[1] - model[1] if kind in ("setup", "hold", "late") else 0.0
+                    # A derate moves the late figures up and the early ones down.
+                    optimism = derated[1] - model[1] if kind != "early" else model[1] - derated[1]
                     if optimism > ocv.get(kind, (0.0, ""))[0]:
                         ocv[kind] = (optimism, f"{port} {edge}")
     for key in arcs:
         if ("nominal", key[0], key[1], key[2]) not in figures:
             misses.append(f"{key[0]} {key[1]} {key[2]}: an arc on a port that the check does not time")
-    return counted, unarced, worst, ocv, early, misses
+    return counted, unarced, worst, ocv, misses
+
+
+def same_constraints(late, early):
+    """The early view's setup and hold arcs must be the late view's."""
+    misses = []
+    for key in sorted(set(late) | set(early)):
+        if key[1] not in ("setup", "hold"):
+            continue
+        if late.get(key) != early.get(key):
+            misses.append(f"{key[0]} {key[1]} {key[2]}: the early view's arc {early.get(key)} differs from the late "
+                          f"view's {late.get(key)}")
+    return misses
 
 
 def main():
@@ -348,7 +369,7 @@ def main():
     parser.add_argument("--corner", choices=("SS", "TT", "FF"), required=True)
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--tolerance", type=float, default=TOLERANCE, help="ps")
-    parser.add_argument("--plant", choices=("setup",), help="check a copy of the view with this fault")
+    parser.add_argument("--plant", choices=sorted(PLANTS), help="check a copy of the views with this fault")
     parser.add_argument("--expect-fail", action="store_true", help="pass only if the comparison finds the fault")
     parser.add_argument("--timing", type=Path, help="port paths of an earlier run at this corner, read in place of "
                                                     "a new timing session")
@@ -357,19 +378,27 @@ def main():
     try:
         views = arguments.views
         liberty = views / f"bsd_{arguments.corner}.lib"
+        liberty_early = views / f"bsd_{arguments.corner}_early.lib"
         sdc = views / "work" / "bsd_views.sdc"
-        for path in (liberty, sdc, views / "bsd.spef", views / "bsd_func.sdc", arguments.odb):
+        for path in (liberty, liberty_early, sdc, views / "bsd.spef", views / "bsd_func.sdc", arguments.odb):
             if not path.is_file():
                 raise CheckError(f"missing file {path}")
         if arguments.work.exists():
             shutil.rmtree(arguments.work)
         arguments.work.mkdir(parents=True)
         if arguments.plant:
-            planted = arguments.work / liberty.name
-            plant_setup(liberty, planted)
-            liberty = planted
+            if PLANTS[arguments.plant][0] == "late":
+                planted = arguments.work / liberty.name
+                plant(liberty, planted, arguments.plant)
+                liberty = planted
+            else:
+                planted = arguments.work / liberty_early.name
+                plant(liberty_early, planted, arguments.plant)
+                liberty_early = planted
 
-        arcs = liberty_arcs(liberty, output_loads(views / "bsd_func.sdc"))
+        loads = output_loads(views / "bsd_func.sdc")
+        arcs = liberty_arcs(liberty, loads)
+        arcs_early = liberty_arcs(liberty_early, loads, output_kind="early")
         if arguments.timing:
             if not arguments.timing.is_file():
                 raise CheckError(f"missing file {arguments.timing}")
@@ -378,7 +407,10 @@ def main():
         else:
             timing = run_timing(views, arguments.odb, sdc, arguments.corner, arguments.work)
         figures = block_figures(timing)
-        counted, unarced, worst, ocv, early, misses = compare(arcs, figures, arguments.tolerance)
+        merged = dict(arcs)
+        merged.update({key: value for key, value in arcs_early.items() if key[1] == "early"})
+        counted, unarced, worst, ocv, misses = compare(merged, figures, arguments.tolerance)
+        misses += same_constraints(arcs, arcs_early)
     except CheckError as error:
         print(f"check_liberty: {error}")
         print("FAIL")
@@ -388,22 +420,21 @@ def main():
     unread = sorted({entry.split()[0] for entry in unarced})
     if unread:
         print(f"  {len(unarced)} port edges without arc or path, on {len(unread)} ports: {' '.join(unread)}")
-    for kind in ("setup", "hold", "late"):
+    for kind in ("setup", "hold", "late", "early"):
         if kind in worst:
             print(f"  {kind:5s} largest difference {worst[kind][0]:+.3f} ps at {worst[kind][1]}")
-    for kind in ("setup", "hold", "late"):
+    for kind in ("setup", "hold", "late", "early"):
         if kind in ocv:
             print(f"  {kind:5s} the SDC's derates add up to {ocv[kind][0]:.1f} ps at {ocv[kind][1]}; "
                   f"the view leaves them to the integrator")
-    for edge, value in sorted(early.items()):
-        print(f"  early {edge} clock-to-output lies up to {value:.1f} ps under the view's single (late) arc")
     for miss in misses[:40]:
         print(f"  miss: {miss}")
     if len(misses) > 40:
         print(f"  ... {len(misses) - 40} more misses")
     failed = bool(misses)
     if arguments.expect_fail:
-        found = any(miss.startswith("cand_data[0] setup rise:") for miss in misses)
+        expected = PLANTS[arguments.plant][5] if arguments.plant else None
+        found = expected is not None and any(miss.startswith(expected) for miss in misses)
         print("planted fault found: PASS" if found else "planted fault not found: FAIL")
         return 0 if found else 1
     print("FAIL" if failed else "PASS")
