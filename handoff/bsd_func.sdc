@@ -1,4 +1,4 @@
-# bsd constraints, mode func, port budgets from the mean clock arrival at corner SS: run route-7, commit 7e4c5c593b6737e62d755c77305772c1e9d289f3
+# bsd constraints, mode func, port budgets from the mean clock arrival at corner SS: run route-8, commit 7ca8009a969cfda9ebb3c4b3258e85cb979c6c1b
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
