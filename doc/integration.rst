@@ -11,9 +11,11 @@ with 6 lookup lanes and 15 SRAM macros. It sits beside the neural
 accelerator, whose link ports face its west edge. Figures come from run
 route-7's ECO layout (clean clone of commit e0e334e, one ``make signoff
 NUM_CORES=8 SIGNOFF_RECORD=--record``; runs/route-7.rst): its recorded
-sign-off run (SIGNOFF PASS), the own clock report and the hand-off check
-that the same ``make signoff`` ran. Route-7 repeats route-6's layout
-(runs/route-6.rst) stage by stage.
+sign-off run (SIGNOFF PASS) and the own clock report. The hand-off views
+and their check come from run route-8 (``make signoff`` at commit
+392c39f on route-7's build folder, every stage's inputs unchanged;
+runs/route-8.rst), which signed off the same layout again. Route-7
+repeats route-6's layout (runs/route-6.rst) stage by stage.
 
 1. Hand-off views
 =================
@@ -32,9 +34,14 @@ bsd.gds             routed layout
 bsd.lef             abstract: die size, signal pins on the west (M4) and south
                     (M5) edges, VDD and VSS pins on the M9 straps, obstructions
                     over the whole die on M1 to M8
-bsd_SS.lib          timing view at SS (0.63 V, 100 C), mode func
-bsd_TT.lib          timing view at TT, mode func
-bsd_FF.lib          timing view at FF, mode func
+bsd_SS.lib          timing view at SS (0.63 V, 100 C), mode func, latest
+                    clock-to-output (read_liberty -max)
+bsd_SS_early.lib    the same view with the earliest clock-to-output
+                    (read_liberty -min)
+bsd_TT.lib,         timing views at TT, as at SS
+bsd_TT_early.lib
+bsd_FF.lib,         timing views at FF, as at SS
+bsd_FF_early.lib
 bsd.v               scan-inserted netlist of the routed layout
 bsd.spef            extracted parasitics of the routed layout
 bsd_func.sdc        constraints of the functional mode
@@ -47,7 +54,7 @@ the last one that changed ``rtl/``, ``constraints/``, ``flow/`` or the
 Makefile, marked ``-modified`` when those held uncommitted changes. The GDS
 has no comment line, so ``bsd_views.txt`` names it.
 
-The abstract, the three timing views and the two SDC files are committed in
+The abstract, the six timing views and the two SDC files are committed in
 ``handoff/`` (``make handoff-copy``, which refuses views built from
 uncommitted sources). Once they are committed, sign-off compares them with
 the views just built (``[[rebuilt]]`` in ``signoff/bsd.toml``), so the views
@@ -61,40 +68,63 @@ arrival (``-reference_pin``), chosen at SS. The reasons for their
 exceptions are given in ``constraints/bsd.sdc``, from which they are
 written.
 
-Each timing view is written in a session with one corner, from the
-functional SDC without its port drivers, so that no arc holds a driver's
-delay. The views hold the block's nominal delays. They leave out the SDC's
-5% derates and the clock uncertainty, which the integrator's constraints
-apply. The SRAM macros have typical views only, so timing figures at SS
-and FF through them are estimates.
+Each corner's timing views are written in a session with that corner
+alone, from the functional SDC without its port drivers, so that no arc
+holds a driver's delay. The views hold the block's nominal delays. They
+leave out the SDC's 5% derates and the clock uncertainty, which the
+integrator's constraints apply. The SRAM macros have typical views only,
+so timing figures at SS and FF through them are estimates.
+
+The setup and hold arcs at the inputs are those of ``write_timing_model``.
+Its clock-to-output arcs give the driving cell's table at the lumped load
+and leave out the delay and slew of the block's wire from that cell to the
+pin: route-7's views lay up to 6.4 ps under the block at the SDC's port
+load. The views therefore take each output's clock-to-output delay and
+slew from the block's own STA: ``flow/handoff.tcl`` sets each of 7
+external loads (0, 2.88, 5.76, 11.52, 23.04, 46.08 and 92.16 fF) on every
+output, reads the parasitics again, and reads the latest and the earliest
+arrival and slew at each output. A table's index is the pin's capacitance
+in the view plus the external load, since a timer adds the pin's
+capacitance to the net's load. ``bsd_CORNER.lib`` holds the latest figures
+and ``bsd_CORNER_early.lib`` the earliest; the two differ in the
+clock-to-output tables and the library name only. A timer reads the pair
+as::
+
+    read_liberty -max bsd_SS.lib
+    read_liberty -min bsd_SS_early.lib
+
+With propagated clocks, OpenSTA then times a path from ``clk`` to
+``res_data[22]`` at 5 fF at 420.72 ps (min) and 441.31 ps (max) at SS,
+against the block's 420.71 and 441.34 ps (a one-instance top, run by hand
+on the views of commit 7ca8009). With ideal clocks it leaves out the
+block's clock latency from the arcs.
 
 ``make handoff-check`` compares the views with the routed database. The
 abstract's size, pins, directions, edges, layers, supply pins and
 obstructions are compared with the die, the block terms and the netlist's
-ports. At each corner the timing views' setup, hold and clock-to-output
-arcs at the ``cand_``, ``res_`` and ``ahb_`` ports are compared with the
-block's own timing of the same database, parasitics and SDC, with the
-derates removed, within 2 ps. A clock-to-output arc is read at the port's
-load plus the pin capacitance that the view gives, as a timer reads it.
+ports. At each corner the timing views' setup, hold, latest and earliest
+clock-to-output arcs at the ``cand_``, ``res_`` and ``ahb_`` ports are
+compared with the block's own timing of the same database, parasitics
+and SDC, with the derates removed, within 2 ps, and the early view's
+setup and hold arcs with the late view's. A clock-to-output arc is read
+at the SDC's port load plus the pin capacitance that the view gives, as
+a timer reads it; that point lies between two loads of the sweep.
 ``make handoff-check-bad`` plants a fault in a copy of each view (a pin
-moved to another layer, 5 ps added to one setup arc) and passes only when
-the check finds it. On route-7's ECO layout (views of ``make
-handoff-views HANDOFF_VARIANT=eco HANDOFF_RUN=route-7``, sources of commit
-7e4c5c5, run by ``make signoff``; runs/route-7.rst): the abstract check passes; the setup and
-hold arcs agree with the block within 0.002 ps at SS, TT and FF (1,864
-arcs a corner); 108 (SS), 98 (TT) and 102 (FF) clock-to-output arc edges
-lie 2.0 to 6.4 ps under the block's own figures, over the 2 ps tolerance,
-so the timing-view check fails. The views count the port wire's
-capacitance but not its delay. ``make handoff-check-bad`` on the same
-views (built from route-6's layout) found both planted faults (``ahb_haddr[0]`` moved from M5 to M4; the
-setup arc of ``cand_data[0]`` 5 ps later).
+moved to another layer; 5 ps added to one setup arc; 5 ps taken from one
+early clock-to-output arc) and passes only when the check finds it.
+On route-7's ECO layout, views of commit 7ca8009 (``make signoff`` of run
+route-8; runs/route-8.rst): the abstract check passes; at SS, TT and FF
+2,456 arcs a corner agree with the block, setup and hold within
+0.002 ps, latest and earliest clock-to-output within 0.24 ps (SS),
+0.16 ps (TT) and 0.11 ps (FF). ``make handoff-check-bad`` found the
+three planted faults.
 
-Each view holds one clock-to-output arc per edge, the late one. The
-block's early clock-to-output lies up to 41.6 ps (SS), 28.3 ps (TT) and
-20.7 ps (FF) under it. A top that checks hold at the ``res_`` ports with
-these views reads the block's outputs up to that much later than they can
-change: add that margin to the hold checks of the ``res_`` ports, or
-check them with the block's netlist and parasitics.
+The views' output slews at the SDC's port load (5 fF link, 8 fF AHB,
+read from the committed views by hand) include the block's wire to the
+pin: 28.5 to 143.2 ps at SS and 15.5 to 97.4 ps at FF at the ``cand_``,
+``res_`` and ``ahb_`` outputs, the largest at ``res_data[245]`` (rise).
+The ``scan_out`` ports reach 374.2 ps at SS at 8 fF; they are timed in
+scan shift only, at 10 ns.
 
 2. Pins and budgets
 ===================
@@ -287,20 +317,18 @@ data pin slew and capacitance                 within limits
 
 The views have the following known limits:
 
-* Each output has one clock-to-output arc, from its latest path. Its
-  earliest path lies up to 20.7 ps under that arc at FF (28.3 ps at TT,
-  41.6 ps at SS), so hold at the accelerator's registers must be checked
-  with that margin or in flat timing. ``make handoff-check`` prints the
-  figure for each corner.
-* A timing view gives each output the capacitance of the block's wire to
-  the pin but not that wire's delay. Its clock-to-output arcs therefore lie
-  under the block's own figures by up to 4.8 ps at SS (``res_data[22]``),
-  5.7 ps at TT and 6.4 ps at FF (``res_data[245]``); 108, 98 and 102 arc
-  edges miss the check's 2 ps tolerance (signoff/pending).
+* The clock-to-output tables come from 7 external loads up to 92.16 fF.
+  Between them a timer interpolates linearly; the check reads one point
+  between two of them (the SDC's port load). Above 92.16 fF it
+  extrapolates.
+* The early views are meant for min analysis only (``read_liberty
+  -min``). Read alone as the only view, they time setup with the earliest
+  clock-to-output.
 * The timing views leave out the SDC's derates. With them, the block's
   own figures at the ports move by up to 30.4 ps (setup, ``res_ready``),
-  25.8 ps (hold, ``cand_data[43]``) and 28.2 ps (clock-to-output,
-  ``res_data[245]``) at SS (``make handoff-check``, route-7).
+  25.8 ps (hold, ``cand_data[43]``), 26.0 ps (latest clock-to-output,
+  ``cand_ready``) and 24.4 ps (earliest clock-to-output, ``res_type[0]``)
+  at SS (``make handoff-check``, route-8).
 * The abstract has no antenna values. Nets that cross the block's edge
   must be checked for antennas in the chip's GDS.
 * Timing through the SRAMs rests on their typical-only views, with the

@@ -12,14 +12,18 @@ The block is flat, in ASAP7, with a 909 ps core clock (`clk`), a 2.5 ns AHB
 clock (`hclk`) and 15 SRAM macros at `NUM_LANES` = 6, on a die of
 270.486 x 181.710 um.
 
-**Version 1.0** is the commit tagged `v1.0`, the first that carries this
-paragraph. Its figures come from run route-7: a
-`git clone` of commit e0e334e into an empty folder and one `make signoff
-NUM_CORES=8 SIGNOFF_RECORD=--record`, every stage at 8 threads, build/
-empty at the start (runs/route-7.rst). The commits after e0e334e up to
-`v1.0` change only documents and run records; no stage input, bench or
-sign-off setting changed. Route-7's ECO layout is signed off: SIGNOFF PASS, 28
-checks, recorded.
+**Version 1.0.1** is the commit tagged `v1.0.1`. Its layout figures come
+from run route-7: a `git clone` of commit e0e334e into an empty folder
+and one `make signoff NUM_CORES=8 SIGNOFF_RECORD=--record`, every stage at
+8 threads, build/ empty at the start (runs/route-7.rst). Its hand-off
+views and their check come from run route-8: `make signoff` at commit
+392c39f on a copy of route-7's build folder, which found every stage's
+inputs unchanged and rebuilt the views, the sign-off and the own checks
+(runs/route-8.rst). Route-7's ECO layout is signed off: SIGNOFF PASS, 28
+checks, recorded, in both runs. Version 1.0 (tag `v1.0`, commit 6b0c3d2)
+carried a failing timing-view check; 1.0.1 takes the views'
+clock-to-output arcs from the block's own STA and adds early views. No
+stage input, bench or sign-off setting changed between them.
 
 <img src="doc/images/routed.png" width="600" alt="Routed layout of route-7">
 
@@ -65,9 +69,9 @@ the same figures, recorded by hand after its ECO stage.
 | RTL against netlist, random compare included | no difference | pass | sign-off rtl |
 | Coverage | 90% lines and branches | 99.8% lines, 98.8% branches | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 control | 93.3%, 85.0% | sign-off mutants |
-| Hand-off views against committed | equal | 6 of 6 | sign-off rebuilt |
+| Hand-off views against committed | equal | 9 of 9 (route-8) | sign-off rebuilt |
 | Scan flush, reset X check | pass; fail on a bad input | pass (16 chains, 928 shift cycles; 7 control outputs known) | `make scan-flush`, `reset-xcheck` |
-| Timing views against the block's STA | within 2 ps | setup and hold within 0.002 ps; clock-to-output 108 (SS), 98 (TT) and 102 (FF) arc edges 2.0 to 6.4 ps under (open) | `make handoff-check` |
+| Timing views against the block's STA | within 2 ps | setup and hold within 0.002 ps; latest and earliest clock-to-output within 0.24 ps (SS), 0.16 ps (TT) and 0.11 ps (FF) (route-8) | `make handoff-check` |
 
 The base layout (before the ECO) failed setup (-6.66 ps, 15 endpoints),
 hold (-0.56 ps at FF) and one slew pin at route-6's unrecorded sign-off;
@@ -97,14 +101,27 @@ equal route-6's; the figures are route-6's stage figures (runs/route-6.rst).
 | Scan flush, reset X check, clock report | 14:53 | pass |
 | Hand-off check | 15:04 | FAIL (listed): abstract passes; 108 (SS), 98 (TT) and 102 (FF) clock-to-output arc edges 2.0 to 6.4 ps under the block's STA; `make` exits with status 2 |
 
+## Run route-8
+
+`git clone` of commit 392c39f, build/ copied from route-7's clone, `make
+signoff NUM_CORES=8 SIGNOFF_RECORD=--record`, started 16:43 UTC on
+2026-12-24 (runs/route-8.rst). Every stage from synthesis to the ECO
+reported "inputs unchanged", so it judged route-7's ECO layout.
+
+| Step | Ended | Figure |
+|---|---|---|
+| Hand-off views | 16:51 | 8 min; 312 clock-to-output arcs a view from the load sweep; LEF and SDC bodies as route-7's |
+| Sign-off, recorded | 17:13 | SIGNOFF PASS, 28 checks; rebuilt 9 of 9; runs/signoff.csv equal to route-7's |
+| Scan flush, reset X check, clock report | 17:14 | pass; clock report equal to route-7's |
+| Hand-off check | 17:22 | PASS: abstract; 2,456 arcs a corner, setup and hold within 0.002 ps, latest and earliest clock-to-output within 0.24 ps (SS), 0.16 ps (TT) and 0.11 ps (FF); `make` exits with status 0 |
+
 ## Status
 
-Closure (issue 9) and release 1.0 (issue 10) have their run: route-7, a
+Closure (issue 9) and release 1.0 (issue 10) have their runs: route-7, a
 clean-checkout `make signoff` that reproduced route-6 stage by stage and
-signed off its ECO layout (SIGNOFF PASS, recorded). The hand-off views
-were built in it and equal the committed ones; their own timing-view
-check fails on the clock-to-output arcs (open, below), so release 1.0
-carries that listed miss.
+signed off its ECO layout (SIGNOFF PASS, recorded), and route-8, which
+rebuilt the corrected hand-off views on that layout, signed it off again
+and passed the views' own check.
 
 Closed:
 
@@ -140,31 +157,27 @@ Closed:
 * Scan chains stitched again down the built tree (PD-5); scan flush and
   reset X check pass on the ECO netlist.
 * Hand-off views: GDS, scan-inserted netlist, SPEF, LEF abstract, Liberty
-  at SS, TT and FF, SDC of each mode, built by `make signoff`; the LEF,
-  Liberty and SDC committed in `handoff/` and compared by sign-off's
-  rebuilt check (6 of 6 items pass). The abstract check passes; setup and
-  hold arcs agree with the block's STA within 0.002 ps; `make
-  handoff-check-bad` finds both planted faults.
+  at SS, TT and FF with latest and earliest clock-to-output, SDC of each
+  mode, built by `make signoff`; the LEF, Liberty and SDC committed in
+  `handoff/` and compared by sign-off's rebuilt check (9 of 9 items pass,
+  route-8). The clock-to-output arcs come from the block's own STA at 7
+  external loads. `make handoff-check` passes at SS, TT and FF: setup and
+  hold within 0.002 ps, latest and earliest clock-to-output within
+  0.24 ps (SS), 0.16 ps (TT) and 0.11 ps (FF); `make handoff-check-bad`
+  finds the three planted faults.
 * Own clock report committed (runs/route-7-clock.rpt), per lane and per
   SRAM.
 * Release bars: `signoff run --release` on route-7's ECO layout gives
   SIGNOFF PASS, 29 checks; its record check (18 of 18 items) compares the
-  run with runs/signoff.csv (`-j 6 --out build/signoff/release` in
-  route-7's clone after its `make signoff`, 27.5 min).
+  run with runs/signoff.csv (`-j 6` in route-7's clone after its `make
+  signoff`, 27.5 min; `-j 8` in route-8's clone after its `make signoff`,
+  25.6 min, with the views of 1.0.1).
 
-Open (signoff/pending lists the timing-view miss with its figure and
-record):
+Open (signoff/pending is empty):
 
-* Timing views: in route-7, 108 (SS), 98 (TT) and 102 (FF)
-  clock-to-output arc edges lie 2.0 to 6.4 ps under the block's own STA,
-  over the check's 2 ps; worst `res_data[22]` at SS (-4.8 ps) and
-  `res_data[245]` at TT (-5.7 ps) and FF (-6.4 ps). The views count the
-  port wire's capacitance but not its delay. The `signoff` recipe returns
-  1 on this miss, and `make` exits with status 2.
-* Each timing view holds one clock-to-output arc per edge, the late one;
-  the early clock-to-output lies up to 41.6 ps (SS), 28.3 ps (TT) and
-  20.7 ps (FF) under it. A top's hold check at the `res_` ports needs that
-  margin or flat timing (doc/integration.rst, sections 1 and 8).
+* The release's layout run (route-7) and its views run (route-8) are two
+  runs: route-8 reused route-7's build folder, and no run of commit
+  392c39f or later started from an empty build/.
 * The ECO's `repair_design` builds no tree from global routes:
   RSZ-0074 on net5875 in route-6 and route-7; it falls back to placement
   estimates, and `repair_clock_nets` is not run. The cause is not found.
@@ -259,10 +272,10 @@ KLayout and Python 3 with pytest.
 | `make loop-report` | placed slack of the failure loop and the merge loop at SS, and the macro row's fit |
 | `make rc-fit` | fits the placement's signal RC to a trial global route and writes `flow/wire_rc_fit.tcl` (run by hand) |
 | `make bench-reset-bad` | resets one cycle shorter than their minimum: runs reset_core and reset_ahb must fail on read data, and pass at full length |
-| `make handoff-views HANDOFF_RUN=name` | GDS, scan-inserted netlist, SPEF, LEF abstract, Liberty at SS, TT and FF, SDC of each mode, in `build/handoff`; `make handoff` builds the flow first |
-| `make handoff-check`, `handoff-check-bad` | the views' port arcs against the block's own STA at each corner (2 ps), the LEF against the netlist and database; the same with a planted fault |
+| `make handoff-views HANDOFF_RUN=name` | GDS, scan-inserted netlist, SPEF, LEF abstract, Liberty at SS, TT and FF (latest and earliest clock-to-output, from a load sweep in the block's STA), SDC of each mode, in `build/handoff`; `make handoff` builds the flow first |
+| `make handoff-check`, `handoff-check-bad` | the views' port arcs against the block's own STA at each corner (2 ps), the LEF against the netlist and database; the same with three planted faults |
 | `make eco` | on the routed database: stray clock sinks moved to a near leaf; a Vt-only setup round, which ends the stage with no routing when it closes setup, hold, slew and capacitance; else slew, setup and hold repair, legalisation, incremental routing; final stage and GDS (variant eco) |
-| `make signoff` | every stage to GDS, the ECO, the hand-off views (`RUN_NAME`, default route-7), the full sign-off run (`SIGNOFF_RECORD=--record` records it), scan flush, reset X check, own clock report and the views' check |
+| `make signoff` | every stage to GDS, the ECO, the hand-off views (`RUN_NAME`, default route-8), the full sign-off run (`SIGNOFF_RECORD=--record` records it), scan flush, reset X check, own clock report and the views' check |
 
 `make ci` passed on a clean clone of commit e459406 in 23.5 minutes with
 an empty HOME at `NUM_CORES=4`, beside a flow run at 8 threads.
@@ -270,6 +283,8 @@ At 8 threads (route-7, alone on 15 cores): synthesis to global route 63
 minutes; detailed routing 1 h 39 min, peak 33.5 GB; the ECO 1 h 38 min,
 its routing peak 34.6 GB; the hand-off views 6 minutes, the sign-off run
 21 minutes, the own checks 13 minutes; `make signoff` 5 h 6 min in all.
+Route-8's views, with the load sweep and the corners side by side, took 8
+minutes.
 Runs at a fixed thread count repeat: route-6 and route-7 match stage by
 stage at 8 threads.
 `build/` is a link to a folder under `/var/cache`; it is not committed. Each
