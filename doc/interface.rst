@@ -216,7 +216,9 @@ A register write takes effect in the core before the slave responds, so a
 read after the OKAY returns the new value. A read returns the value at the
 clk cycle in which the core takes the request, which is several cycles
 before the response. STATUS.idle is defined in section 8.2 of the
-specification. A dropped step does not count in STEP_COUNT. The counters are
+specification. The bench (run names) checks each STATUS read that returns
+idle = 1: every hypothesis beat taken before its address phase must have
+its TOKEN beat out 3 hclk cycles before its response. A dropped step does not count in STEP_COUNT. The counters are
 32 bits wide and wrap.
 
 7. Memory windows
@@ -328,8 +330,10 @@ parts of one word are read by separate transfers and may come from
 different steps.
 
 The bench (run ahb) checks beam and backpointer reads with run at 1 and the
-decoder idle, and readback while stopped. No read meets a commit or a
-traceback.
+decoder idle, and readback while stopped. Run trace makes 120 reads of
+beam, bp0 and bp1 while eight streams commit and trace back; their data is
+not checked, since the order is free, but each read must end, or the
+bench's watchdog fails the run.
 
 10.4 Parameter writes against a step in flight
 ----------------------------------------------

@@ -26,6 +26,14 @@ SWEEP_CLK_CYCLES = 26
 SWEEP_OFFSETS_PS = (445, 45, 745)    # rst_n falls 10 ps, 410 ps or 620 ps before a rising clk edge
 SWEEP_SETTLE     = 2            # hclk cycles from the release of rst_n to the next transfer
 
+# Single steps in run names against STATUS reads, one hclk cycle (2.75 clk
+# cycles) later each time, over more than one step's length
+IDLE_SWEEP_HCLK_CYCLES = 16
+
+# Unchecked beam and backpointer reads in run trace, about 22 clk cycles each,
+# issued from the start of its eight-stream part to past its tracebacks
+TRACE_READS = 120
+
 
 # ----------------------------------------------------------------------------
 # Shared steps
@@ -247,6 +255,15 @@ def blanks_ties():
         candidates = [(0, 0xE00 + index, first if index < 32 else second) for index in range(64)]
         run.step(1, [(0, 0)], candidates, sou=1)
 
+    # Merge of close scores
+    # Row 0 fills the running list with 0x700 down to 0x200. Row 1 entries 0
+    # to 4 land just above running entries 1 to 5 and equal them above score
+    # bit 6, 5, 4, 3 or 2, which decides their compare.
+    upper = [0x700, 0x600, 0x500, 0x400, 0x300, 0x200]
+    lower = [0x640, 0x520, 0x410, 0x308, 0x204, 0x101]
+    candidates = [(0, 0xE00 + index, score) for index, score in enumerate(upper + lower)]
+    run.step(1, [(0, 0)], candidates, sou=1)
+
     # Fewer than eight valid
     run.step(1, [(0, 0), (ab, -1)], [(0, A, -3), (1, 0, -3), (0, 0, -2)], sou=1)
 
@@ -280,6 +297,12 @@ def blanks_ties():
                      sou=1)
         run.step(5, [(0, -32768), (0, 32767)],
                  [(1, D, -20000), (0, D, -32768), (1, B, 32767), (0, 0, 10)], sou=1)
+
+        # A failed partial match on each lane: deltas of -1 to -4 set bits 8
+        # to 15, so at SCALE 0xFF every partial product carries the sign bits.
+        run.step(4, [(0, 0), (ab, -3), (graph.state_of([D, A]), -1)],
+                 [(1, X, -2), (2, D, -2), (1, D, -2), (2, X, -2), (1, X, -3), (2, D, -3), (0, A, -2)],
+                 sou=1)
     return finish(run)
 
 
@@ -320,6 +343,29 @@ def names():
     plain = probe.commit_step(hyp_records(2, hypotheses, 0, 0), cand_beats(candidates))
     final = run.step(2, hypotheses, candidates, eou=1)
     assert plain.ranked[0].index != final.ranked[0].index
+
+    # STATUS reads while single steps run. Only the last two candidates are
+    # valid, so the sorter has nothing until the lanes' last entries reach
+    # it, after the ingress has its credits back. The link lets the bus go
+    # once the hypothesis beat is out, and the reads start one hclk cycle
+    # later each time. STATUS.idle must read 0 until the step's TOKEN beat
+    # is out; the bench checks that in this run.
+    run.drain()
+    hypotheses = [(0, 0)]
+    candidates = [(0, 0, 0, 0)] * 62 + [(0, A, -1), (0, B, -9)]
+    for delay in range(IDLE_SWEEP_HCLK_CYCLES):
+        last = delay == IDLE_SWEEP_HCLK_CYCLES - 1
+        run.beat(1, pack_beat(hyp_records(3, hypotheses, int(delay == 0), int(last))))
+        run.link_to_bus()
+        run.bus_idle(delay)
+        for _ in range(2):
+            run.read_unchecked(registers.STATUS)
+        result = None
+        for data in cand_beats(candidates):
+            _, result = run.beat(0, data)
+        hypotheses = beam_of(result)
+        run.drain()
+        run.bus_to_link()
     return finish(run)
 
 
@@ -365,6 +411,27 @@ def trace():
             lengths_1.pop(0)
             beam_1 = [(0, 0)]
             step_1 = 0
+
+    # One-step utterance whose path comes from hypothesis slot 1, so that the
+    # traceback ends on slot 1. The next utterance of the stream waits for
+    # that traceback, and its own must start again at slot 0: its slots 0 and
+    # 1 hold different tokens.
+    result = run.step(2, [(0, 0), (0, 0)], [(1, E, -1), (0, G, -40)], sou=1, eou=1)
+    assert result.ranked[0].parent == 1
+    result = run.step(2, [(0, 0), (0, 0)], [(0, E, -1), (1, G, -40)], sou=1, eou=1)
+    assert result.ranked[0].parent == 0 and result.ranked[0].token != result.ranked[1].token
+
+    # Beam and backpointer reads while the next utterances commit and trace
+    # back (interface, section 10.3): each read waits for a free SRAM cycle.
+    run.link_to_bus()
+    for number in range(TRACE_READS):
+        window = number % 3
+        if window == 0:
+            run.read_unchecked(registers.bp_address(0, number % 256, number // 3 % 4))
+        elif window == 1:
+            run.read_unchecked(registers.bp_address(1, number % 256, number // 3 % 4))
+        else:
+            run.read_unchecked(registers.beam_address(number % 128, number // 3 % 2))
 
     # Eight streams ending together
     lengths = {0: 33, 1: 25, 2: 24, 3: 13, 4: 12, 5: 2, 6: 1, 7: 32}

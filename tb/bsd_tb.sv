@@ -196,6 +196,22 @@ module bsd_tb;
   int           link_line;
   int unsigned  link_beats;
 
+  // STATUS.idle against results owed (run names, or +idle_check): a STATUS
+  // read that returns idle = 1 must find a TOKEN beat out for every
+  // hypothesis beat taken before its address phase (specification, section
+  // 8.2). The core samples idle before its acknowledge toggle, which passes
+  // three hclk flops before the response, so TOKEN beats are counted up to
+  // IDLE_SAMPLE_HCLK hclk cycles before the response. Valid for runs in
+  // which no step is dropped and no reset discards a result.
+  localparam int IDLE_SAMPLE_HCLK = 3;
+  bit           idle_check;
+  int unsigned  hyp_beats_taken;
+  int unsigned  token_beats_out;
+  realtime      token_time    [RESULT_LINES];
+  int unsigned  tokens_before;
+  int unsigned  data_hyp_beats;
+  int unsigned  idle_reads;
+
   // AHB master
   int           bus_line;
   bit           address_busy;
@@ -452,6 +468,10 @@ module bsd_tb;
     end
     checked[queue]++;
     progress++;
+    if (kind == TYPE_TOKEN && token_beats_out < RESULT_LINES) begin
+      token_time[token_beats_out] = $realtime;
+      token_beats_out++;
+    end
 
     // Packet framing
     if (in_packet) begin
@@ -517,6 +537,10 @@ module bsd_tb;
     sampled_irq        = 1'b0;
     link_line          = 0;
     link_beats         = 0;
+    hyp_beats_taken    = 0;
+    token_beats_out    = 0;
+    data_hyp_beats     = 0;
+    idle_reads         = 0;
     bus_line           = 0;
     address_busy       = 1'b0;
     address_line       = 0;
@@ -597,6 +621,8 @@ module bsd_tb;
     gaps           = $test$plusargs("gaps") != 0;
     ready_random   = $test$plusargs("ready_random") != 0;
     random_start   = $test$plusargs("random_start") != 0;
+    // Run names has no dropped step and no reset (design.json lists the runs).
+    idle_check     = $test$plusargs("idle_check") != 0 || test_name == "names";
     bus_reset_left = power_on_bus;
     random_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
     if (random_state == 0) begin
@@ -729,6 +755,7 @@ module bsd_tb;
   task automatic note_link_beat(input bit sop, input bit marked, input int unsigned edge_number);
     link_beats++;
     if (sop) begin
+      hyp_beats_taken++;
       beat_in_step = 1;
       step_marked  = marked;
     end else if (beat_in_step != 0) begin
@@ -1120,6 +1147,21 @@ module bsd_tb;
     if (command == BUS_READ && sampled_hrdata !== expected) begin
       fail($sformatf("%s: expected read data %08h, received %08h", bus_text(data_line), expected, sampled_hrdata));
     end
+    if (idle_check && !error && rule == RULE_SCRIPT
+        && (command == BUS_READ || command == BUS_READ_X || command == BUS_READ_K || command == BUS_POLL)
+        && bus_script[data_line][51:32] == 20'h00004
+        && sampled_hrdata[0] === 1'b1) begin
+      idle_reads++;
+      tokens_before = token_beats_out;
+      while (tokens_before != 0
+             && token_time[tokens_before - 1] > hclk_edge_time - IDLE_SAMPLE_HCLK * 2.0 * HCLK_HALF_NS) begin
+        tokens_before--;
+      end
+      if (tokens_before < data_hyp_beats) begin
+        fail($sformatf("%s: STATUS.idle 1 with %0d of %0d steps taken before the address phase without a TOKEN beat %0d hclk cycles before the response",
+                       bus_text(data_line), data_hyp_beats - tokens_before, data_hyp_beats, IDLE_SAMPLE_HCLK));
+      end
+    end
     if (command == BUS_READ_K && sampled_hrdata !== expected) begin
       if (changed_words == 0) begin
         changed_line = data_line;
@@ -1189,6 +1231,7 @@ module bsd_tb;
       data_rule        = address_rule();
       data_edge_time   = hclk_edge_time;
       data_edge_cycle  = hclk_cycle;
+      data_hyp_beats   = hyp_beats_taken;
 
       // Handshakes: one for each transfer under the script's rule, none
       // for ERROR by the rule; a fall since the edge has cleared it.
@@ -1528,6 +1571,9 @@ module bsd_tb;
         $display("FIGURE step_latency_cycles %0d", latency_max);
       end
       $display("FIGURE cycles %0d", clk_cycle);
+      if (idle_check) begin
+        $display("IDLE CHECK %0d STATUS reads returned idle 1", idle_reads);
+      end
       summary();
       finished = 1'b1;
       $display("BENCH PASS");

@@ -181,6 +181,12 @@ Open (signoff/pending is empty):
 * The ECO's `repair_design` builds no tree from global routes:
   RSZ-0074 on net5875 in route-6 and route-7; it falls back to placement
   estimates, and `repair_clock_nets` is not run. The cause is not found.
+  net5875 has three pins within 1.1 um of each other in the die's first
+  cell row (x 161.1 to 162.2 um, y 2.43 to 2.70 um). Two sessions by hand
+  on route-7's ECO input, at SS alone and without the final parasitics
+  that the ECO reads at two corners, let `repair_design` pass on a fresh
+  global route: one as it stood, one after `global_route
+  -start_incremental` and a Vt round of 45 swaps.
 * The clock plan's spine, trunk along the pin line and a tap a channel
   are not built (PD-3); the tree passes its limits without them.
 * Estimates: placement +16.3 ps, tree stage -149.4 ps, global route -65.6
@@ -200,7 +206,11 @@ Open (signoff/pending is empty):
   lanes; the crossing's capture condition and the access state's reset
   value only under resets shorter than their minimum), and one changes
   `res_` outputs only while `res_valid` is 0 (runs/mutants-e0e334e.rst).
-  No other seed of the draw was run.
+  A second draw (`--seed 2`, a probe on aa00f45) failed at 24 of 30;
+  the bench then gained an idle check, reads during traceback and three
+  new stimulus steps, and that draw passes at 28 of 30 and 20 of 20
+  control. Its survivors 12 and 13 (a lane's SRAM chip enable stuck on)
+  change power only (runs/mutants-seed2.rst). No third draw was run.
 
 ## RTL freeze
 
