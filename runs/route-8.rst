@@ -101,3 +101,10 @@ variant=eco -j 8 --release --out build/signoff/release`` in the same clone
 (17:25:56 to 17:51:30 UTC, 25.6 min): SIGNOFF PASS bsd, 29 checks passed;
 lock, frozen, antenna, levels and faults not applicable. Its record check
 passed 18 of 18 items against runs/signoff.csv.
+
+At commit e87356c (bench stimulus and idle check from the second mutant
+draw, runs/mutants-seed2.rst; no stage input or view changed), after ``git
+pull`` in the same clone: ``signoff run signoff/bsd.toml -D variant=eco -j
+8 --release --out build/signoff/release2`` (19:58:47 to 20:23:37 UTC,
+24.8 min): SIGNOFF PASS bsd, 29 checks passed; rebuilt 9 of 9, bench 16
+of 16, mutants 2 of 2, record 18 of 18 against runs/signoff.csv.

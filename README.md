@@ -23,7 +23,11 @@ inputs unchanged and rebuilt the views, the sign-off and the own checks
 checks, recorded, in both runs. Version 1.0 (tag `v1.0`, commit 6b0c3d2)
 carried a failing timing-view check; 1.0.1 takes the views'
 clock-to-output arcs from the block's own STA and adds early views. No
-stage input, bench or sign-off setting changed between them.
+stage input, bench or sign-off setting changed between them. Commit
+e87356c, after `v1.0.1`, adds bench stimulus and an idle check from a
+second mutant draw (tb/, model/, tests/cases/); no stage input or view
+changed. On it, `signoff run --release` on route-7's ECO layout passes
+29 checks (record 18 of 18), and `.ci/run` passes on a clean clone.
 
 <img src="doc/images/routed.png" width="600" alt="Routed layout of route-7">
 
@@ -171,7 +175,8 @@ Closed:
   SIGNOFF PASS, 29 checks; its record check (18 of 18 items) compares the
   run with runs/signoff.csv (`-j 6` in route-7's clone after its `make
   signoff`, 27.5 min; `-j 8` in route-8's clone after its `make signoff`,
-  25.6 min, with the views of 1.0.1).
+  25.6 min, with the views of 1.0.1; again at commit e87356c, with the
+  new bench, 24.8 min: SIGNOFF PASS, 29 checks, record 18 of 18).
 
 Open (signoff/pending is empty):
 
@@ -287,8 +292,9 @@ KLayout and Python 3 with pytest.
 | `make eco` | on the routed database: stray clock sinks moved to a near leaf; a Vt-only setup round, which ends the stage with no routing when it closes setup, hold, slew and capacitance; else slew, setup and hold repair, legalisation, incremental routing; final stage and GDS (variant eco) |
 | `make signoff` | every stage to GDS, the ECO, the hand-off views (`RUN_NAME`, default route-8), the full sign-off run (`SIGNOFF_RECORD=--record` records it), scan flush, reset X check, own clock report and the views' check |
 
-`make ci` passed on a clean clone of commit e459406 in 23.5 minutes with
-an empty HOME at `NUM_CORES=4`, beside a flow run at 8 threads.
+`.ci/run` (`make ci`) passed on a clean clone of commit e87356c in 23.7
+minutes with an empty HOME at `NUM_CORES=4`, beside a sign-off run at
+`-j 8`.
 At 8 threads (route-7, alone on 15 cores): synthesis to global route 63
 minutes; detailed routing 1 h 39 min, peak 33.5 GB; the ECO 1 h 38 min,
 its routing peak 34.6 GB; the hand-off views 6 minutes, the sign-off run
