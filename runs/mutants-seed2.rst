@@ -49,3 +49,11 @@ Survivors                     13, 23, 99, 105, 107        12, 13
 The default draw keeps the survivors of runs/mutants-e0e334e.rst. The
 recorded bench figures (issue 11, latency 13, 24,173 cycles of the
 workload run) do not change. No third draw was run.
+
+The default draw's mutant 13 (``lane_busy[4]`` alone in STATUS.idle) was
+tried once more against the new idle check: a second sweep of 16 single
+steps in run names with candidate 58 alone valid (the last that lane 4
+takes), run by hand on the default draw's mutated bench with
+``+signoff_mutant`` = 150 and 13. Both pass, with 49 STATUS reads of
+idle = 1 checked, as the analysis in runs/mutants-e0e334e.rst predicts
+(the sorter waits for lane 4's last flag). The sweep was not kept.
