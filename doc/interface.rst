@@ -504,9 +504,24 @@ with every pulse at its minimum length.
   addresses and checks that ``ahb_hreadyout`` stays 1.
 * ``cand_ready`` and ``res_valid`` are 0 from the third ``clk`` edge
   after ``rst_n`` falls until the third edge after it rises.
+* ``hresetn`` while a traceback reads the ring (run ``reset_ahb``, two
+  passes): a bp0 read waits behind the traceback of a 32-step utterance
+  (section 5: up to 32 ``clk`` cycles), and ``hresetn`` falls 8 or 14
+  ``clk`` cycles after the read is offered, for 2 ``hclk`` cycles. The
+  reply of the read taken before the reset is dropped (specification,
+  section 9.1); SCALE, WALK_LIMIT and HASH_SEED are read from the first
+  ``hclk`` edge after the release and must return their own values.
+* A transfer at the end of the scan window (run ``ahb``): ``test_mode`` 1,
+  ``scan_en`` 0, ``rst_n`` 0, and a SCALE write at the first ``hclk`` edge
+  after ``hresetn`` rises gets ERROR and is not performed; a SCALE read
+  after both resets returns the reset value. ``test_mode`` falls at the
+  first falling ``clk`` edge after a rising ``hclk`` edge, the phase at
+  which a request toggle set in test mode would reach the ``clk`` side
+  as it leaves its reset. ``rst_n`` rises in the functional mode.
 
 The bench does not check whether a window write cut by a reset reached the
-SRAM, nor a reset while a traceback reads the ring.
+SRAM. The bp0 read cut by ``hresetn`` during a traceback is unchecked: its
+reply is dropped.
 
 10.11 Framing errors on the link
 --------------------------------

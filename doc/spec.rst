@@ -532,7 +532,7 @@ Run                           Pulses   Cycles   Result
                                                 The other 159 pulses of 9 cycles pass,
                                                 because their phases do not reach the
                                                 worst case.
-``reset_ahb``                 53       19,808   pass
+``reset_ahb``                 55       20,874   pass
 ``reset_ahb +reset_cut=1``    1        15,378   fail, expected: after a 1-cycle
                                                 ``hresetn`` the first read meets the old
                                                 acknowledge toggle and returns 0 for 0x24
@@ -557,11 +557,27 @@ the 40 stop at the first ``clk`` edge (``bsd_sorter.sv`` line 139 in 15,
 ``bsd_commit.sv`` line 519 and ``bsd_commit_buffer.sv`` line 146 in one
 each).
 
-The twelve bench runs take 2.06 s of simulation together in sign-off's
-bench check, against its 40 s budget. Not run: resets in test mode, where
-``test_mode`` bypasses the synchronisers and the bounds above are not
-derived, a reset while a traceback reads the ring, and a worst-phase pulse
-of ``hresetn``, whose phase against ``clk`` the bench does not choose.
+Run ``reset_ahb`` also applies ``hresetn`` twice while a traceback reads
+the ring, with a bp0 read taken before the reset and waiting behind the
+traceback; its reply is dropped, and SCALE, WALK_LIMIT and HASH_SEED read
+from the first ``hclk`` edge after the release return their own values.
+Run ``ahb`` ends its scan window with ``rst_n`` low and ``test_mode`` 1;
+``hresetn`` rises in that window, and a SCALE write at the first ``hclk``
+edge after it gets ERROR and is not performed. ``test_mode`` then falls at
+the first falling ``clk`` edge after a rising ``hclk`` edge, and ``rst_n``
+rises in the functional mode. The pulse counts and cycles of run ``reset_ahb``
+above are those of the bench that added these steps
+(runs/mutants-seed3.rst); ``make bench-reset-bad`` on it gave the
+failures that the table states.
+
+The twelve bench runs take 2.66 s of simulation together in sign-off's
+bench check (``--only lock,design,bench,coverage,mutants -j 2``, three
+such runs side by side with a layout run), against its 40 s budget. Not
+run: ``rst_n`` in test mode, where ``test_mode`` bypasses the
+synchronisers and the bounds above are not derived; ``hresetn`` released
+in test mode other than in run ``ahb``'s one pulse; ``rst_n`` while a
+traceback reads the ring; and a worst-phase pulse of ``hresetn``, whose
+phase against ``clk`` the bench does not choose.
 
 10. Pipeline
 ============

@@ -243,7 +243,11 @@ def _max_loads(src_numbers, tokens):
     return loads
 
 
-def compile_graph(phrases, backoff=0, tries=64, rng_seed=1):
+def compile_graph(phrases, backoff=0, tries=64, rng_seed=1, seeds=range(256)):
+    # seeds: the HASH_SEED values the placement may take, all 256 by default
+    seeds = list(seeds)
+    if not seeds or any(not 0 <= seed < 256 for seed in seeds):
+        raise GraphError(f"HASH_SEED choices {seeds} not within 0 to 255")
     nodes, arcs, order = _build_trie(phrases, backoff)
     count = len(nodes)
     rng = random.Random(rng_seed)
@@ -259,7 +263,7 @@ def compile_graph(phrases, backoff=0, tries=64, rng_seed=1):
             number = [0] + pool
         src_numbers = np.array([number[a[0]] for a in arcs], dtype=np.int64)
         loads = _max_loads(src_numbers, tokens)
-        seed = int(np.argmin(loads))
+        seed = min(seeds, key=lambda value: (loads[value], value))
         load = int(loads[seed])
         if best_load is None or load < best_load:
             best_load = load

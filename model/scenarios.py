@@ -14,6 +14,7 @@ from model.traffic import Decoder, contact_graph
 RST_CLK_CYCLES  = 28    # rst_n in a scan window, 25.5 ns
 RST_HCLK_CYCLES = 10    # hresetn in a scan window, 25 ns
 SCAN_CLK_CYCLES = 2400  # bound of a scan window, about three times its 32 writes
+SCAN_EXIT_SCALE = 0x5A  # SCALE write refused at the end of a scan window
 
 # Minimum reset lengths of the specification, section 9
 RST_MIN_CLK_CYCLES  = 10    # rst_n, 9.09 ns
@@ -33,6 +34,13 @@ IDLE_SWEEP_HCLK_CYCLES = 16
 # Unchecked beam and backpointer reads in run trace, about 22 clk cycles each,
 # issued from the start of its eight-stream part to past its tracebacks
 TRACE_READS = 120
+
+# Run reset_ahb: a 32-step utterance of stream 7, whose traceback reads the
+# ring for 32 clk cycles; a bp0 read offered a number of clk cycles after its
+# last beat; hresetn at its minimum length a number of clk cycles after that.
+TRACE_RESET_STEPS     = 32
+TRACE_RESET_READ_WAIT = 4
+TRACE_RESET_DELAYS    = (8, 14)
 
 
 # ----------------------------------------------------------------------------
@@ -112,7 +120,7 @@ def names_graph():
     return compile_graph(phrases, backoff=lambda path: -1 if len(path) > 1 else 0)
 
 
-def small_graph():
+def small_graph(seeds=range(256)):
     phrases = [
         ([A, B],    [5, 5]),
         ([A, C],    [5, 1]),
@@ -120,7 +128,7 @@ def small_graph():
         ([C],       [3]),
         ([D, A, B], [1, 1, 9]),
     ]
-    return compile_graph(phrases, backoff=-1)
+    return compile_graph(phrases, backoff=-1, seeds=seeds)
 
 
 def load_and_start(run, graph, **settings):
@@ -303,6 +311,23 @@ def blanks_ties():
         run.step(4, [(0, 0), (ab, -3), (graph.state_of([D, A]), -1)],
                  [(1, X, -2), (2, D, -2), (1, D, -2), (2, X, -2), (1, X, -3), (2, D, -3), (0, A, -2)],
                  sou=1)
+
+    # HASH_SEED bits 2:0 = 5: the state key of the arc hash rotates by 5.
+    # Every other run's graph has a rotate amount of 0, 1, 2 or 6. The same
+    # graph is placed again and only the changed words are written. Each lane
+    # takes two hits from states other than the root, whose state keys are
+    # not 0, so the rotate changes every issue address.
+    placed = small_graph(seeds=range(5, 256, 8))
+    assert placed.seed & 7 == 5
+    run.stop()
+    run.load_graph(placed, changed_only=True)
+    run.start(scale=0x10)
+    hypotheses = [(placed.state_of(path), -slot) for slot, path in enumerate(([A], [B], [B, C], [D], [D, A]))]
+    tokens = (B, C, C, D, A, B)
+    parents = (0, 0, 1, 2, 3, 4)
+    candidates = [(parents[index % 6], tokens[index % 6], -1 - index // 6) for index in range(12)]
+    result = run.step(5, hypotheses, candidates, sou=1)
+    assert all(hypothesis[0] != 0 for hypothesis in beam_of(result) if hypothesis is not None)
     return finish(run)
 
 
@@ -548,6 +573,11 @@ def ahb():
     for word in changed[:4]:
         run.write_word(registers.arc_address, 4, word, second.arc_image[word] ^ ((1 << 128) - 1))
     run.load_graph(second, changed_only=True)
+    # The configuration unit holds the last commit read word until the next
+    # commit access. A backpointer read whose bits 95:64 are not 0 leaves
+    # them there while the arc reads below gather their parts.
+    okay, held = run.read(registers.bp_address(0, 7, 2))
+    assert okay and held != 0
     for word in changed:
         for part in range(4):
             run.read(registers.arc_address(word, part))
@@ -585,12 +615,21 @@ def scan_shift(run, rng):
             inverse = value ^ ((1 << (32 * parts)) - 1)
             writes += [(address_of(word, part), inverse >> (32 * part)) for part in range(parts)]
     run.bus_to_link()
-    run.scan_window(writes, SCAN_CLK_CYCLES, RST_CLK_CYCLES, RST_HCLK_CYCLES)
+    run.scan_window(writes, SCAN_CLK_CYCLES, RST_CLK_CYCLES, RST_HCLK_CYCLES, worst_phase=True)
+
+    # A SCALE write at the first hclk edge after hresetn's release, while
+    # test_mode is still 1 and rst_n still 0: the core reset is seen in hclk
+    # directly, so the write gets ERROR and is not performed (specification,
+    # section 9; interface, section 10.10). test_mode falls at the worst
+    # phase for a request toggle that the write would have set.
+    run.first_after(bus_side=True)
+    run.write_refused(registers.SCALE, SCAN_EXIT_SCALE)
 
     # Readback after both resets
     run.link_to_bus()
     run.bus_idle(12)
     run.read(registers.STATUS)
+    run.read(registers.SCALE)
     for lane in range(run.core.num_lanes):
         run.write(registers.LANE_SEL, lane)
         for address_of, _, words in memories[:2]:
@@ -850,9 +889,39 @@ def reset_ahb():
     run.link_to_bus()
     bus_sweep(run, rng)
     run.bus_to_link()
+    trace_read_reset(run, decoder)
     run.section()
     decode(run, decoder, rng, [5, 6], 6, 0.3, (3, 3))
     return finish(run)
+
+
+# hresetn while a backpointer read waits for a traceback. The read reaches the
+# configuration block, which ends it only after the traceback's ring reads
+# (interface, section 5), later than the crossing's clk side leaves its reset.
+# Its reply must be dropped (specification, section 9.1): the transfer that
+# meets the first hclk edge after the release gets its own read data, and so
+# does each one after it.
+def trace_read_reset(run, decoder):
+    run.drain()
+    run.section()
+    for delay in TRACE_RESET_DELAYS:
+        beam = [(0, 0)]
+        for number in range(TRACE_RESET_STEPS):
+            eou = int(number == TRACE_RESET_STEPS - 1)
+            result = run.step(7, beam, decoder.candidates(beam, False), sou=int(number == 0), eou=eou)
+            beam = beam_of(result)
+        run.link_wait(TRACE_RESET_READ_WAIT)
+        run.link_to_bus()
+        run.read_unchecked(registers.bp_address(0, TRACE_RESET_STEPS, 0))
+        run.first_after(bus_side=True)
+        run.read(registers.SCALE)
+        run.read(registers.WALK_LIMIT)
+        run.read(registers.HASH_SEED)
+        run.link_wait(delay)
+        run.reset_bus(RST_MIN_HCLK_CYCLES)
+        run.bus_to_link()
+        run.drain()
+        run.section()
 
 
 # ----------------------------------------------------------------------------

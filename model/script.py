@@ -123,16 +123,19 @@ class Run:
         # rst_n, or of hresetn with bus_side.
         self.bus.append([AHB_FIRST, 0, 1 if bus_side else 0])
 
-    def scan_window(self, writes, bound, core_cycles, bus_cycles):
+    def scan_window(self, writes, bound, core_cycles, bus_cycles, worst_phase=False):
         # scan_en forces every SRAM enable low, so the writes change no memory
         # of the model. The window ends with both resets.
+        # worst_phase: test_mode falls just after an hclk edge, once hresetn
+        # has been high for two hclk edges.
         self.link.append([LINK_SCAN_ON, 0, 0])
         self.link_to_bus()
         for address, data in writes:
             self.bus.append([AHB_WRITE, address, data & 0xFFFFFFFF])
         event = self._next_event()
         self.bus.append([AHB_SCAN_END, 0, event])
-        self.link.append([LINK_SCAN_OFF, 0, bound | (event << 32) | (core_cycles << 48) | (bus_cycles << 64)])
+        flags = FLAG_WORST if worst_phase else 0
+        self.link.append([LINK_SCAN_OFF, flags, bound | (event << 32) | (core_cycles << 48) | (bus_cycles << 64)])
         self.core.reset()
         self.emitted = len(self.core.output)
         self.staging_known = False
@@ -155,6 +158,11 @@ class Run:
     def read_refused(self, address):
         # ERROR without a cause in the model: the core is in reset.
         self.bus.append([AHB_READ_E, address, 0])
+
+    def write_refused(self, address, data):
+        # ERROR without a cause in the model: the core is in reset. Nothing
+        # is written.
+        self.bus.append([AHB_WRITE_E, address, data & 0xFFFFFFFF])
 
     def read_unchecked(self, address):
         self.bus.append([AHB_READ_X, address, 0])

@@ -276,6 +276,7 @@ module bsd_tb;
   int unsigned  changed_words;
   int           changed_line;
   logic [31:0]  changed_data;
+  int unsigned  scan_worst_falls;
 
   // Result monitor
   int unsigned  core_low_edges  = 0;
@@ -577,6 +578,7 @@ module bsd_tb;
     changed_words      = 0;
     changed_line       = 0;
     changed_data       = '0;
+    scan_worst_falls   = 0;
     previous_rst_n     = 1'b0;
     result_held        = 1'b0;
     held_type          = '0;
@@ -909,7 +911,11 @@ module bsd_tb;
   // Both resets fall while the flops still shift. With test_mode high,
   // rst_n then resets the core from the first clk edge after scan_en falls,
   // and test_mode returns low only once the synchronisers hold the reset.
-  task automatic scan_off(input logic [255:0] data);
+  // With worst, test_mode falls at the first falling clk edge after a rising
+  // hclk edge, and not before hresetn has been high for two rising hclk
+  // edges: a transfer taken at the first edge after its release has then
+  // passed its first data-phase cycle (see scan_test_mode_fall).
+  task automatic scan_off(input logic [255:0] data, input bit worst);
     int unsigned waited;
     int unsigned cut;
     real         offset;
@@ -947,6 +953,9 @@ module bsd_tb;
       @(negedge clk);
       progress++;
     end
+    if (worst) begin
+      scan_test_mode_fall();
+    end
     test_mode = 1'b0;
     repeat (2) @(negedge clk);
 
@@ -960,6 +969,26 @@ module bsd_tb;
     @(negedge clk);
     $display("SCAN window: %0d clk cycles with scan_en high, %0d AHB transfers ended in it, %0d cut by hresetn",
              waited, scan_transfers, cut);
+  endtask
+
+  // Worst phase of test_mode's fall for the crossing's request path. While
+  // test_mode is 1 and rst_n 0, the core reset is seen in hclk directly, so
+  // a transfer taken then gets ERROR and sets no request toggle. Had it set
+  // one, the fall of test_mode would clear it at the next rising hclk edge,
+  // 1.59 to 2.5 ns later. rst_n rises 2 clk cycles after the fall, so the
+  // clk side's first edge out of reset is the fifth rising clk edge after
+  // it, and its compare still holds the toggle at that edge: the transfer
+  // would be performed after the reset.
+  task automatic scan_test_mode_fall();
+    while (!hresetn) begin
+      @(negedge clk);
+      progress++;
+    end
+    repeat (2) @(posedge hclk);
+    @(negedge clk);
+    scan_worst_falls++;
+    $display("SCAN test_mode falls at %0t ps, at the worst phase for the request path (%0d in this run)",
+             $realtime, scan_worst_falls);
   endtask
 
   task automatic drain_section();
@@ -1016,7 +1045,7 @@ module bsd_tb;
           scan_on();
         end
         LINK_SCAN_OFF: begin
-          scan_off(data);
+          scan_off(data, flags[1]);
         end
         default: begin
           fail($sformatf("link script line %0d: unknown command %0h", link_line + 1, command));

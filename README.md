@@ -215,7 +215,14 @@ Open (signoff/pending is empty):
   the bench then gained an idle check, reads during traceback and three
   new stimulus steps, and that draw passes at 28 of 30 and 20 of 20
   control. Its survivors 12 and 13 (a lane's SRAM chip enable stuck on)
-  change power only (runs/mutants-seed2.rst). No third draw was run.
+  change power only (runs/mutants-seed2.rst). A third draw (`--seed 3`,
+  a probe on 906e3ae) failed at 25 of 30; the bench then gained an
+  `hresetn` during a traceback, a refused write at the end of the scan
+  window, a bp0 read of part 2 and a graph placed with HASH_SEED 0x05,
+  and that draw passes at 29 of 30 and 19 of 20 control. Its survivor 2
+  (an AHB error phase skipped) is equivalent by a scratch proof that
+  sign-off's own proof does not finish; 91 (a lane's state SRAM enable
+  stuck on) changes power only (runs/mutants-seed3.rst).
 
 ## RTL freeze
 
