@@ -62,6 +62,8 @@ runs/mutants-e0e334e.rst and runs/mutants-seed2.rst. The recorded bench
 figures (issue 11, latency 13, 24,173 cycles of the workload run) do not
 change. Run reset_ahb grows from 19,808 to 20,874 ``clk`` cycles (55
 ``hresetn`` pulses), run ahb from 27,418 to 27,467. The twelve runs took
-2.66 s of simulation in the default draw's bench check. Gate-level
-simulation of the new steps runs in sign-off's gatesim check, which these
-probes did not run; the release run at the commit that carries them does.
+2.66 s of simulation in the default draw's bench check. Sign-off's
+gatesim check on the commit that carries these steps (dd13cb5), on
+route-7's ECO netlist (``signoff run signoff/bsd.toml -D variant=eco
+--only gatesim -j 2`` in a clone whose build/flow is route-7's): PASS, 24
+of 24 items, 788 s.

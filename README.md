@@ -185,13 +185,15 @@ Open (signoff/pending is empty):
   392c39f or later started from an empty build/.
 * The ECO's `repair_design` builds no tree from global routes:
   RSZ-0074 on net5875 in route-6 and route-7; it falls back to placement
-  estimates, and `repair_clock_nets` is not run. The cause is not found.
-  net5875 has three pins within 1.1 um of each other in the die's first
-  cell row (x 161.1 to 162.2 um, y 2.43 to 2.70 um). Two sessions by hand
-  on route-7's ECO input, at SS alone and without the final parasitics
-  that the ECO reads at two corners, let `repair_design` pass on a fresh
-  global route: one as it stood, one after `global_route
-  -start_incremental` and a Vt round of 45 swaps.
+  estimates, and `repair_clock_nets` is not run. Seven sessions by hand on
+  route-7's ECO input (runs/eco-rsz0074.rst) show the trigger: the stop
+  comes with or without the extraction and at one corner or two, and goes
+  once `estimate_parasitics -global_routing` runs after the fresh global
+  route. With that command and the extraction read again, `repair_design`
+  passed at the extraction's WNS of -6.66 ps (10 slew violations, 11
+  buffers). The change is not in the flow: it changes the signed-off
+  layout and needs a full run of its own. Why net5875's route is
+  incomplete without the command is not known.
 * The clock plan's spine, trunk along the pin line and a tap a channel
   are not built (PD-3); the tree passes its limits without them.
 * Estimates: placement +16.3 ps, tree stage -149.4 ps, global route -65.6
