@@ -126,9 +126,10 @@ workload = "test=workload"
 # ----------------------------------------------------------------------------
 # The committed abstract, timing views and constraints against the ones that
 # make handoff-views has just built (make signoff builds them before the
-# sign-off run). The committed views were built by make handoff-views from
-# route-6's ECO layout and carry the name of run route-7, whose make signoff
-# builds them again; a committed file that is missing fails the check.
+# sign-off run). The committed views were built by make handoff-views in
+# run route-8 from route-7's ECO layout and carry that run's name; make
+# signoff builds them again under the same name (RUN_NAME in the Makefile);
+# a committed file that is missing fails the check.
 [[rebuilt]]
 committed = "handoff/bsd.lef"
 built     = "build/handoff/bsd.lef"
