@@ -12,45 +12,35 @@ The block is flat, in ASAP7, with a 909 ps core clock (`clk`), a 2.5 ns AHB
 clock (`hclk`) and 15 SRAM macros at `NUM_LANES` = 6, on a die of
 270.486 x 181.710 um.
 
-**Version 1.0.1** is the commit tagged `v1.0.1`. Its layout figures come
-from run route-7: a `git clone` of commit e0e334e into an empty folder
-and one `make signoff NUM_CORES=8 SIGNOFF_RECORD=--record`, every stage at
-8 threads, build/ empty at the start (runs/route-7.rst). Its hand-off
-views and their check come from run route-8: `make signoff` at commit
-392c39f on a copy of route-7's build folder, which found every stage's
-inputs unchanged and rebuilt the views, the sign-off and the own checks
-(runs/route-8.rst). Route-7's ECO layout is signed off: SIGNOFF PASS, 28
-checks, recorded, in both runs. Version 1.0 (tag `v1.0`, commit 6b0c3d2)
-carried a failing timing-view check; 1.0.1 takes the views'
-clock-to-output arcs from the block's own STA and adds early views. No
-stage input, bench or sign-off setting changed between them. Commit
-e87356c, after `v1.0.1`, adds bench stimulus and an idle check from a
-second mutant draw (tb/, model/, tests/cases/); no stage input or view
-changed. On it, `signoff run --release` on route-7's ECO layout passes
-29 checks (record 18 of 18), and `.ci/run` passes on a clean clone.
-
-<img src="doc/images/routed.png" width="600" alt="Routed layout of route-7">
-
-Routed base layout of route-7, before the ECO (flow/image.tcl as `make
-images` runs it, by hand on route-7's database; the file equals route-6's
-picture byte for byte): the macro row on the north edge
-(backpointer pair, then lanes 0 to 5, each an arc SRAM over a state SRAM,
-paired and mirrored around shared channels), the lane logic in the
-channels, the sorter and barrier collector in the band under the middle
-of the lane row, the commit, ingress and configuration in the west, and
-the beam SRAM in the south-west corner. The band east of the sorter
-region, under lanes 4 and 5, holds little logic.
+**Version 1.0.2** is the commit tagged `v1.0.2`. Its figures come from
+run route-9: a `git clone` of commit 906e3ae into an empty folder and one
+`make signoff NUM_CORES=8 SIGNOFF_RECORD=--record`, every stage at 8
+threads, build/ empty at the start (runs/route-9.rst). That one run built
+the layout, the ECO, the hand-off views, the recorded sign-off and the
+own checks. Its metrics at every stage, its netlists (MD5) and its router
+violation counts equal route-7's; its views equal the committed ones byte
+for byte; its recorded sign-off gives SIGNOFF PASS, 28 checks and the same
+runs/signoff.csv. Commits after 906e3ae up to the tag add bench stimulus
+from a third mutant draw (tb/, model/, tests/cases/), the RSZ-0074 record
+and documents; no stage input or view changed. Version 1.0.1 (tag
+`v1.0.1`) took its layout from route-7 (clean clone of e0e334e) and its
+views from route-8 (route-7's build folder); version 1.0 (tag `v1.0`)
+carried a failing timing-view check. At this commit route-9's own clock
+report and hand-off check were still running, and `signoff run --release`
+was not run on the tag; route-8's ran on the same layout and views
+(runs/route-8.rst).
 
 ## Targets and results
 
-Run route-7, ECO layout, recorded sign-off (`signoff run signoff/bsd.toml
+Run route-9, ECO layout, recorded sign-off (`signoff run signoff/bsd.toml
 -D variant=eco -j 8 --record --out build/signoff/full`, started by `make
-signoff`, 21.4 min): SIGNOFF PASS, 28 checks passed. runs/signoff.csv is
-its record. Figures at SS with extracted parasitics unless named. Route-6
+signoff`): SIGNOFF PASS, 28 checks. runs/signoff.csv is its record and equals
+route-7's, figure for figure. The layout is route-7's (same netlists and
+metrics), so the table's figures name route-7 as well. Figures at SS with extracted parasitics unless named. Route-6
 (a clean clone of e459406, the same stage inputs; runs/route-6.rst) gave
 the same figures, recorded by hand after its ECO stage.
 
-| Target | Limit | route-7 ECO layout (recorded, PASS) | Source |
+| Target | Limit | route-9 ECO layout (recorded, PASS; equal to route-7) | Source |
 |---|---|---|---|
 | Step issue, failure-free | at most 11 cycles (6 lanes) | 11 cycles | sign-off bench |
 | Step latency, failure-free | at most 14 cycles | 13 cycles; asserted at most 14 on every marked failure-free step | sign-off bench |
@@ -82,6 +72,29 @@ hold (-0.56 ps at FF) and one slew pin at route-6's unrecorded sign-off;
 the ECO closed them: its Vt round took setup to +5.39 ps with 59 cells to
 another Vt, and the full repair added 7 buffers on 6 slew nets and 5 hold
 buffers before 1,430 nets were routed again to 0 violations.
+
+## Run route-9
+
+Clean clone of commit 906e3ae, `make signoff NUM_CORES=8
+SIGNOFF_RECORD=--record`, started 20:57 UTC on 2026-12-24 and not
+touched until it ended at (not ended at this commit: the clock report and the hand-off check were running) UTC on 2026-12-25 (runs/route-9.rst).
+Other work shared the machine (mutant probes, a gate-level simulation,
+hand sessions at 2 to 4 threads), so its stages took longer than
+route-7's; their results are route-7's.
+
+| Stage | Ended | Figure |
+|---|---|---|
+| Synthesis | 20:59 | netlist MD5 equal to route-7's |
+| Placement | 21:32 | metrics equal to route-7's |
+| Clock tree | 21:49 | metrics equal to route-7's |
+| Global route | 22:08 | metrics equal to route-7's; no overflow |
+| Detailed route | 23:55 | 0 violations after 6 passes, counts as route-7's; 1 h 47 min |
+| Final stage, GDS | 00:01 | final netlist MD5 equal to route-7's |
+| ECO | 02:10 | log as route-7's but for paths and times; ECO netlist MD5 equal to route-7's; 2 h 8 min |
+| Hand-off views | 02:18 | 9 views equal to the committed ones byte for byte |
+| Sign-off, recorded | 02:37 | SIGNOFF PASS, 28 checks; rebuilt 9 of 9; runs/signoff.csv unchanged (`git diff`) |
+| Scan flush, reset X check, clock report | 02:40 | scan flush PASS (16 chains, 928 shift cycles), reset X check PASS; clock report running at this commit |
+| Hand-off check | - | not ended at this commit |
 
 ## Run route-7
 
@@ -121,7 +134,11 @@ reported "inputs unchanged", so it judged route-7's ECO layout.
 
 ## Status
 
-Closure (issue 9) and release 1.0 (issue 10) have their runs: route-7, a
+Release 1.0.2 has one run from an empty build/: route-9, a clean-checkout
+`make signoff` of commit 906e3ae that built the layout, the ECO, the
+views, the recorded sign-off and the own checks, each equal to route-7's
+and route-8's (runs/route-9.rst). Closure (issue 9) and release 1.0
+(issue 10) had their runs before: route-7, a
 clean-checkout `make signoff` that reproduced route-6 stage by stage and
 signed off its ECO layout (SIGNOFF PASS, recorded), and route-8, which
 rebuilt the corrected hand-off views on that layout, signed it off again
@@ -180,9 +197,6 @@ Closed:
 
 Open (signoff/pending is empty):
 
-* The release's layout run (route-7) and its views run (route-8) are two
-  runs: route-8 reused route-7's build folder, and no run of commit
-  392c39f or later started from an empty build/.
 * The ECO's `repair_design` builds no tree from global routes:
   RSZ-0074 on net5875 in route-6 and route-7; it falls back to placement
   estimates, and `repair_clock_nets` is not run. Seven sessions by hand on
