@@ -10,7 +10,7 @@ route-9: release run, clean-checkout ``make signoff`` (commit 906e3ae)
 (``/var/cache/rel3``, build/ a plain folder, empty at the start), then
 ``make signoff NUM_CORES=8 SIGNOFF_RECORD=--record``: one invocation,
 every stage at 8 threads, nothing started or stopped by hand. Started
-2026-12-24 20:57:39 UTC, ended (not ended when this record was written: the own clock report and the hand-off check were running) UTC (make exit status not known at that time).
+2026-12-24 20:57:39 UTC, ended 2026-12-25 02:49:59 UTC; the log has no make error line (make exit status 0).
 The run name in the committed views stays route-8 (``RUN_NAME`` of the
 Makefile), so that the views that this run builds can equal them byte
 for byte.
@@ -56,8 +56,8 @@ ECO (variant eco)                 02:10       as route-7; 1,430 nets routed agai
 Hand-off views                    02:18       8 min; all 9 views equal the committed ones byte for byte
 Sign-off, recorded                02:37       SIGNOFF PASS, 28 checks; 19 min
 Scan flush, reset X check         02:40       pass, pass
-Own clock report                  02:40       running
-Hand-off check                    -           running
+Own clock report                  02:41       RESULT PASS; equal to route-7's
+Hand-off check                    02:49       PASS at SS, TT and FF, 2,456 arcs a corner
 ================================  ==========  ======================================
 
 The run took longer than route-7's 5 h 6 min (detailed route 1 h 47 min
@@ -99,7 +99,15 @@ Own checks
 * Scan flush: 16 chains, 928 shift cycles. PASS.
 * Reset X check: 7 control outputs known in 375 samples from 21.723 to
   271.623 ns. PASS.
-* Own clock report and ``make handoff-check``: running when this record
-  was written; their outcome is not recorded here.
+* Own clock report (build/flow/reports/asap7/bsd/base/clock_eco of the
+  clone): RESULT PASS; equal to runs/route-7-clock.rpt line for line but
+  for the database and parasitics paths.
+* ``make handoff-check``: the abstract part passed (270.486 x 181.71 um;
+  west 520 pins on M4, south 140 on M5; VDD and VSS 25 shapes each on M9;
+  obstructions on M1 to M8). Timing views, 2,456 arcs a corner, 2 ps
+  tolerance: PASS at SS, TT and FF; setup and hold within 0.002 ps;
+  latest and earliest clock-to-output within 0.158 and 0.151 ps (TT),
+  0.110 and 0.113 ps (FF); the same figures as route-8's
+  (runs/route-8-handoff-check.txt) at TT and FF. PASS.
 
 

@@ -24,4 +24,4 @@ route-6,2026-12-24,e459406 (clean clone; make signoff NUM_CORES=8),sign-off of t
 route-6-eco,2026-12-24,e459406 with the ECO of 2f4af0c (clean clone; make signoff NUM_CORES=8),sign-off of the ECO layout (recorded),+3.87 (sign-off SS),0,1.11 (FF),0,0 router; DRC pass,11243 (cells),SIGNOFF PASS: 27 checks passed; clock pin slew 44.9 ps; port skew 35.3 ps; own clock report 316.2 ps 70.4 ps
 route-7,2026-12-24,e0e334e (clean clone; make signoff NUM_CORES=8 SIGNOFF_RECORD=--record; nothing run by hand),sign-off of the ECO layout (recorded),+3.87 (sign-off SS),0,1.11 (FF),0 (23.50% usage),0 router; DRC pass,11243 (cells),SIGNOFF PASS: 28 checks passed (rebuilt 6 of 6); every stage metric and the ECO netlist equal route-6's; own clock report 316.2 ps 70.4 ps; hand-off check FAIL on 98 to 108 clock-to-output arc edges a corner (listed)
 route-8,2026-12-24,392c39f (clone with route-7's build folder copied in; make signoff NUM_CORES=8 SIGNOFF_RECORD=--record; every stage's inputs unchanged),hand-off views and sign-off of route-7's ECO layout (recorded),+3.87 (sign-off SS),0,1.11 (FF),0,0 router; DRC pass,11243 (cells),SIGNOFF PASS: 28 checks passed (rebuilt 9 of 9); runs/signoff.csv equal to route-7's; hand-off check PASS (clock-to-output within 0.24 ps); signoff --release PASS 29 checks (record 18 of 18)
-route-9,2026-12-25,906e3ae (clean clone; make signoff NUM_CORES=8 SIGNOFF_RECORD=--record; nothing run by hand),sign-off of the ECO layout (recorded),+3.87 (sign-off SS),0,1.11 (FF),0 (23.50% usage),0 router; DRC pass,11243 (cells),SIGNOFF PASS: 28 checks passed (rebuilt 9 of 9); every stage metric and all netlists equal route-7's; views equal the committed ones; runs/signoff.csv unchanged; scan flush and reset X check pass
+route-9,2026-12-25,906e3ae (clean clone; make signoff NUM_CORES=8 SIGNOFF_RECORD=--record; nothing run by hand),sign-off of the ECO layout (recorded),+3.87 (sign-off SS),0,1.11 (FF),0 (23.50% usage),0 router; DRC pass,11243 (cells),SIGNOFF PASS: 28 checks passed (rebuilt 9 of 9); every stage metric and all netlists equal route-7's; views equal the committed ones; runs/signoff.csv unchanged; scan flush, reset X check, clock report and hand-off check pass; make ended 02:49:59 with no error

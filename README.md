@@ -25,9 +25,8 @@ from a third mutant draw (tb/, model/, tests/cases/), the RSZ-0074 record
 and documents; no stage input or view changed. Version 1.0.1 (tag
 `v1.0.1`) took its layout from route-7 (clean clone of e0e334e) and its
 views from route-8 (route-7's build folder); version 1.0 (tag `v1.0`)
-carried a failing timing-view check. At this commit route-9's own clock
-report and hand-off check were still running, and `signoff run --release`
-was not run on the tag; route-8's ran on the same layout and views
+carried a failing timing-view check. `signoff run --release` was not run on
+the tag; route-8's ran on the same layout and views
 (runs/route-8.rst).
 
 ## Targets and results
@@ -77,7 +76,7 @@ buffers before 1,430 nets were routed again to 0 violations.
 
 Clean clone of commit 906e3ae, `make signoff NUM_CORES=8
 SIGNOFF_RECORD=--record`, started 20:57 UTC on 2026-12-24 and not
-touched until it ended at (not ended at this commit: the clock report and the hand-off check were running) UTC on 2026-12-25 (runs/route-9.rst).
+touched until it ended at 02:49:59 UTC on 2026-12-25; make found no error UTC on 2026-12-25 (runs/route-9.rst).
 Other work shared the machine (mutant probes, a gate-level simulation,
 hand sessions at 2 to 4 threads), so its stages took longer than
 route-7's; their results are route-7's.
@@ -93,8 +92,8 @@ route-7's; their results are route-7's.
 | ECO | 02:10 | log as route-7's but for paths and times; ECO netlist MD5 equal to route-7's; 2 h 8 min |
 | Hand-off views | 02:18 | 9 views equal to the committed ones byte for byte |
 | Sign-off, recorded | 02:37 | SIGNOFF PASS, 28 checks; rebuilt 9 of 9; runs/signoff.csv unchanged (`git diff`) |
-| Scan flush, reset X check, clock report | 02:40 | scan flush PASS (16 chains, 928 shift cycles), reset X check PASS; clock report running at this commit |
-| Hand-off check | - | not ended at this commit |
+| Scan flush, reset X check, clock report | 02:40 | scan flush PASS (16 chains, 928 shift cycles), reset X check PASS; clock report RESULT PASS, equal to route-7's |
+| Hand-off check | 02:49 | PASS at SS, TT and FF, 2,456 arcs a corner; timing view differences as route-8's |
 
 ## Run route-7
 
