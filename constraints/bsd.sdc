@@ -204,8 +204,31 @@ foreach port $scan_ahb {
 # Synchroniser stages (bsd_sync2 instances u_sync) and the crossing unit's
 # registers (u_cdc) are found by name and split by the clock that captures
 # them. The exceptions name their nets, which the flow keeps when it swaps
-# each flop for its scan twin. A net on a port is left to the reset
-# exceptions below, and a net between two stages keeps its timing.
+# each flop for its scan twin. A net on a port, or driven from a port
+# through a chain of buffers and inverters that the flow inserts, is left
+# to the reset exceptions below, and a net between two stages keeps its
+# timing.
+proc port_driven { net } {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [get_ports -quiet -of_objects $net]]} {
+      return 1
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      return 0
+    }
+    set inputs [get_pins -quiet -of_objects [get_cells -of_objects $drivers] -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [get_nets -quiet -of_objects $inputs]
+    if {![llength $net]} {
+      return 0
+    }
+  }
+  error "bsd.sdc: driver chain of [get_full_name $net] longer than 32 cells"
+}
+
 proc crossing_nets { cells direction } {
   set nets {}
   foreach cell $cells {
@@ -214,7 +237,7 @@ proc crossing_nets { cells direction } {
         continue
       }
       set net [get_nets -quiet -of_objects $pin]
-      if {![llength $net] || [llength [get_ports -quiet -of_objects $net]]} {
+      if {![llength $net] || [port_driven $net]} {
         continue
       }
       set inner 0

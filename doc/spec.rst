@@ -212,14 +212,18 @@ Bits     Field     Meaning
 4.4 Hash
 --------
 
-All values are 8 bits; rotl(x, n) rotates left by n.
+All values are 8 bits; rotl(x, n) rotates left by n, and << shifts left
+with the result cut to 8 bits.
 
 ::
 
   t8 = token[7:0] ^ {token[11:8], 4'b0000}
   s8 = state[7:0] ^ {7'b0000000, state[8]}
   r  = rotl(s8, seed[2:0]) ^ t8 ^ {seed[7:3], 3'b000}
-  h  = r ^ (rotl(r, 1) & rotl(r, 2))
+  h  = r ^ ((r << 1) & (r << 2))
+
+Each step is a bijection of 8 bits: for a given token and seed, the 256
+values of s8 give the 256 buckets.
 
 The graph compiler in the model chooses the state numbering and the seed so
 that no bucket takes three arcs; a graph it cannot place is rejected with the

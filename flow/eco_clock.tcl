@@ -9,17 +9,15 @@ source [file join [file dirname [info script]] clock_strays.tcl]
 # ----------------------------------------------------------------------------
 # Early leaves one Vt slower
 # ----------------------------------------------------------------------------
-# The routed tree of route-5 read clk 251.6 to 333.7 ps, skew 82.1 ps at SS
-# with its extraction; the earliest sink was lane 0's arc SRAM, on its own
-# copy buffer (runs/route-5.rst). A leaf buffer whose sinks all arrive more
-# than eco_clock_aim before the latest clk sink, and whose latest sink has
-# eco_clock_room to spare, takes the next slower Vt of the same size (SLVT
-# to RVT, RVT to LVT: same footprint and pins). A clock gate that drives
-# sinks only counts as a leaf buffer. Two passes, timed again after each.
-# Needs the design's timing (constraints and parasitics). On route-5's
-# routed database with its extraction: 8 cells (5 clock gates, 3 buffers)
-# one Vt slower, clk 261.8 to 333.7 ps, skew 71.9 ps (with the stray sinks
-# moved and their nets not extracted again).
+# The earliest clk sinks of a routed tree sit on their own leaf buffers
+# (route-5: lane 0's arc SRAM on its own copy buffer, runs/route-5.rst). A
+# leaf buffer whose sinks all arrive more than eco_clock_aim before the
+# latest clk sink, and whose latest sink has eco_clock_room to spare, takes
+# the next slower Vt of the same size: SLVT to LVT, LVT to RVT (same
+# footprint and pins); an RVT leaf stays. The order from fast to slow is
+# SLVT, LVT, RVT, as in the delay ladder of clock_balance.tcl. A clock gate
+# that drives sinks only counts as a leaf buffer. Two passes, timed again
+# after each. Needs the design's timing (constraints and parasitics).
 set eco_clock_aim  72.0
 set eco_clock_room 15.0
 # A slower Vt lengthens the leaf's output slew. route-5's ECO raised the
@@ -29,7 +27,7 @@ set eco_clock_room 15.0
 # the same clock pins, so 62 ps at SS is at most 53 ps at TT, under
 # sign-off's 60 ps.
 set eco_clock_slew 62.0
-set slower [dict create _SL _R _R _L]
+set slower [dict create _SL _L _L _R]
 
 proc eco_clock_arrival { iterm } {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]

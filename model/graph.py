@@ -40,7 +40,7 @@ def hash_index(state, token, seed):
     t8 = (token & 0xFF) ^ (((token >> 8) & 0xF) << 4)
     s8 = (state & 0xFF) ^ ((state >> 8) & 1)
     r = rotl8(s8, seed & 7) ^ t8 ^ (seed & 0xF8)
-    return r ^ (rotl8(r, 1) & rotl8(r, 2))
+    return r ^ ((r << 1) & (r << 2) & 0xFF)
 
 
 def _rotl8_array(values, count):
@@ -52,7 +52,7 @@ def hash_array(states, tokens, seed):
     t8 = (tokens & 0xFF) ^ (((tokens >> 8) & 0xF) << 4)
     s8 = (states & 0xFF) ^ ((states >> 8) & 1)
     r = _rotl8_array(s8, seed & 7) ^ t8 ^ (seed & 0xF8)
-    return r ^ (_rotl8_array(r, 1) & _rotl8_array(r, 2))
+    return r ^ ((r << 1) & (r << 2) & 0xFF)
 
 
 # ----------------------------------------------------------------------------

@@ -509,8 +509,8 @@ module bsd_commit
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(close && beam_write && (beam_slot != 3'd7)))
-        else $error("close within 8 cycles of the previous close");
+      assert (!(commit && beam_write && (beam_slot != 3'd7)))
+        else $error("commit within 8 cycles of the previous commit");
       assert (!(aborted && retire_wait))
         else $error("abort while an earlier abort credit waits");
       assert (!(mem_req && mem_write && (beam_write || token_valid || trace_busy)))

@@ -66,7 +66,7 @@ module bsd_lane
     token_key = token[7:0] ^ {token[11:8], 4'b0000};
     state_key = state[7:0] ^ {7'b0000000, state[8]};
     mixed     = rotate_left(state_key, seed[2:0]) ^ token_key ^ {seed[7:3], 3'b000};
-    return mixed ^ (rotate_left(mixed, 3'd1) & rotate_left(mixed, 3'd2));
+    return mixed ^ ((mixed << 1) & (mixed << 2));
   endfunction
 
   // --------------------------------------------------------------------------

@@ -12,13 +12,25 @@ from tests.model.conftest import A, B, D, K, L, M, N, loaded_core, names_graph
 
 # Hash values worked by hand from the specification, section 4.4
 @pytest.mark.parametrize("state, token, seed, value", [
-    (0x1FF, 0xABC, 0x2D, 0x6C),
+    (0x1FF, 0xABC, 0x2D, 0x6F),
     (0x000, 0x001, 0x00, 0x01),
     (0x100, 0x100, 0x00, 0x11),
+    (0x0FF, 0x000, 0x00, 0x03),
 ])
 def test_hash(state, token, seed, value, bad):
     expected = value ^ (0x40 if bad else 0)
     assert (hash_index(state, token, seed) == expected) != bad
+
+
+# Every bucket is reached: for each seed and token, the 256 values of the
+# state's low bits give the 256 buckets (requirements, Function: 512 arcs in
+# two-way buckets).
+@pytest.mark.parametrize("token", [0x000, 0x001, 0x0FF, 0x5A3, 0xFFF])
+def test_hash_buckets(token, bad):
+    reached = min(len({hash_index(state, token, seed) for state in range(256)})
+                  for seed in range(256))
+    expected = 256 + (1 if bad else 0)
+    assert (reached == expected) != bad
 
 
 # Trie fields
@@ -51,15 +63,27 @@ def test_placement(bad):
     assert ((found, ways) == (expected, expected)) != bad
 
 
-# Rejection with the largest bucket load
+# Rejection with the largest bucket load: three tokens with one token key
+# (section 4.4) fall in one bucket from the same state at every seed.
 def test_rejection_load(bad):
-    phrases = [([token], [1]) for token in range(1, 512)]
-    best = min(max(Counter(hash_index(0, token, seed) for token in range(1, 512)).values())
+    tokens = [0x001, 0x111, 0x221]
+    phrases = [([token], [1]) for token in tokens]
+    best = min(max(Counter(hash_index(0, token, seed) for token in tokens).values())
                for seed in range(256))
     with pytest.raises(GraphError) as error:
         compile_graph(phrases, tries=0)
     expected = best + (1 if bad else 0)
-    assert (f"largest bucket load {expected}" in str(error.value)) != bad
+    assert (best == 3 and f"largest bucket load {expected}" in str(error.value)) != bad
+
+
+# Capacity: 511 names of one token each (512 states, 511 arcs, all from the
+# root) place with the compiler's first numbering.
+def test_capacity_root(bad):
+    phrases = [([token], [1]) for token in range(1, 512)]
+    graph = compile_graph(phrases, tries=0)
+    ways = sum(((word >> 63) & 1) + ((word >> 127) & 1) for word in graph.arc_image)
+    expected = 511 + (1 if bad else 0)
+    assert (ways == expected) != bad
 
 
 # Range checks: the boundary compiles, one past it is rejected
