@@ -208,7 +208,9 @@ Offset  Name         Acc    Reset  Function and side effects
                                    state windows
 0x1C    PARAM        RO     6      bits 3:0 NUM_LANES (6), a write is ignored
 0x20    STEP_COUNT   RC     0      adds 1 per committed step
-0x24    HOP_COUNT    RC     0      adds the failure hops of every lane
+0x24    HOP_COUNT    RC     0      adds the failure hops of every lane, one
+                                   per probe after the first (WALK_LIMIT
+                                   for a walk that the limit ends)
 0x28    LIMIT_COUNT  RC     0      adds 1 per walk ended by WALK_LIMIT
 ======  ===========  =====  =====  ==========================================
 
@@ -277,9 +279,10 @@ the specification. Seen at the ports they are these:
 
 * ``rst_n`` alone stops the link as sections 3 and 4 describe, loses every
   step in flight, restarts every stream and sets every register of section 6 to
-  its reset value. SRAM contents are kept. From two ``hclk`` edges after ``rst_n``
-  falls until two ``hclk`` edges after it rises, the AHB slave answers every
-  transfer with ERROR and starts no handshake. After the release CONTROL.run
+  its reset value. SRAM contents are kept. A reply registered at the second
+  ``hclk`` edge after ``rst_n`` falls is the core's own (OKAY when performed);
+  later replies, until two ``hclk`` edges after it rises, are ERROR, and the
+  AHB slave starts no handshake. After the release CONTROL.run
   is 0, so no step is admitted until software sets it.
 * ``hresetn`` alone holds ``ahb_hreadyout`` at 1 and ``ahb_hresp`` at 0 and
   takes no transfer. The core goes on decoding. The slave takes an address

@@ -120,11 +120,12 @@ Link errors set the sticky protocol error (STATUS bit 8):
 
 * A hypothesis beat whose record 0 is invalid, or any of whose valid records
   has stream, sou or eou different from record 0, drops the step before
-  anything is admitted. Invalid records are not compared, because a BEAM
-  beat looped back has all-zero invalid slots.
+  anything is admitted, whatever CONTROL.run holds. Invalid records are not
+  compared, because a BEAM beat looped back has all-zero invalid slots.
 * A ``cand_sop`` before the ninth beat drops the partial step. Candidates of
   the partial step that already reached the lanes are discarded, its output
-  credits are returned, and the new hypothesis beat starts a new step.
+  credits are returned, and the new hypothesis beat starts a new step. Their
+  walks count in HOP_COUNT, LIMIT_COUNT and STATUS.walk.
 * A beat with ``cand_sop`` = 0 outside a step is discarded.
 
 3.4 Admission
@@ -247,7 +248,7 @@ For a candidate with parent state s0 and token t:
   the walk at the root and sets the sticky walk-limit error (STATUS bit 9).
   That state counts as left.
 
-Delta, with left states s0 .. s(k-1) and k hops:
+Delta, with left states s0 .. s(k-1):
 
 * k = 0, hit: delta = weight.
 * k = 0, miss at the root: delta = 0.
@@ -255,8 +256,9 @@ Delta, with left states s0 .. s(k-1) and k hops:
   bank(si) for 1 <= i < k, plus either acc(sk) + weight after a hit at sk, or 0
   when the walk ends at the root.
 
-A completed name therefore keeps its bonus, and so does a completed name that
-is a suffix of the broken match.
+A completed name therefore keeps its bonus, and so does the deepest completed
+name on the path to each state that the walk leaves after the first. A
+completed name that lies inside the state where the walk hits gets no bonus.
 
 5.2 Fusion
 ----------
@@ -294,7 +296,7 @@ Each stream keeps a 32-bit offset O. With f0 the best fused score:
 
 * slot i score = sat16(fi - f0), so the best is 0;
 * O becomes f0 on an sou step, else O + f0 (32-bit wrap);
-* an empty beam leaves O unchanged.
+* an empty beam leaves O unchanged, on an sou step too.
 
 6.3 Result packets
 ------------------
@@ -318,7 +320,7 @@ Record      Contents
 ==========  ============================================================
 0           31:29 stream, 28:27 beat number, 26:21 depth (0 to 32),
             20 truncated (length > 32), 19:16 zero, 15:0 length
-            (steps in the utterance, saturating at 65535)
+            (steps since the stream's last sou step, saturating at 65535)
 1           absolute best score O, 32-bit signed
 2 to 7      twelve 16-bit token slots, slot j in record 2 + j/2, bits
             15:0 for even j and 31:16 for odd j; token in bits 11:0
@@ -327,7 +329,8 @@ Record      Contents
 The path starts at slot 0 of the final beam and follows parents back through
 the backpointer ring. depth = min(length, 32). Slot j of beat b holds the
 token of time position b * 12 + j, oldest first; blanks are included as 0.
-Beats = ceil(depth / 12). Unused slots are 0.
+Beats = ceil(depth / 12). Unused slots are 0. An empty final beam traces from
+its all-zero slot 0 (token 0, parent 0).
 
 7. Commit and memories
 ======================
@@ -371,7 +374,9 @@ Offset   Name         Acc    Reset    Function
                                       state windows
 0x1C     PARAM        RO     6        bits 3:0 NUM_LANES
 0x20     STEP_COUNT   RC     0        committed steps; a write clears it
-0x24     HOP_COUNT    RC     0        failure hops; a write clears it
+0x24     HOP_COUNT    RC     0        failure hops, one per probe after the
+                                      first (WALK_LIMIT for a walk that the
+                                      limit ends); a write clears it
 0x28     LIMIT_COUNT  RC     0        walks ended by WALK_LIMIT; a write clears it
 =======  ===========  =====  =======  ==========================================
 
@@ -408,7 +413,8 @@ any time and take free SRAM cycles.
 * ``rst_n``: asserted asynchronously, synchronised by two flops in each domain.
   It resets the whole ``clk`` domain (registers to reset values, streams,
   queues, counters, sticky errors) and both ends of the crossing. SRAM contents
-  are kept.
+  are kept. It sets each stream's O, utterance length and ring position to 0
+  and makes beam half 0 current, so the stream's first commit writes half 1.
 * ``hresetn``: asserted and released on an hclk edge, as AHB requires. The AHB
   slave's address-phase and response flops are reset by it directly, so the
   slave takes an address phase in the first hclk cycle after release. It
