@@ -538,8 +538,14 @@ hypothesis beat that cut a step starts a new one.
 The bench (run protocol) sends a tenth beat after a 20-cycle gap, an early
 ``cand_sop`` after four and after six candidate beats, the second after a
 step whose last beat walks, a hypothesis beat with one disagreeing record,
-one with record 0 invalid, and a stray beat. It checks every result and
-STATUS.protocol. It does not send two hypothesis beats in a row.
+one with record 0 invalid, and a stray beat. It then sends, back to back,
+a step of stream 1, a cut step of stream 2 and a step of stream 3, eight
+times. The cut step is a hypothesis beat alone the first time, and a
+hypothesis beat with 1 to 7 candidate beats the other seven times, each
+after a stream-1 step whose last candidate walks 15 hops. The sorter
+closes a cut step of up to three candidate beats 3 to 7 cycles after the
+commit of stream 1, while its beam writes run. The run checks every result
+and STATUS.protocol.
 
 10.12 Tracebacks of two streams
 -------------------------------

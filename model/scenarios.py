@@ -35,6 +35,10 @@ IDLE_SWEEP_HCLK_CYCLES = 16
 # issued from the start of its eight-stream part to past its tracebacks
 TRACE_READS = 120
 
+# Run protocol: hops of the last candidate's walk before a cut step, one for
+# each state of the K chain
+WALK_HOPS = 15
+
 # Run reset_ahb: a 32-step utterance of stream 7, whose traceback reads the
 # ring for 32 clk cycles; a bp0 read offered a number of clk cycles after its
 # last beat; hresetn at its minimum length a number of clk cycles after that.
@@ -91,16 +95,18 @@ A, B, C, D, E, F, G = 0x101, 0x202, 0x303, 0x404, 0x505, 0x606, 0x707
 K, L, M, N, X, Y, Z = 0x811, 0x922, 0xA33, 0xB44, 0xC55, 0xD66, 0xE77
 
 
-def chain_graph():
-    phrases = [
-        ([A, B, C, D, E], [2, 2, 2, 2, 2]),
-        ([B, C, D, E],    [1, 1, 1, 1]),
-        ([C, D, E],       [1, 1, 1]),
-        ([D, E],          [1, 1]),
-        ([E, G],          [3, 3]),
-        ([C, D, F],       [1, 1, 4]),
-    ]
-    return compile_graph(phrases, backoff=lambda path: -1)
+CHAIN_PHRASES = [
+    ([A, B, C, D, E], [2, 2, 2, 2, 2]),
+    ([B, C, D, E],    [1, 1, 1, 1]),
+    ([C, D, E],       [1, 1, 1]),
+    ([D, E],          [1, 1]),
+    ([E, G],          [3, 3]),
+    ([C, D, F],       [1, 1, 4]),
+]
+
+
+def chain_graph(extra=()):
+    return compile_graph(CHAIN_PHRASES + list(extra), backoff=lambda path: -1)
 
 
 def ladder_graph(depth):
@@ -649,7 +655,7 @@ def scan_shift(run, rng):
 # ----------------------------------------------------------------------------
 def protocol():
     run = Run("protocol")
-    graph = chain_graph()
+    graph = chain_graph([([K] * WALK_HOPS, [1] * WALK_HOPS)])
     rng = random.Random(909)
     load_and_start(run, graph)
     abcde = graph.state_of([A, B, C, D, E])
@@ -692,6 +698,23 @@ def protocol():
         run.beat(0, 0x8000_0000 | (A << 16) | number)
     run.step(2, [(abcde, 0), (0, -1)], candidates)
     run.step(3, [(0, 0)], plain, sou=1, eou=1)
+    run.drain()
+
+    # Dropped steps closed just after a commit. A lone hypothesis beat of
+    # stream 2 follows a step of stream 1, then 1 to 7 candidate beats of
+    # stream 2 follow a step whose last candidate walks 15 hops from K^15.
+    # A step of stream 3 cuts each, back to back. With up to three candidate
+    # beats the sorter closes the dropped step while the commit of stream 1
+    # still writes its beam, so an abort close meets the beam writes.
+    ladder = graph.state_of([K] * WALK_HOPS)
+    hypotheses = [(0, 0), (0, -1), (ladder, -2)]
+    walking = plain[:63] + [(2, X, -1)]
+    for beats in range(8):
+        run.step(1, hypotheses, walking if beats else plain, sou=1)
+        run.beat(1, pack_beat(hyp_records(2, [(0, 0)], 1, 0)))
+        for number in range(beats):
+            run.beat(0, 0x8000_0000 | (A << 16) | (beats << 4) | number)
+        run.step(3, [(0, 0), (0, -3)], plain, sou=1)
     return finish(run)
 
 
