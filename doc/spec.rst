@@ -175,6 +175,20 @@ lanes.
 * fail(s): the failure state (longest proper suffix of s that is a state).
 * backoff(s): 7-bit signed weight added when a walk leaves s.
 
+A graph of names is a trie: N arcs take N + 1 states, so it holds at most 511
+arcs. The model's compiler places every graph of up to 80 arcs drawn as random
+names of two to five tokens, tokens uniform in 1 to 4095 (40 of 40 sets at 20,
+40, 60 and 80 arcs), half of those of 153 arcs and none from 195 arcs up;
+511 arcs are placed only for graphs whose tokens are aligned to the hash
+(section 4.4), such as 511 one-token names with tokens 1 to 511
+(``python3 -m model.capacity``). This is a miss against the requirement of
+512 arcs: random names place in full up to 80 arcs, in half at 153 arcs.
+Two causes stand in section 4.4: the root is state 0 under every numbering, so
+three first tokens with one t8 value are never placed (every miss from 85 to
+135 arcs), and seed[7:3] and the last step of the hash leave the bucket loads
+unchanged, so the 256 seeds give at most 8 distinct bucket loads a
+numbering.
+
 4.2 Arc SRAM
 ------------
 

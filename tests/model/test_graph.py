@@ -6,6 +6,7 @@ from collections import Counter
 
 import pytest
 
+from model.capacity import SETS, draw_set
 from model.graph import GraphError, compile_graph, hash_index
 from tests.model.conftest import A, B, D, K, L, M, N, loaded_core, names_graph
 
@@ -113,3 +114,19 @@ def test_conflicting_weights(bad):
             compile_graph(phrases)
     else:
         compile_graph(phrases)
+
+
+# Placed graph size (specification, section 4.1; figure from
+# `python3 -m model.capacity`): all 40 random sets of names of two to five
+# tokens with 80 arcs place. At 100 arcs 4 of the 40 sets do not place (three
+# first tokens with one t8), so the corrupted figure fails.
+def test_capacity_random_names(bad):
+    arcs = 100 if bad else 80
+    count = 0
+    for index in range(SETS):
+        try:
+            compile_graph(draw_set(arcs, index))
+            count += 1
+        except GraphError:
+            pass
+    assert (count == SETS) != bad
