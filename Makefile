@@ -180,9 +180,9 @@ image: place
 	mkdir -p doc/images
 	IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_KIND=placed IMAGE_PNG=doc/images/placed.png $(IMAGE)
 
-images: final
+images: eco
 	mkdir -p doc/images
-	IMAGE_ODB=$(RESULTS)/6_final.odb IMAGE_KIND=routed IMAGE_PNG=doc/images/routed.png $(IMAGE)
+	IMAGE_ODB=$(ECO_RESULTS)/6_final.odb IMAGE_KIND=routed IMAGE_PNG=doc/images/routed.png $(IMAGE)
 	IMAGE_ODB=$(RESULTS)/5_1_grt.odb IMAGE_KIND=congestion IMAGE_PNG=doc/images/congestion.png $(IMAGE)
 
 # ----------------------------------------------------------------------------
@@ -417,7 +417,7 @@ ECO_NETLIST = $(ECO_RESULTS)/6_final.v
 # compares the committed ones with them. RUN_NAME is the run that the
 # committed views name in their first line. SIGNOFF_RECORD = --record
 # records the run's figures in runs/signoff.csv.
-RUN_NAME       ?= route-8
+RUN_NAME       ?= route-10
 SIGNOFF_RECORD ?=
 
 signoff: CLOCK_LIMITS = report
