@@ -169,6 +169,27 @@ eco: final
 	    RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_eco run && \
 	  $(ORFS) FLOW_VARIANT=eco do-finish do-gds)
 
+# A second round of the same script on the first round's routed and
+# extracted result, in the flow variant "eco2". Its Vt round ends the stage
+# without routing when swaps alone close setup, hold, slew and capacitance
+# on that extraction. The first round's repair runs on placement estimates
+# where repair_design stops on global routes (RSZ-0074), and its incremental
+# routing can leave setup missed on the new extraction (route-10: -35.9 ps
+# at SS after the first round).
+ECO2_RESULTS = $(WORK_HOME)/results/asap7/bsd/eco2
+ECO2_INPUTS  = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef flow/config.mk flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/clock_strays.tcl flow/route_layers.tcl flow/layer_rc.tcl \
+               $(REGION_INPUTS)
+
+.PHONY: eco2
+eco2: eco
+	$(call stage,eco2,$(ECO2_INPUTS),\
+	  mkdir -p $(ECO2_RESULTS) && \
+	  cp $(ECO_RESULTS)/6_final.odb $(ECO2_RESULTS)/eco_in.odb && \
+	  cp $(ECO_RESULTS)/6_final.sdc $(ECO2_RESULTS)/eco_in.sdc && \
+	  $(ORFS) FLOW_VARIANT=eco2 ECO_SPEF=$(abspath $(ECO_RESULTS)/6_final.spef) \
+	    RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_eco run && \
+	  $(ORFS) FLOW_VARIANT=eco2 do-finish do-gds)
+
 # ----------------------------------------------------------------------------
 # Layout pictures
 # ----------------------------------------------------------------------------
@@ -180,9 +201,9 @@ image: place
 	mkdir -p doc/images
 	IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_KIND=placed IMAGE_PNG=doc/images/placed.png $(IMAGE)
 
-images: eco
+images: eco2
 	mkdir -p doc/images
-	IMAGE_ODB=$(ECO_RESULTS)/6_final.odb IMAGE_KIND=routed IMAGE_PNG=doc/images/routed.png $(IMAGE)
+	IMAGE_ODB=$(ECO2_RESULTS)/6_final.odb IMAGE_KIND=routed IMAGE_PNG=doc/images/routed.png $(IMAGE)
 	IMAGE_ODB=$(RESULTS)/5_1_grt.odb IMAGE_KIND=congestion IMAGE_PNG=doc/images/congestion.png $(IMAGE)
 
 # ----------------------------------------------------------------------------
@@ -242,7 +263,7 @@ HANDOFF_COMMITTED = handoff
 
 .PHONY: handoff handoff-views handoff-copy handoff-check handoff-check-bad
 
-handoff: $(if $(filter eco,$(HANDOFF_VARIANT)),eco,final)
+handoff: $(if $(filter eco eco2,$(HANDOFF_VARIANT)),$(HANDOFF_VARIANT),final)
 	$(MAKE) --no-print-directory handoff-views
 
 handoff-views:
@@ -410,8 +431,8 @@ ci: model-test bench bench-reset-bad synth early global-place floorplan-check
 
 # The full sign-off run, then the project's own checks on the same layout.
 # Every part runs; the target fails when any of them fails.
-# The layout judged is the ECO variant's.
-ECO_NETLIST = $(ECO_RESULTS)/6_final.v
+# The layout judged is the second ECO round's (variant eco2).
+ECO_NETLIST = $(ECO2_RESULTS)/6_final.v
 
 # The hand-off views are built first, since sign-off's rebuilt check
 # compares the committed ones with them. RUN_NAME is the run that the
@@ -421,13 +442,13 @@ RUN_NAME       ?= route-10
 SIGNOFF_RECORD ?=
 
 signoff: CLOCK_LIMITS = report
-signoff: eco
+signoff: eco2
 	status=0; \
-	$(MAKE) --no-print-directory handoff-views HANDOFF_VARIANT=eco HANDOFF_RUN=$(RUN_NAME) || status=1; \
-	$(SIGNOFF) -D variant=eco -j $(NUM_CORES) $(SIGNOFF_RECORD) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory handoff-views HANDOFF_VARIANT=eco2 HANDOFF_RUN=$(RUN_NAME) || status=1; \
+	$(SIGNOFF) -D variant=eco2 -j $(NUM_CORES) $(SIGNOFF_RECORD) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory scan-flush NETLIST=$(ECO_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck NETLIST=$(ECO_NETLIST) || status=1; \
-	CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_OUT=$(REPORTS)/clock_eco \
+	CLOCK_ODB=$(ECO2_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO2_RESULTS)/6_final.spef CLOCK_OUT=$(REPORTS)/clock_eco \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/clock_report.tcl || status=1; \
-	$(MAKE) --no-print-directory handoff-check HANDOFF_VARIANT=eco || status=1; \
+	$(MAKE) --no-print-directory handoff-check HANDOFF_VARIANT=eco2 || status=1; \
 	exit $$status
