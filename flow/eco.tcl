@@ -110,12 +110,16 @@ proc eco_finish {} {
 # Vt round
 # ----------------------------------------------------------------------------
 # A cell that takes another Vt of the same size keeps its footprint and its
-# pins, so the routes stay as they are and the extraction stays valid. When
-# no sink moved, no scan buffer was added, and setup repair by Vt alone
-# leaves setup and hold met and no slew, capacitance or fanout violation,
-# the round ends here without routing. Otherwise the full repair follows,
-# from the Vt round's result.
+# pins, and the extraction stays a fair estimate. The swap still takes the
+# wires off the cell's nets (route-10's second round: 15 cells swapped, 43
+# nets left without wires and open at sign-off), so those nets are routed
+# again. When no sink moved, no scan buffer was added, and setup repair by
+# Vt alone leaves setup and hold met and no slew, capacitance or fanout
+# violation, the round routes only the nets of the swapped cells and their
+# neighbours (eco_route.tcl with ::eco_route_only set). Otherwise the full
+# repair follows, from the Vt round's result.
 set eco_vt_only 0
+set ::eco_route_only 0
 if { [dict size $::eco_clock_nets] == 0 && $scan_buffers == 0 } {
   repair_timing -setup -setup_margin 5 -sequence vt_swap -verbose
   set setup_ps [sta::worst_slack -max]
@@ -151,8 +155,14 @@ if { $eco_vt_only } {
       incr swapped
     }
   }
-  utl::info FLW 1045 "ECO: $swapped cells took another Vt; no cell moved or was added; no net is routed again."
-  global_route -end_incremental
+  if { $swapped == 0 } {
+    utl::info FLW 1045 "ECO: no cell took another Vt; no net is routed again."
+    global_route -end_incremental
+  } else {
+    utl::info FLW 1045 "ECO: $swapped cells took another Vt; no cell moved or was added; their nets are routed again."
+    set ::eco_route_only 1
+    source [file join [file dirname [info script]] eco_route.tcl]
+  }
 } else {
   source [file join [file dirname [info script]] eco_route.tcl]
 }

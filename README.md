@@ -12,147 +12,74 @@ The block is flat, in ASAP7, with a 909 ps core clock (`clk`), a 2.5 ns AHB
 clock (`hclk`) and 15 SRAM macros at `NUM_LANES` = 6, on a die of
 270.486 x 181.710 um.
 
-**Version 1.0.2** is the commit tagged `v1.0.2`. Its figures come from
-run route-9: a `git clone` of commit 906e3ae into an empty folder and one
-`make signoff NUM_CORES=8 SIGNOFF_RECORD=--record`, every stage at 8
-threads, build/ empty at the start (runs/route-9.rst). That one run built
-the layout, the ECO, the hand-off views, the recorded sign-off and the
-own checks. Its metrics at every stage, its netlists (MD5) and its router
-violation counts equal route-7's; its views equal the committed ones byte
-for byte; its recorded sign-off gives SIGNOFF PASS, 28 checks and the same
-runs/signoff.csv. Commits after 906e3ae up to the tag add bench stimulus
-from a third mutant draw (tb/, model/, tests/cases/), the RSZ-0074 record
-and documents; no stage input or view changed. Version 1.0.1 (tag
-`v1.0.1`) took its layout from route-7 (clean clone of e0e334e) and its
-views from route-8 (route-7's build folder); version 1.0 (tag `v1.0`)
-carried a failing timing-view check. `signoff run --release` was not run on
-the tag; route-8's ran on the same layout and views
-(runs/route-8.rst).
+**State of main.** Issue 21 changed the RTL (arc hash), the constraints
+(crossing nets), the ECO clock step and the commit unit's check. Run
+route-10 (a clean clone of f9e79ef, `make signoff NUM_CORES=8
+RUN_NAME=route-10`, started 12:26 UTC on 2026-12-25; runs/route-10.rst)
+laid the new RTL out. **The new layout is not signed off.** Its first ECO
+round (variant eco) misses setup at SS by 35.9 ps on 5 sorter endpoints.
+The second round (variant eco2, commit bc032c0) closed timing with 15 Vt
+swaps, but the swaps took the wires off 43 nets, and sign-off failed
+parasitics and LVS (opens). flow/eco.tcl now routes the nets of swapped
+cells again; that change has not been run to the end (a trial up to
+detailed routing listed 458 nets to route). The hand-off views in
+`handoff/` are route-10's second round's, which has the 43 open nets.
+
+**Version 1.0.2** (tag `v1.0.2`, commit 22ca5b5) is the last signed-off
+release. Its layout is route-7's and holds the RTL before issue 21 (the
+rotation form of the arc hash). Its figures are in the table below and in
+runs/route-9.rst, runs/route-7.rst and runs/route-8.rst.
 
 ## Targets and results
 
-Run route-9, ECO layout, recorded sign-off (`signoff run signoff/bsd.toml
--D variant=eco -j 8 --record --out build/signoff/full`, started by `make
-signoff`): SIGNOFF PASS, 28 checks. runs/signoff.csv is its record and equals
-route-7's, figure for figure. The layout is route-7's (same netlists and
-metrics), so the table's figures name route-7 as well. Figures at SS with extracted parasitics unless named. Route-6
-(a clean clone of e459406, the same stage inputs; runs/route-6.rst) gave
-the same figures, recorded by hand after its ECO stage.
+Run route-10, figures at SS with extracted parasitics unless named. The
+first column is the first ECO round's layout (sign-off of f9e79ef, stopped
+by hand after its slack, routing and LVS results); the second is the
+second round's (sign-off of d9f7db9, `--record`, run stopped by hand at
+the session's end, nothing recorded). Release 1.0.2's signed-off figures
+(route-9 = route-7 layout, old RTL) are the last column.
 
-| Target | Limit | route-9 ECO layout (recorded, PASS; equal to route-7) | Source |
-|---|---|---|---|
-| Step issue, failure-free | at most 11 cycles (6 lanes) | 11 cycles | sign-off bench |
-| Step latency, failure-free | at most 14 cycles | 13 cycles; asserted at most 14 on every marked failure-free step | sign-off bench |
-| Die area | at most 50,100 um2 | 49,150 um2 (270.486 x 181.710 um) | sign-off |
-| Cells | about 50,000 (estimate) | 67,777 synthesised, 74,881 placed, 11,243.0 um2, 57.7% | sign-off, own clock report |
-| Setup, func, SS | 0 ps or better | +3.87 ps (TT +176.4 ps, FF +253.1 ps); shift +5,960.0 ps | sign-off slack |
-| Hold, func and shift | 0 ps or better | +1.11 ps at FF (`scan_in[3]` to an SI pin), +10.7 ps at SS | sign-off slack |
-| Clock insertion delay, SS | at most 350 ps | 316.2 ps | own clock report, extracted |
-| Core clock skew, SS | at most 80 ps | 70.4 ps (clk 245.7 to 316.2 ps) | own clock report, extracted |
-| Clock pin slew, TT | at most 60 ps | 44.9 ps, 0 of 13,080 pins over | sign-off clocks |
-| Port register skew | within 45.45 ps of the mean | 35.3 ps (FF), 32.4 ps (TT) | sign-off clocks |
-| Hold buffers | under 10% of cell area | 1.84% | own clock report |
-| SLVT cells | at most 28% | 3.91% | own clock report |
-| Static IR drop, TT | at most 3% | 1.60% (11.2 mV) | sign-off ir |
-| Power, workload | reported | 107.2 mW (SRAMs 91.3 mW, clock 8.5 mW) | sign-off power |
-| Slew and capacitance, data pins | Liberty and SDC limits | met | sign-off electrical |
-| Routing | no violation | 0; 745,797 um of wire, 869,037 vias | sign-off routing |
-| DRC | no rule beyond a stock block's | pass | sign-off drc |
-| LVS, equivalence, gate simulation, crossings | pass | pass | sign-off |
-| RTL against netlist, random compare included | no difference | pass | sign-off rtl |
-| Coverage | 90% lines and branches | 99.8% lines, 98.8% branches | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 control | 93.3%, 85.0% | sign-off mutants |
-| Hand-off views against committed | equal | 9 of 9 (route-8) | sign-off rebuilt |
-| Scan flush, reset X check | pass; fail on a bad input | pass (16 chains, 928 shift cycles; 7 control outputs known) | `make scan-flush`, `reset-xcheck` |
-| Timing views against the block's STA | within 2 ps | setup and hold within 0.002 ps; latest and earliest clock-to-output within 0.24 ps (SS), 0.16 ps (TT) and 0.11 ps (FF) (route-8) | `make handoff-check` |
-
-The base layout (before the ECO) failed setup (-6.66 ps, 15 endpoints),
-hold (-0.56 ps at FF) and one slew pin at route-6's unrecorded sign-off;
-the ECO closed them: its Vt round took setup to +5.39 ps with 59 cells to
-another Vt, and the full repair added 7 buffers on 6 slew nets and 5 hold
-buffers before 1,430 nets were routed again to 0 violations.
-
-## Run route-9
-
-Clean clone of commit 906e3ae, `make signoff NUM_CORES=8
-SIGNOFF_RECORD=--record`, started 20:57 UTC on 2026-12-24 and not
-touched until it ended at 02:49:59 UTC on 2026-12-25; make found no error UTC on 2026-12-25 (runs/route-9.rst).
-Other work shared the machine (mutant probes, a gate-level simulation,
-hand sessions at 2 to 4 threads), so its stages took longer than
-route-7's; their results are route-7's.
-
-| Stage | Ended | Figure |
-|---|---|---|
-| Synthesis | 20:59 | netlist MD5 equal to route-7's |
-| Placement | 21:32 | metrics equal to route-7's |
-| Clock tree | 21:49 | metrics equal to route-7's |
-| Global route | 22:08 | metrics equal to route-7's; no overflow |
-| Detailed route | 23:55 | 0 violations after 6 passes, counts as route-7's; 1 h 47 min |
-| Final stage, GDS | 00:01 | final netlist MD5 equal to route-7's |
-| ECO | 02:10 | log as route-7's but for paths and times; ECO netlist MD5 equal to route-7's; 2 h 8 min |
-| Hand-off views | 02:18 | 9 views equal to the committed ones byte for byte |
-| Sign-off, recorded | 02:37 | SIGNOFF PASS, 28 checks; rebuilt 9 of 9; runs/signoff.csv unchanged (`git diff`) |
-| Scan flush, reset X check, clock report | 02:40 | scan flush PASS (16 chains, 928 shift cycles), reset X check PASS; clock report RESULT PASS, equal to route-7's |
-| Hand-off check | 02:49 | PASS at SS, TT and FF, 2,456 arcs a corner; timing view differences as route-8's |
-
-## Run route-7
-
-Clean clone of commit e0e334e, `make signoff NUM_CORES=8
-SIGNOFF_RECORD=--record`, started 09:59 UTC on 2026-12-24 and not
-touched until it ended at 15:04:58 UTC (runs/route-7.rst). Each stage's metrics
-equal route-6's; the figures are route-6's stage figures (runs/route-6.rst).
-
-| Stage | Ended | Figure |
-|---|---|---|
-| Synthesis | 10:01 | 67,777 cells, 13,080 flops, 15 SRAMs of 15,810.4 um2; netlist equal to route-6's |
-| Global placement | 10:08 | density 0.55 (band fill 0.271); 16 scan chains; 708 spare gates |
-| Placement | 10:29 | WNS +16.3 ps; 77,654 cells, 10,788.9 um2, 56.3% |
-| Clock tree | 10:45 | 16 clock gates cloned; fresh global route 268.9 to 342.2 ps, skew 73.3 ps; scan chains stitched again; repair WNS -149.4 ps, 2,006 hold buffers |
-| Global route | 11:02 | no overflow, 23.50%; setup -65.6 ps before repair, -2.21 ps after; hold +7.62 ps; 1 slew miss left |
-| Detailed route | 12:42 | 0 violations after 6 passes (33,765, 5,399, 4,329, 189, 11, 0); 1 h 39 min at 8 threads, 33.5 GB |
-| Final stage, GDS | 12:46 | |
-| ECO | 14:24 | Vt round +5.39 ps; repair, 5 hold buffers; 1,430 nets routed again to 0 violations (1 h 20 min, 34.6 GB); ECO netlist equal to route-6's |
-| Hand-off views | 14:30 | LEF, Liberty and SDC equal to the committed ones |
-| Sign-off, recorded | 14:51 | SIGNOFF PASS, 28 checks |
-| Scan flush, reset X check, clock report | 14:53 | pass |
-| Hand-off check | 15:04 | FAIL (listed): abstract passes; 108 (SS), 98 (TT) and 102 (FF) clock-to-output arc edges 2.0 to 6.4 ps under the block's STA; `make` exits with status 2 |
-
-## Run route-8
-
-`git clone` of commit 392c39f, build/ copied from route-7's clone, `make
-signoff NUM_CORES=8 SIGNOFF_RECORD=--record`, started 16:43 UTC on
-2026-12-24 (runs/route-8.rst). Every stage from synthesis to the ECO
-reported "inputs unchanged", so it judged route-7's ECO layout.
-
-| Step | Ended | Figure |
-|---|---|---|
-| Hand-off views | 16:51 | 8 min; 312 clock-to-output arcs a view from the load sweep; LEF and SDC bodies as route-7's |
-| Sign-off, recorded | 17:13 | SIGNOFF PASS, 28 checks; rebuilt 9 of 9; runs/signoff.csv equal to route-7's |
-| Scan flush, reset X check, clock report | 17:14 | pass; clock report equal to route-7's |
-| Hand-off check | 17:22 | PASS: abstract; 2,456 arcs a corner, setup and hold within 0.002 ps, latest and earliest clock-to-output within 0.24 ps (SS), 0.16 ps (TT) and 0.11 ps (FF); `make` exits with status 0 |
+| Target | Limit | route-10, ECO round 1 | route-10, ECO round 2 | 1.0.2 (route-7) |
+|---|---|---|---|---|
+| Step issue, failure-free | at most 11 cycles (6 lanes) | 11 cycles | 11 cycles | 11 cycles |
+| Step latency, failure-free | at most 14 cycles | 13 cycles | 13 cycles | 13 cycles |
+| Die area | at most 50,100 um2 | 49,150 um2 | 49,150 um2 | 49,150 um2 |
+| Cells | about 50,000 (estimate) | 68,415 synthesised, 78,438 placed | as round 1 | 67,777 synthesised, 74,881 placed |
+| Setup, func, SS | 0 ps or better | **-35.9 ps**, 5 endpoints | +6.7 ps (43 nets without parasitics) | +3.87 ps |
+| Hold, func and shift | 0 ps or better | +4.5 ps at FF | +4.5 ps at FF | +1.11 ps at FF |
+| Shift-mode timing from `rst_n` | timed as an input, setup and hold | setup and hold checked; worst shift setup +5,991.4 ps (SS), worst shift hold +4.5 ps (FF, another path) | setup +5,993.4 ps (SS); hold checked | +5,960.0 ps under the crossing exception, hold not checked |
+| Routing | no violation | 0 router violations | **43 open nets** (sign-off lvs, parasitics) | 0 |
+| Hand-off views against committed | equal | 0 of 9 (route-7's were committed) | 9 of 9 | 9 of 9 |
+| Coverage | 90% lines and branches | 99.8%, 99.1% | 99.8%, 99.1% | 99.8%, 98.8% |
+| Mutants | 85% of 30, 70% of 20 control | 93.3%, 85.0% (`make bench` on f54ac49) | | 93.3%, 85.0% |
 
 ## Status
 
-Release 1.0.2 has one run from an empty build/: route-9, a clean-checkout
-`make signoff` of commit 906e3ae that built the layout, the ECO, the
-views, the recorded sign-off and the own checks, each equal to route-7's
-and route-8's (runs/route-9.rst). Closure (issue 9) and release 1.0
-(issue 10) had their runs before: route-7, a
-clean-checkout `make signoff` that reproduced route-6 stage by stage and
-signed off its ECO layout (SIGNOFF PASS, recorded), and route-8, which
-rebuilt the corrected hand-off views on that layout, signed it off again
-and passed the views' own check.
+Main holds the issue 21 changes; its layout (route-10) is not signed off.
+Release 1.0.2 (route-7's layout, old RTL) is the last signed-off state:
+route-9, a clean-checkout `make signoff` of 906e3ae, reproduced route-7
+stage by stage and signed it off (runs/route-9.rst).
 
 Closed:
 
 * Specification (doc/spec.rst), interface (doc/interface.rst), design
   review table (doc/design_review.rst), integration notes
   (doc/integration.rst), all at 6 lanes.
-* Bit-exact model, graph compiler, vector generator and 306 model tests.
+* Bit-exact model, graph compiler, vector generator and 322 model tests.
 * RTL of every unit at full size, `NUM_LANES` = 6, lint clean.
 * Bench: 12 runs pass; step issue 11, latency 13 cycles, and an assertion
   of at most 14 cycles on every marked failure-free step; coverage 99.8%
-  lines, 98.8% branches; mutants 28 of 30, 17 of 20 control.
+  lines, 99.1% branches; mutants 28 of 30, 17 of 20 control (`make bench`
+  on f54ac49, 4 min 15 s).
+* Arc hash (issue 21): the last step is a bijection, and every one of the
+  256 buckets is reached (model test; the rotation form reached 223).
+  The commit unit's beam-write check fires on commits only; run protocol
+  sends a cut step that closes 3 to 7 cycles after a commit, which the old
+  check stopped on. The crossing exceptions leave out synchroniser inputs
+  driven from a port through buffers (route-10's placed database: the
+  buffered `rst_n` and `hresetn` nets are no longer listed), so `rst_n`
+  into `clk` registers is timed in shift mode, setup and hold. The ECO's
+  early-leaf step takes SLVT to LVT and LVT to RVT.
 * Resets: minimum lengths derived in the specification, section 9.2
   (`rst_n` 10 `clk` cycles, `hresetn` 2 `hclk` cycles); bench runs sweep
   each reset over every cycle of a transfer, start from random flops, and
@@ -163,8 +90,10 @@ Closed:
   flop chained and every test enable on `scan_en`.
 * Full flow at 6 lanes to GDS, the ECO, the hand-off views, the recorded
   sign-off and the own checks from a clean clone in one `make signoff` at
-  8 threads (route-7, 5 h 6 min): no global-route overflow, no
-  detailed-routing violation, SIGNOFF PASS.
+  8 threads (route-7, 5 h 6 min, old RTL): no global-route overflow, no
+  detailed-routing violation, SIGNOFF PASS. Route-10 (new RTL): no
+  global-route overflow, 0 detailed-routing violations after 8 passes
+  (1 h 35 min), first ECO round routed to 0 violations.
 * Repeatability: route-7 and route-6 give the same synthesised netlist,
   the same metrics at every stage, the same router violation counts pass
   by pass, the same ECO netlist and the same hand-off views (LEF, Liberty
@@ -196,6 +125,31 @@ Closed:
 
 Open (signoff/pending is empty):
 
+* Route-10 is not signed off (issue 21). The first ECO round's layout
+  misses setup at SS by 35.9 ps (5 endpoints, `u_sorter/g_slot[4]` to
+  `u_sorter/best`); its repair ran on placement estimates after
+  RSZ-0074 (net5799). The second round's Vt swaps (15 cells) closed
+  timing on the first round's extraction (+5.68 ps setup, +4.53 ps hold)
+  but took the wires off 43 nets: sign-off failed parasitics (0 of 3) and
+  LVS opens (6 of 7). flow/eco.tcl now routes the nets of swapped cells
+  and their neighbours again (458 nets in a trial that stopped before
+  detailed routing); the change changes the first round's inputs too, so
+  the next run repeats both rounds (about 2 h each at 8 threads).
+* Graph size (specification 4.1): the model's compiler places every
+  random set of names of two to five tokens up to 80 arcs (40 of 40
+  sets), half at 153 arcs and none from 195 arcs, against 512 arcs in
+  the requirements (Function); 511 arcs place only when the tokens are
+  aligned to the hash (`python3 -m model.capacity`,
+  runs/capacity-f9e79ef.txt). A miss.
+* An abort close in the cycle right after a commit, while `token_valid`
+  is high, would push the TOKEN beat with the aborted step's data (the
+  result select uses `close`). No run reached that cycle (shortest gap
+  seen: 3 cycles); it is not shown to be impossible.
+* Route-10's tree stage: the balance's fresh route read 387.7 ps and
+  117.0 ps of skew (FLW-0969) while the own clock report on the stored
+  tree with a trial global route read 344.8 ps and 78.2 ps; the two
+  measures were not reconciled.
+
 * The ECO's `repair_design` builds no tree from global routes:
   RSZ-0074 on net5875 in route-6 and route-7; it falls back to placement
   estimates, and `repair_clock_nets` is not run. Seven sessions by hand on
@@ -204,9 +158,9 @@ Open (signoff/pending is empty):
   once `estimate_parasitics -global_routing` runs after the fresh global
   route. With that command and the extraction read again, `repair_design`
   passed at the extraction's WNS of -6.66 ps (10 slew violations, 11
-  buffers). The change is not in the flow: it changes the signed-off
-  layout and needs a full run of its own. Why net5875's route is
-  incomplete without the command is not known.
+  buffers). The change is not in the flow. Route-10's first ECO round
+  stopped the same way on net5799. Why the routes are incomplete without
+  the command is not known.
 * The clock plan's spine, trunk along the pin line and a tap a channel
   are not built (PD-3); the tree passes its limits without them.
 * Estimates: placement +16.3 ps, tree stage -149.4 ps, global route -65.6
@@ -252,9 +206,11 @@ PD-4 and the locked latency goal). Its synthesis gives 68,215 cells,
 is 266.166 x 177.390 um (657 rows of 4,929 sites), the die 270.486 x
 181.710 um (49,150 um2, locked limit 50,100 um2). `flow/outline.tcl`
 writes that outline. Later RTL changes need a reason from a report, a
-review or a failing test, named in the commit. The RTL has not changed
-since. Commit e459406 changes synthesis only (constants cross the kept
-hierarchy): 67,777 cells and 13,080 flops, against 68,215 and 13,134.
+review or a failing test, named in the commit. Commit e459406 changes
+synthesis only (constants cross the kept hierarchy): 67,777 cells and
+13,080 flops, against 68,215 and 13,134. Commit f9e79ef changes the arc
+hash's last step (issue 21; the failing model test reached 223 of 256
+buckets) and the commit unit's check: 68,415 cells and 13,080 flops.
 
 The barrier collector registers, for each step number, that every lane has
 finished the step before, so no path runs from one lane's flops to another
@@ -311,8 +267,8 @@ KLayout and Python 3 with pytest.
 | `make bench-reset-bad` | resets one cycle shorter than their minimum: runs reset_core and reset_ahb must fail on read data, and pass at full length |
 | `make handoff-views HANDOFF_RUN=name` | GDS, scan-inserted netlist, SPEF, LEF abstract, Liberty at SS, TT and FF (latest and earliest clock-to-output, from a load sweep in the block's STA), SDC of each mode, in `build/handoff`; `make handoff` builds the flow first |
 | `make handoff-check`, `handoff-check-bad` | the views' port arcs against the block's own STA at each corner (2 ps), the LEF against the netlist and database; the same with three planted faults |
-| `make eco` | on the routed database: stray clock sinks moved to a near leaf; a Vt-only setup round, which ends the stage with no routing when it closes setup, hold, slew and capacitance; else slew, setup and hold repair, legalisation, incremental routing; final stage and GDS (variant eco) |
-| `make signoff` | every stage to GDS, the ECO, the hand-off views (`RUN_NAME`, default route-8), the full sign-off run (`SIGNOFF_RECORD=--record` records it), scan flush, reset X check, own clock report and the views' check |
+| `make eco`, `make eco2` | on the routed database (`eco2`: again on the first round's result): stray clock sinks moved to a near leaf; a Vt-only setup round, after which only the nets of the swapped cells and their neighbours are routed again when it closes setup, hold, slew and capacitance (not yet run to the end); else slew, setup and hold repair, legalisation, incremental routing; final stage and GDS (variants eco, eco2) |
+| `make signoff` | every stage to GDS, the ECO, the hand-off views (`RUN_NAME`, default route-10), the full sign-off run (`SIGNOFF_RECORD=--record` records it), scan flush, reset X check, own clock report and the views' check |
 
 `.ci/run` (`make ci`) passed on a clean clone of commit e87356c in 23.7
 minutes with an empty HOME at `NUM_CORES=4`, beside a sign-off run at
