@@ -153,3 +153,19 @@ first round (ORFS ``run`` with FLOW_VARIANT ecotest, the script copied to
 round (15 cells, setup +5.68 ps, hold +4.53 ps) and 458 nets to route
 again, then stopped before ``detailed_route``. The change alters the ECO
 stage's inputs, so a run repeats both rounds.
+
+Own checks of the second round
+==============================
+
+Run by the same ``make signoff`` after the sign-off run, 17:45 to 18:05
+UTC; make ended with status 2 on the sign-off failure.
+
+* Scan flush: 16 chains, 928 shift cycles. PASS.
+* Reset X check: 7 control outputs known in 375 samples from 21.723 to
+  271.623 ns. PASS.
+* Own clock report on ``eco2/6_final.odb`` with its extraction:
+  insertion 311.8 ps, clk skew 69.7 ps, hold buffers 1.63%, SLVT 3.56%.
+  PASS. The 43 nets without wires are data nets.
+* ``make handoff-check HANDOFF_VARIANT=eco2``: abstract PASS (270.486 x
+  181.71 um; west 520 pins on M4, south 140 on M5); timing views, 2,456
+  arcs a corner, 2 ps tolerance: PASS at SS, TT and FF.

@@ -35,8 +35,8 @@ runs/route-9.rst, runs/route-7.rst and runs/route-8.rst.
 Run route-10, figures at SS with extracted parasitics unless named. The
 first column is the first ECO round's layout (sign-off of f9e79ef, stopped
 by hand after its slack, routing and LVS results); the second is the
-second round's (sign-off of d9f7db9, `--record`, run stopped by hand at
-the session's end, nothing recorded). Release 1.0.2's signed-off figures
+second round's (sign-off of d9f7db9 with `--record`: SIGNOFF FAIL on
+routing, LVS and parasitics; its record was not committed). Release 1.0.2's signed-off figures
 (route-9 = route-7 layout, old RTL) are the last column.
 
 | Target | Limit | route-10, ECO round 1 | route-10, ECO round 2 | 1.0.2 (route-7) |
@@ -48,10 +48,15 @@ the session's end, nothing recorded). Release 1.0.2's signed-off figures
 | Setup, func, SS | 0 ps or better | **-35.9 ps**, 5 endpoints | +6.7 ps (43 nets without parasitics) | +3.87 ps |
 | Hold, func and shift | 0 ps or better | +4.5 ps at FF | +4.5 ps at FF | +1.11 ps at FF |
 | Shift-mode timing from `rst_n` | timed as an input, setup and hold | setup and hold checked; worst shift setup +5,991.4 ps (SS), worst shift hold +4.5 ps (FF, another path) | setup +5,993.4 ps (SS); hold checked | +5,960.0 ps under the crossing exception, hold not checked |
-| Routing | no violation | 0 router violations | **43 open nets** (sign-off lvs, parasitics) | 0 |
+| Routing, LVS | no violation, no open | 0 router violations; sign-off routing 6 of 6, lvs 7 of 7 | **43 open nets** (sign-off routing, lvs, parasitics) | pass |
+| Clock insertion and skew, SS | at most 350 ps, 80 ps | not run (sign-off stopped) | 311.8 ps, 69.7 ps (own clock report, extracted) | 316.2 ps, 70.4 ps |
+| Hold buffers, SLVT cells | under 10%, at most 28% | not run (sign-off stopped) | 1.63%, 3.56% | 1.84%, 3.91% |
+| Clock pin slew, port register skew | sign-off clocks | not run (sign-off stopped) | pass (16 of 16) | pass |
+| Static IR drop, power, DRC | sign-off ir, power, drc | power pass; IR and DRC not run (sign-off stopped) | pass; 107.12 mW; pass | 1.60%; 107.2 mW; pass |
+| Scan flush, reset X check | pass | not run (sign-off stopped) | pass (16 chains, 928 shift cycles; 7 control outputs known) | pass |
 | Hand-off views against committed | equal | 0 of 9 (route-7's were committed) | 9 of 9 | 9 of 9 |
 | Coverage | 90% lines and branches | 99.8%, 99.1% | 99.8%, 99.1% | 99.8%, 98.8% |
-| Mutants | 85% of 30, 70% of 20 control | 93.3%, 85.0% (`make bench` on f54ac49) | | 93.3%, 85.0% |
+| Mutants | 85% of 30, 70% of 20 control | 93.3%, 85.0% (`make bench` on f54ac49) | 93.3%, 85.0% | 93.3%, 85.0% |
 
 ## Status
 
