@@ -170,12 +170,12 @@ eco: final
 	  $(ORFS) FLOW_VARIANT=eco do-finish do-gds)
 
 # A second round of the same script on the first round's routed and
-# extracted result, in the flow variant "eco2". Its Vt round ends the stage
-# without routing when swaps alone close setup, hold, slew and capacitance
-# on that extraction. The first round's repair runs on placement estimates
-# where repair_design stops on global routes (RSZ-0074), and its incremental
-# routing can leave setup missed on the new extraction (route-10: -35.9 ps
-# at SS after the first round).
+# extracted result, in the flow variant "eco2". The first round's detailed
+# routing routes most nets again and moves its timing (route-10: -35.9 ps
+# of setup at SS on the new extraction, after +5.1 ps on the old). When Vt
+# swaps alone close setup, hold, slew and capacitance on that extraction,
+# the second round writes the swaps onto a copy of its input, with every
+# wire kept, and routes nothing.
 ECO2_RESULTS = $(WORK_HOME)/results/asap7/bsd/eco2
 ECO2_INPUTS  = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef flow/config.mk flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/clock_strays.tcl flow/route_layers.tcl flow/layer_rc.tcl \
                $(REGION_INPUTS)

@@ -33,6 +33,12 @@ report_tns
 # Locations before the repair
 # ----------------------------------------------------------------------------
 set before [dict create]
+set wired_start 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    incr wired_start
+  }
+}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
 }
@@ -42,13 +48,19 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 remove_fillers
 # Guides of every net from a fresh global route, before the incremental one.
-# It was added for route-6, where repair_design stopped with RSZ-0074 on
-# net5875 ("found route to 1 pins, expected 2") on the stored guides. The
-# fresh route did not remove that stop; its cause is not known. The
-# fallback to placement estimates in eco_route.tcl handles it.
+# repair_design builds its buffer trees from the global routes, and stopped
+# with RSZ-0074 on route-6, route-7 and route-10 ("found route to 1 pins,
+# expected 2") unless estimate_parasitics -global_routing had run after the
+# global route (hand sessions on route-7's input, runs/eco-rsz0074.rst).
+# The extraction is read again after it, so that timing stays on the
+# extraction (same WNS in those sessions).
 set_global_routing_layer_adjustment M2-M7 0.25
 source [file join [file dirname [info script]] route_layers.tcl]
 global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 global_route -start_incremental
 
 set_dont_use $::env(DONT_USE_CELLS)
@@ -110,16 +122,29 @@ proc eco_finish {} {
 # Vt round
 # ----------------------------------------------------------------------------
 # A cell that takes another Vt of the same size keeps its footprint and its
-# pins, and the extraction stays a fair estimate. The swap still takes the
-# wires off the cell's nets (route-10's second round: 15 cells swapped, 43
-# nets left without wires and open at sign-off), so those nets are routed
-# again. When no sink moved, no scan buffer was added, and setup repair by
-# Vt alone leaves setup and hold met and no slew, capacitance or fanout
-# violation, the round routes only the nets of the swapped cells and their
-# neighbours (eco_route.tcl with ::eco_route_only set). Otherwise the full
-# repair follows, from the Vt round's result.
+# pins, so its wires and the extraction stay valid. When no sink moved, no
+# scan buffer was added, and setup repair by Vt alone leaves setup and hold
+# met and no slew, capacitance or fanout violation, the round ends without
+# routing. Otherwise the full repair follows, from the Vt round's result.
+#
+# In this session the incremental global router takes the wires off the
+# nets of each cell whose master changes (route-10's second round: 15
+# cells swapped, 43 nets left open at sign-off), and without it swapMaster
+# stops in the router's callback (signal 11). The round's result is
+# therefore written from a second copy of the input database, which no
+# router watches: the same cells take the same masters there, and every
+# wire stays.
+proc eco_wired_nets { block } {
+  set wired {}
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      lappend wired [$net getName]
+    }
+  }
+  return $wired
+}
+
 set eco_vt_only 0
-set ::eco_route_only 0
 if { [dict size $::eco_clock_nets] == 0 && $scan_buffers == 0 } {
   repair_timing -setup -setup_margin 5 -sequence vt_swap -verbose
   set setup_ps [sta::worst_slack -max]
@@ -136,8 +161,10 @@ if { [dict size $::eco_clock_nets] == 0 && $scan_buffers == 0 } {
     $setup_ps $hold_ps $slews $caps $fanouts]
   set eco_vt_only [expr {$setup_ps >= 0.5 && $hold_ps >= 0.5 && $slews == 0 && $caps == 0 && $fanouts == 0}]
 }
+
 if { $eco_vt_only } {
-  set swapped 0
+  # Cells that took another Vt, here and in the clock ECO's early leaves
+  set swaps [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { ![dict exists $before $name] } {
@@ -152,22 +179,49 @@ if { $eco_vt_only } {
       if { [regsub {_(SL|R|L)$} [$master getName] {} ] ne [regsub {_(SL|R|L)$} [[$inst getMaster] getName] {}] } {
         utl::error FLW 1044 "ECO Vt round: $name changed from [$master getName] to [[$inst getMaster] getName]."
       }
-      incr swapped
+      dict set swaps $name [[$inst getMaster] getName]
     }
   }
-  if { $swapped == 0 } {
-    utl::info FLW 1045 "ECO: no cell took another Vt; no net is routed again."
-    global_route -end_incremental
-  } else {
-    utl::info FLW 1045 "ECO: $swapped cells took another Vt; no cell moved or was added; their nets are routed again."
-    set ::eco_route_only 1
-    source [file join [file dirname [info script]] eco_route.tcl]
+  set lost [expr {$wired_start - [llength [eco_wired_nets $block]]}]
+  utl::info FLW 1045 "ECO: [dict size $swaps] cells took another Vt; no cell moved or was added; the timing session lost the wires of $lost nets, and the result is written from a second copy of the input."
+
+  # The second copy: the input database, the same masters, the same wires
+  set copy_db [odb::dbDatabase_create]
+  odb::read_db $copy_db $::env(RESULTS_DIR)/eco_in.odb
+  set copy_block [[$copy_db getChip] getBlock]
+  set wired_before [eco_wired_nets $copy_block]
+  dict for {name master_name} $swaps {
+    set inst   [$copy_block findInst $name]
+    set master [$copy_db findMaster $master_name]
+    if { $inst eq "NULL" || $master eq "NULL" } {
+      utl::error FLW 1046 "ECO: $name or $master_name not found in the second copy."
+    }
+    set nets_before [lmap iterm [$inst getITerms] {list [[$iterm getMTerm] getName] [$iterm getNet]}]
+    $inst swapMaster $master
+    set nets_after [lmap iterm [$inst getITerms] {list [[$iterm getMTerm] getName] [$iterm getNet]}]
+    if { $nets_before ne $nets_after } {
+      utl::error FLW 1046 "ECO: $name changed its connections when it took $master_name."
+    }
   }
+  # Every cell of the copy now has the master of the timing session's
+  foreach inst [$block getInsts] {
+    set twin [$copy_block findInst [$inst getName]]
+    if { $twin eq "NULL" || [[$twin getMaster] getName] ne [[$inst getMaster] getName] } {
+      utl::error FLW 1046 "ECO: [$inst getName] differs between the timing session and the second copy."
+    }
+  }
+  set wired_after [eco_wired_nets $copy_block]
+  if { $wired_after ne $wired_before } {
+    utl::error FLW 1046 "ECO: the second copy has wires on [llength $wired_after] nets, its input on [llength $wired_before]."
+  }
+  utl::info FLW 1046 "ECO: second copy written with [dict size $swaps] cells on another Vt; [llength $wired_after] nets keep their wires."
+
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  odb::write_db $copy_db $::env(RESULTS_DIR)/5_route.odb
+  write_sdc $::env(RESULTS_DIR)/5_route.sdc
 } else {
   source [file join [file dirname [info script]] eco_route.tcl]
+  eco_finish
 }
-
-# ----------------------------------------------------------------------------
-# Fill and supplies
-# ----------------------------------------------------------------------------
-eco_finish

@@ -3,106 +3,107 @@
 # ----------------------------------------------------------------------------
 
 # Sourced by eco.tcl, in its scope, when the Vt round does not close the
-# block alone, and with ::eco_route_only set when it does but cells took
-# another Vt: repair and legalisation are then left out and only the
-# routing part runs. Uses eco.tcl's block, before (masters and locations
-# before the repair) and the clock ECO's nets (::eco_clock_nets).
+# block alone. Uses eco.tcl's block, before (masters and locations before
+# the repair) and the clock ECO's nets (::eco_clock_nets).
 
 # Slew and capacitance, then setup and hold. The clock nets are the tree
 # stage's: on route-6's routed database repair_clock_nets stopped with
 # RSZ-0074 on a clock gate's net (g_lane[0].u_lane/_3458_, "found route to
 # 1 pins, expected 30") and is not run here.
-# repair_design builds its buffer trees from the global routes. On route-6
-# it stopped with RSZ-0074 on net5875, a three-pin net in the first row
-# ("found route to 1 pins, expected 2"), with a fresh global route too.
-# It then runs again on placement estimates, and the extraction is read
-# again for the nets that it kept.
-if { !$::eco_route_only } {
-  if { [catch { repair_design -slew_margin 10 -cap_margin 10 -verbose } message] } {
-    utl::warn FLW 1047 "ECO: repair_design on global routes stopped ($message); it runs again on placement estimates."
-    estimate_parasitics -placement
-    repair_design -slew_margin 10 -cap_margin 10 -verbose
-    foreach corner {slow fast} {
-      read_spef -corner $corner $::env(ECO_SPEF)
-    }
+# repair_design builds its buffer trees from the global routes. On route-6,
+# route-7 and route-10 it stopped with RSZ-0074 (route-6: net5875, "found
+# route to 1 pins, expected 2") unless estimate_parasitics -global_routing
+# had run after the global route; eco.tcl now runs it. Should the stop
+# come all the same, repair_design runs again on placement estimates, and
+# the extraction is read again for the nets that it kept.
+if { [catch { repair_design -slew_margin 10 -cap_margin 10 -verbose } message] } {
+  utl::warn FLW 1047 "ECO: repair_design on global routes stopped ($message); it runs again on placement estimates."
+  estimate_parasitics -placement
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
   }
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-  repair_timing -hold  -hold_margin 5 -verbose
+}
+# Detailed routing of the round routes most nets again (route-10's first
+# round: 3,830 nets taken off, and at least 33,504 of 76,298 nets came
+# out with other wires), and moved the worst setup path by 41 ps, so setup
+# is repaired with 15 ps to spare.
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+repair_timing -hold  -hold_margin 5 -verbose
 
-  # Only new and resized cells move
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster] &&
-         [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+# Only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster] &&
+       [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  source [file join [file dirname [info script]] region_legalise.tcl]
+}
+source [file join [file dirname [info script]] region_legalise.tcl]
 
-  # New and resized cells keep one site free on each side, so that they
-  # cannot cover an unmoved neighbour's pin access. After legalisation the
-  # pin access of every cell is computed again; a cell left without access
-  # has the ECO cells within 2 um of it padded by two sites more and put
-  # down again, three times at most.
-  set eco_cells {}
-  foreach inst [$block getInsts] {
-    if { [string match CORE* [[$inst getMaster] getType]] && [$inst getPlacementStatus] eq "PLACED" } {
-      lappend eco_cells $inst
+# New and resized cells keep one site free on each side, so that they
+# cannot cover an unmoved neighbour's pin access. After legalisation the
+# pin access of every cell is computed again; a cell left without access
+# has the ECO cells within 2 um of it padded by two sites more and put
+# down again, three times at most.
+set eco_cells {}
+foreach inst [$block getInsts] {
+  if { [string match CORE* [[$inst getMaster] getType]] && [$inst getPlacementStatus] eq "PLACED" } {
+    lappend eco_cells $inst
+  }
+}
+utl::info FLW 1031 "ECO: [llength $eco_cells] new or resized cells to legalise."
+proc pad_cells { cells sites } {
+  if { [llength $cells] > 0 } {
+    set_placement_padding -instances [get_cells [lmap inst $cells {$inst getName}]] -left $sites -right $sites
+  }
+}
+pad_cells $eco_cells 1
+detailed_placement
+
+set accessible 0
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch { pin_access } message]
+  set output [utl::teeStringEnd]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if { !$failed && [llength $pins] == 0 } {
+    set accessible 1
+    break
+  }
+  if { [llength $pins] == 0 } {
+    utl::error FLW 1032 "ECO: pin access failed: $message"
+  }
+  set near {}
+  foreach {match pin} $pins {
+    set victim [$block findInst [string range $pin 0 [expr {[string last "/" $pin] - 1}]]]
+    if { $victim eq "NULL" } {
+      utl::error FLW 974 "ECO: no cell for pin $pin."
+    }
+    set box [$victim getBBox]
+    foreach inst $eco_cells {
+      set other [$inst getBBox]
+      if { [$other xMax] >= [$box xMin] - 2000 && [$other xMin] <= [$box xMax] + 2000 &&
+           [$other yMax] >= [$box yMin] - 2000 && [$other yMin] <= [$box yMax] + 2000 } {
+        lappend near $inst
+      }
     }
   }
-  utl::info FLW 1031 "ECO: [llength $eco_cells] new or resized cells to legalise."
-  proc pad_cells { cells sites } {
-    if { [llength $cells] > 0 } {
-      set_placement_padding -instances [get_cells [lmap inst $cells {$inst getName}]] -left $sites -right $sites
-    }
+  if { [llength $near] == 0 } {
+    utl::error FLW 1032 "ECO: [expr {[llength $pins] / 2}] pins without access and no ECO cell near them."
   }
-  pad_cells $eco_cells 1
+  utl::warn FLW 1033 "ECO: [expr {[llength $pins] / 2}] pins without access after legalisation; [llength $near] ECO cells near them padded by [expr {1 + 2 * $attempt}] sites."
+  pad_cells $near [expr {1 + 2 * $attempt}]
   detailed_placement
-
-  set accessible 0
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch { pin_access } message]
-    set output [utl::teeStringEnd]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if { !$failed && [llength $pins] == 0 } {
-      set accessible 1
-      break
-    }
-    if { [llength $pins] == 0 } {
-      utl::error FLW 1032 "ECO: pin access failed: $message"
-    }
-    set near {}
-    foreach {match pin} $pins {
-      set victim [$block findInst [string range $pin 0 [expr {[string last "/" $pin] - 1}]]]
-      if { $victim eq "NULL" } {
-        utl::error FLW 974 "ECO: no cell for pin $pin."
-      }
-      set box [$victim getBBox]
-      foreach inst $eco_cells {
-        set other [$inst getBBox]
-        if { [$other xMax] >= [$box xMin] - 2000 && [$other xMin] <= [$box xMax] + 2000 &&
-             [$other yMax] >= [$box yMin] - 2000 && [$other yMin] <= [$box yMax] + 2000 } {
-          lappend near $inst
-        }
-      }
-    }
-    if { [llength $near] == 0 } {
-      utl::error FLW 1032 "ECO: [expr {[llength $pins] / 2}] pins without access and no ECO cell near them."
-    }
-    utl::warn FLW 1033 "ECO: [expr {[llength $pins] / 2}] pins without access after legalisation; [llength $near] ECO cells near them padded by [expr {1 + 2 * $attempt}] sites."
-    pad_cells $near [expr {1 + 2 * $attempt}]
-    detailed_placement
-  }
-  if { !$accessible } {
-    utl::error FLW 1034 "ECO: pins without access after three legalisations."
-  }
-  set_placement_padding -global -left 0 -right 0
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+}
+if { !$accessible } {
+  utl::error FLW 1034 "ECO: pins without access after three legalisations."
+}
+set_placement_padding -global -left 0 -right 0
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 
 # ----------------------------------------------------------------------------
