@@ -438,7 +438,7 @@ ECO_NETLIST = $(ECO2_RESULTS)/6_final.v
 # compares the committed ones with them. RUN_NAME is the run that the
 # committed views name in their first line. SIGNOFF_RECORD = --record
 # records the run's figures in runs/signoff.csv.
-RUN_NAME       ?= route-10
+RUN_NAME       ?= route-11
 SIGNOFF_RECORD ?=
 
 signoff: CLOCK_LIMITS = report

@@ -127,7 +127,8 @@ workload = "test=workload"
 # The committed abstract, timing views and constraints against the ones that
 # make handoff-views has just built (make signoff builds them before the
 # sign-off run). The committed views were built by make handoff-views in
-# run route-10 from its ECO layout and carry that run's name; make signoff
+# run route-11 from its second ECO round's layout (variant eco2) and carry
+# that run's name; make signoff
 # builds them again under the same name (RUN_NAME in the Makefile); a
 # committed file that is missing fails the check.
 [[rebuilt]]
