@@ -13,17 +13,27 @@ clock (`hclk`) and 15 SRAM macros at `NUM_LANES` = 6, on a die of
 270.486 x 181.710 um.
 
 **State of main.** Issue 21 changed the RTL (arc hash), the constraints
-(crossing nets), the ECO clock step and the commit unit's check. Run
-route-10 (a clean clone of f9e79ef, `make signoff NUM_CORES=8
-RUN_NAME=route-10`, started 12:26 UTC on 2026-12-25; runs/route-10.rst)
-laid the new RTL out. **The new layout is not signed off.** Its first ECO
-round (variant eco) misses setup at SS by 35.9 ps on 5 sorter endpoints.
-The second round (variant eco2, commit bc032c0) closed timing with 15 Vt
-swaps, but the swaps took the wires off 43 nets, and sign-off failed
-parasitics and LVS (opens). flow/eco.tcl now routes the nets of swapped
-cells again; that change has not been run to the end (a trial up to
-detailed routing listed 458 nets to route). The hand-off views in
-`handoff/` are route-10's second round's, which has the 43 open nets.
+(crossing nets), the ECO clock step and the commit unit's check. Route-10
+(a clean clone of f9e79ef, `make signoff NUM_CORES=8`; runs/route-10.rst)
+laid the new RTL out to GDS. Route-11 (route-10's clone pulled to 9a6827c;
+every stage to the final stage reported its inputs unchanged; the two ECO
+rounds of d85ff79 ran; runs/route-11.rst) is the layout of main and of the
+hand-off views in `handoff/`. **It is not signed off.** `make signoff
+NUM_CORES=8 RUN_NAME=route-11 SIGNOFF_RECORD=--record` on 9a6827c gave
+SIGNOFF FAIL with 26 checks passed and two failed:
+
+* clocks: port register skew at FF, func, 45.547 ps against 45.45 ps
+  (5% of the period): 2 of 1,082 port registers
+  (`u_ingress/candidate_beats[1:0]`, 225.3 ps, mean 179.8 ps). Their leaf
+  buffer `clkbuf_leaf_57_clk_regs` sits 94.2 ps after its parent at FF.
+* drc: 1 marker of V1.S.2 (V1 corner-to-corner spacing, 23 nm) at
+  (184.46, 125.11) um: the router's V1 on the CLK pin of
+  `g_lane[3].u_lane/_6878_` (ICGx8DC) lies 4 nm and 18 nm from the cell's
+  own V1.
+
+Setup +5.3 ps (SS), hold +4.9 ps (FF), routing, LVS, parasitics, IR
+(1.50%), power (107.13 mW), gatesim and rebuilt (9 of 9) pass. Its
+figures were not committed: runs/signoff.csv stays release 1.0.2's.
 
 **Version 1.0.2** (tag `v1.0.2`, commit 22ca5b5) is the last signed-off
 release. Its layout is route-7's and holds the RTL before issue 21 (the
@@ -32,35 +42,34 @@ runs/route-9.rst, runs/route-7.rst and runs/route-8.rst.
 
 ## Targets and results
 
-Run route-10, figures at SS with extracted parasitics unless named. The
-first column is the first ECO round's layout (sign-off of f9e79ef, stopped
-by hand after its slack, routing and LVS results); the second is the
-second round's (sign-off of d9f7db9 with `--record`: SIGNOFF FAIL on
-routing, LVS and parasitics; its record was not committed). Release 1.0.2's signed-off figures
-(route-9 = route-7 layout, old RTL) are the last column.
+Figures at SS with extracted parasitics unless named. Route-11: sign-off
+of 9a6827c (variant eco2) and the own checks of the same `make signoff`.
+Release 1.0.2's signed-off figures (route-9 = route-7 layout, old RTL) are
+the last column.
 
-| Target | Limit | route-10, ECO round 1 | route-10, ECO round 2 | 1.0.2 (route-7) |
-|---|---|---|---|---|
-| Step issue, failure-free | at most 11 cycles (6 lanes) | 11 cycles | 11 cycles | 11 cycles |
-| Step latency, failure-free | at most 14 cycles | 13 cycles | 13 cycles | 13 cycles |
-| Die area | at most 50,100 um2 | 49,150 um2 | 49,150 um2 | 49,150 um2 |
-| Cells | about 50,000 (estimate) | 68,415 synthesised, 78,438 placed | as round 1 | 67,777 synthesised, 74,881 placed |
-| Setup, func, SS | 0 ps or better | **-35.9 ps**, 5 endpoints | +6.7 ps (43 nets without parasitics) | +3.87 ps |
-| Hold, func and shift | 0 ps or better | +4.5 ps at FF | +4.5 ps at FF | +1.11 ps at FF |
-| Shift-mode timing from `rst_n` | timed as an input, setup and hold | setup and hold checked; worst shift setup +5,991.4 ps (SS), worst shift hold +4.5 ps (FF, another path) | setup +5,993.4 ps (SS); hold checked | +5,960.0 ps under the crossing exception, hold not checked |
-| Routing, LVS | no violation, no open | 0 router violations; sign-off routing 6 of 6, lvs 7 of 7 | **43 open nets** (sign-off routing, lvs, parasitics) | pass |
-| Clock insertion and skew, SS | at most 350 ps, 80 ps | not run (sign-off stopped) | 311.8 ps, 69.7 ps (own clock report, extracted) | 316.2 ps, 70.4 ps |
-| Hold buffers, SLVT cells | under 10%, at most 28% | not run (sign-off stopped) | 1.63%, 3.56% | 1.84%, 3.91% |
-| Clock pin slew, port register skew | sign-off clocks | not run (sign-off stopped) | pass (16 of 16) | pass |
-| Static IR drop, power, DRC | sign-off ir, power, drc | power pass; IR and DRC not run (sign-off stopped) | pass; 107.12 mW; pass | 1.60%; 107.2 mW; pass |
-| Scan flush, reset X check | pass | not run (sign-off stopped) | pass (16 chains, 928 shift cycles; 7 control outputs known) | pass |
-| Hand-off views against committed | equal | 0 of 9 (route-7's were committed) | 9 of 9 | 9 of 9 |
-| Coverage | 90% lines and branches | 99.8%, 99.1% | 99.8%, 99.1% | 99.8%, 98.8% |
-| Mutants | 85% of 30, 70% of 20 control | 93.3%, 85.0% (`make bench` on f54ac49) | 93.3%, 85.0% | 93.3%, 85.0% |
+| Target | Limit | route-11 (ECO round 2) | 1.0.2 (route-7) |
+|---|---|---|---|
+| Step issue, failure-free | at most 11 cycles (6 lanes) | 11 cycles | 11 cycles |
+| Step latency, failure-free | at most 14 cycles | 13 cycles | 13 cycles |
+| Die area | at most 50,100 um2 | 49,150 um2 | 49,150 um2 |
+| Cells | about 50,000 (estimate) | 68,415 synthesised, 78,438 placed (route-10's stages) | 67,777 synthesised, 74,881 placed |
+| Setup, func, SS | 0 ps or better | +5.3 ps | +3.87 ps |
+| Hold, func and shift | 0 ps or better | +4.9 ps at FF | +1.11 ps at FF |
+| Shift-mode timing from `rst_n` | timed as an input, setup and hold | timed, setup and hold (480 excepted endpoints, against 4,526 in 1.0.2) | +5,960.0 ps under the crossing exception, hold not checked |
+| Routing, LVS | no violation, no open | pass (routing 6 of 6, lvs 7 of 7) | pass |
+| Clock insertion and skew, SS | at most 350 ps, 80 ps | 312.1 ps, 70.0 ps (own clock report, extracted) | 316.2 ps, 70.4 ps |
+| Hold buffers, SLVT cells | under 10%, at most 28% | 1.63%, 3.66% | 1.84%, 3.91% |
+| Clock pin slew, port register skew | sign-off clocks | slew 42.8 ps at TT, pass; **port skew 45.547 ps at FF, fail** (at most 45.45 ps) | pass |
+| Static IR drop, power, DRC | sign-off ir, power, drc | 1.50%; 107.13 mW; **drc fail, 1 V1.S.2 marker** | 1.60%; 107.2 mW; pass |
+| Scan flush, reset X check | pass | pass (16 chains, 928 shift cycles; 7 control outputs known) | pass |
+| Hand-off views against committed | equal | 9 of 9 | 9 of 9 |
+| Coverage | 90% lines and branches | 99.8%, 99.1% | 99.8%, 98.8% |
+| Mutants | 85% of 30, 70% of 20 control | 93.3%, 85.0% | 93.3%, 85.0% |
 
 ## Status
 
-Main holds the issue 21 changes; its layout (route-10) is not signed off.
+Main holds the issue 21 changes; its layout (route-11) is not signed off:
+port register skew at FF (+0.1 ps over) and one V1 corner-spacing marker.
 Release 1.0.2 (route-7's layout, old RTL) is the last signed-off state:
 route-9, a clean-checkout `make signoff` of 906e3ae, reproduced route-7
 stage by stage and signed it off (runs/route-9.rst).
@@ -98,7 +107,9 @@ Closed:
   8 threads (route-7, 5 h 6 min, old RTL): no global-route overflow, no
   detailed-routing violation, SIGNOFF PASS. Route-10 (new RTL): no
   global-route overflow, 0 detailed-routing violations after 8 passes
-  (1 h 35 min), first ECO round routed to 0 violations.
+  (1 h 35 min). Route-11 (ECO of d85ff79 on route-10's base layout): first
+  ECO round routed to 0 violations after 8 passes, second round by Vt
+  alone (3 cells) with every wire kept.
 * Repeatability: route-7 and route-6 give the same synthesised netlist,
   the same metrics at every stage, the same router violation counts pass
   by pass, the same ECO netlist and the same hand-off views (LEF, Liberty
@@ -108,6 +119,12 @@ Closed:
   (44.9 ps) and port register skew (35.3 ps) pass.
 * ECO as a scripted stage on the routed database (PD-6): clock fixes, a
   Vt round, repair, padding and pin access, routing to 0 violations, GDS.
+  A Vt round that closes the block writes its swaps onto a second copy of
+  the input database, so that no wire is lost (the incremental global
+  router takes the wires off the nets of each swapped cell). Route-11's
+  first round ran `repair_design` on global routes with no RSZ-0074 stop,
+  once `estimate_parasitics -global_routing` ran after the fresh global
+  route.
 * Scan chains stitched again down the built tree (PD-5); scan flush and
   reset X check pass on the ECO netlist.
 * Hand-off views: GDS, scan-inserted netlist, SPEF, LEF abstract, Liberty
@@ -130,16 +147,25 @@ Closed:
 
 Open (signoff/pending is empty):
 
-* Route-10 is not signed off (issue 21). The first ECO round's layout
-  misses setup at SS by 35.9 ps (5 endpoints, `u_sorter/g_slot[4]` to
-  `u_sorter/best`); its repair ran on placement estimates after
-  RSZ-0074 (net5799). The second round's Vt swaps (15 cells) closed
-  timing on the first round's extraction (+5.68 ps setup, +4.53 ps hold)
-  but took the wires off 43 nets: sign-off failed parasitics (0 of 3) and
-  LVS opens (6 of 7). flow/eco.tcl now routes the nets of swapped cells
-  and their neighbours again (458 nets in a trial that stopped before
-  detailed routing); the change changes the first round's inputs too, so
-  the next run repeats both rounds (about 2 h each at 8 threads).
+* Route-11 is not signed off (issue 21). Sign-off fails two checks.
+  clocks: at FF, `u_ingress/candidate_beats[1:0]` arrive 45.547 ps after
+  the mean of the 1,082 port registers (limit 45.45 ps); their leaf buffer
+  `clkbuf_leaf_57_clk_regs` comes 94.2 ps after its parent at FF (a
+  scratch STA session; not compared with route-10's tree). drc: one
+  V1.S.2 marker; the router dropped a V1 onto the M1 of
+  an ICGx8DC's CLK pin 4 nm and 18 nm from the cell's own V1; the router
+  reported 0 violations. Route-10's second round, on other wires, passed
+  both checks. Neither is mended.
+* The ECO's detailed routing routes most of the design again, whatever
+  the number of nets whose wires it takes off (route-10's first round:
+  3,830 nets taken off, at least 33,504 of 76,298 nets with other wires,
+  first pass 34,411 violations against 34,330 in the base route). A
+  routing ECO round therefore moves timing, clock arrivals and via
+  placements on nets it did not touch.
+* The ECO's padding of new and resized cells misses cells whose names
+  hold escaped brackets: route-11's first round warned STA-0349 for 31 of
+  340 cells (`g_lane\[1\].u_lane/...`), which were legalised unpadded.
+  Pin access then passed on the first try.
 * Graph size (specification 4.1): the model's compiler places every
   random set of names of two to five tokens up to 80 arcs (40 of 40
   sets), half at 153 arcs and none from 195 arcs, against 512 arcs in
@@ -155,17 +181,6 @@ Open (signoff/pending is empty):
   tree with a trial global route read 344.8 ps and 78.2 ps; the two
   measures were not reconciled.
 
-* The ECO's `repair_design` builds no tree from global routes:
-  RSZ-0074 on net5875 in route-6 and route-7; it falls back to placement
-  estimates, and `repair_clock_nets` is not run. Seven sessions by hand on
-  route-7's ECO input (runs/eco-rsz0074.rst) show the trigger: the stop
-  comes with or without the extraction and at one corner or two, and goes
-  once `estimate_parasitics -global_routing` runs after the fresh global
-  route. With that command and the extraction read again, `repair_design`
-  passed at the extraction's WNS of -6.66 ps (10 slew violations, 11
-  buffers). The change is not in the flow. Route-10's first ECO round
-  stopped the same way on net5799. Why the routes are incomplete without
-  the command is not known.
 * The clock plan's spine, trunk along the pin line and a tap a channel
   are not built (PD-3); the tree passes its limits without them.
 * Estimates: placement +16.3 ps, tree stage -149.4 ps, global route -65.6
@@ -272,8 +287,8 @@ KLayout and Python 3 with pytest.
 | `make bench-reset-bad` | resets one cycle shorter than their minimum: runs reset_core and reset_ahb must fail on read data, and pass at full length |
 | `make handoff-views HANDOFF_RUN=name` | GDS, scan-inserted netlist, SPEF, LEF abstract, Liberty at SS, TT and FF (latest and earliest clock-to-output, from a load sweep in the block's STA), SDC of each mode, in `build/handoff`; `make handoff` builds the flow first |
 | `make handoff-check`, `handoff-check-bad` | the views' port arcs against the block's own STA at each corner (2 ps), the LEF against the netlist and database; the same with three planted faults |
-| `make eco`, `make eco2` | on the routed database (`eco2`: again on the first round's result): stray clock sinks moved to a near leaf; a Vt-only setup round, after which only the nets of the swapped cells and their neighbours are routed again when it closes setup, hold, slew and capacitance (not yet run to the end); else slew, setup and hold repair, legalisation, incremental routing; final stage and GDS (variants eco, eco2) |
-| `make signoff` | every stage to GDS, the ECO, the hand-off views (`RUN_NAME`, default route-10), the full sign-off run (`SIGNOFF_RECORD=--record` records it), scan flush, reset X check, own clock report and the views' check |
+| `make eco`, `make eco2` | on the routed database (`eco2`: again on the first round's result): stray clock sinks moved to a near leaf; a Vt-only setup round, whose swaps are written onto a copy of the input with every wire kept when it closes setup, hold, slew and capacitance; else slew, setup and hold repair, legalisation, incremental routing; final stage and GDS (variants eco, eco2) |
+| `make signoff` | every stage to GDS, the ECO, the hand-off views (`RUN_NAME`, default route-11), the full sign-off run (`SIGNOFF_RECORD=--record` records it), scan flush, reset X check, own clock report and the views' check |
 
 `.ci/run` (`make ci`) passed on a clean clone of commit e87356c in 23.7
 minutes with an empty HOME at `NUM_CORES=4`, beside a sign-off run at
