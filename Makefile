@@ -190,6 +190,24 @@ eco2: eco
 	    RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_eco run && \
 	  $(ORFS) FLOW_VARIANT=eco2 do-finish do-gds)
 
+# Last fixes on the second round's routed result, every wire kept, in the
+# flow variant "patch": flow/eco_patch.tcl, written for run route-11's
+# layout (sign-off of 9a6827c: port register skew at FF 0.1 ps over, one
+# V1.S.2 marker). It checks that the layout is route-11's and stops
+# otherwise; runs at 8 threads repeat route-11 stage by stage.
+PATCH_RESULTS = $(WORK_HOME)/results/asap7/bsd/patch
+PATCH_LOGS    = $(WORK_HOME)/logs/asap7/bsd/patch
+PATCH_INPUTS  = $(ECO2_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_final.def $(ECO2_RESULTS)/6_final.sdc flow/config.mk flow/eco_patch.tcl
+
+.PHONY: eco-patch
+eco-patch: eco2
+	$(call stage,eco-patch,$(PATCH_INPUTS),\
+	  mkdir -p $(PATCH_RESULTS) $(PATCH_LOGS) && \
+	  PATCH_IN=$(ECO2_RESULTS)/6_final.odb PATCH_DEF=$(ECO2_RESULTS)/6_final.def PATCH_OUT=$(PATCH_RESULTS)/5_route.odb \
+	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/eco_patch.tcl | tee $(PATCH_LOGS)/5_patch.log && \
+	  cp $(ECO2_RESULTS)/6_final.sdc $(PATCH_RESULTS)/5_route.sdc && \
+	  $(ORFS) FLOW_VARIANT=patch do-finish do-gds)
+
 # ----------------------------------------------------------------------------
 # Layout pictures
 # ----------------------------------------------------------------------------
@@ -201,9 +219,9 @@ image: place
 	mkdir -p doc/images
 	IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_KIND=placed IMAGE_PNG=doc/images/placed.png $(IMAGE)
 
-images: eco2
+images: eco-patch
 	mkdir -p doc/images
-	IMAGE_ODB=$(ECO2_RESULTS)/6_final.odb IMAGE_KIND=routed IMAGE_PNG=doc/images/routed.png $(IMAGE)
+	IMAGE_ODB=$(PATCH_RESULTS)/6_final.odb IMAGE_KIND=routed IMAGE_PNG=doc/images/routed.png $(IMAGE)
 	IMAGE_ODB=$(RESULTS)/5_1_grt.odb IMAGE_KIND=congestion IMAGE_PNG=doc/images/congestion.png $(IMAGE)
 
 # ----------------------------------------------------------------------------
@@ -263,7 +281,7 @@ HANDOFF_COMMITTED = handoff
 
 .PHONY: handoff handoff-views handoff-copy handoff-check handoff-check-bad
 
-handoff: $(if $(filter eco eco2,$(HANDOFF_VARIANT)),$(HANDOFF_VARIANT),final)
+handoff: $(if $(filter eco eco2,$(HANDOFF_VARIANT)),$(HANDOFF_VARIANT),$(if $(filter patch,$(HANDOFF_VARIANT)),eco-patch,final))
 	$(MAKE) --no-print-directory handoff-views
 
 handoff-views:
@@ -431,8 +449,8 @@ ci: model-test bench bench-reset-bad synth early global-place floorplan-check
 
 # The full sign-off run, then the project's own checks on the same layout.
 # Every part runs; the target fails when any of them fails.
-# The layout judged is the second ECO round's (variant eco2).
-ECO_NETLIST = $(ECO2_RESULTS)/6_final.v
+# The layout judged is the patched second ECO round's (variant patch).
+ECO_NETLIST = $(PATCH_RESULTS)/6_final.v
 
 # The hand-off views are built first, since sign-off's rebuilt check
 # compares the committed ones with them. RUN_NAME is the run that the
@@ -442,13 +460,13 @@ RUN_NAME       ?= route-11
 SIGNOFF_RECORD ?=
 
 signoff: CLOCK_LIMITS = report
-signoff: eco2
+signoff: eco-patch
 	status=0; \
-	$(MAKE) --no-print-directory handoff-views HANDOFF_VARIANT=eco2 HANDOFF_RUN=$(RUN_NAME) || status=1; \
-	$(SIGNOFF) -D variant=eco2 -j $(NUM_CORES) $(SIGNOFF_RECORD) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory handoff-views HANDOFF_VARIANT=patch HANDOFF_RUN=$(RUN_NAME) || status=1; \
+	$(SIGNOFF) -D variant=patch -j $(NUM_CORES) $(SIGNOFF_RECORD) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory scan-flush NETLIST=$(ECO_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck NETLIST=$(ECO_NETLIST) || status=1; \
-	CLOCK_ODB=$(ECO2_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO2_RESULTS)/6_final.spef CLOCK_OUT=$(REPORTS)/clock_eco \
+	CLOCK_ODB=$(PATCH_RESULTS)/6_final.odb CLOCK_SPEF=$(PATCH_RESULTS)/6_final.spef CLOCK_OUT=$(REPORTS)/clock_eco \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/clock_report.tcl || status=1; \
-	$(MAKE) --no-print-directory handoff-check HANDOFF_VARIANT=eco2 || status=1; \
+	$(MAKE) --no-print-directory handoff-check HANDOFF_VARIANT=patch || status=1; \
 	exit $$status

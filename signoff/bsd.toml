@@ -8,7 +8,7 @@ design  = "design.json"
 # About 100,000 cells and 19 SRAMs: every tool gets three times its time-out
 patience = 3
 
-# The flow variant whose layout is judged: base, eco after make eco, or eco2 after make eco2
+# The flow variant whose layout is judged: base, eco after make eco, eco2 after make eco2, or patch after make eco-patch
 [vars]
 variant = "base"
 
