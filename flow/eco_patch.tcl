@@ -10,15 +10,19 @@
 #
 # 1. Port register skew at FF (sign-off clocks, route-11: 45.547 ps against
 #    45.45 ps). u_ingress/candidate_beats[1:0] sit on clkbuf_leaf_57_clk_regs,
-#    which follows its parent clkbuf_4_4__f_clk_regs by 94.2 ps at FF. Five
-#    of the parent's other twelve leaf buffers take a slower Vt of the same
-#    size, whose input pin is lighter (BUFx16f at FF: SLVT 2.832 fF, LVT
-#    2.713 fF, RVT 2.598 fF): the parent's net is lighter and leaf 57
-#    earlier. A scratch STA session at FF, one swap at a time, read the
-#    registers' lead over the mean of the clk sinks and the worst hold; the
-#    five are those that lowered the lead and left the worst hold as it was
-#    (RVT: leaves 46, 47, 50; LVT: leaves 60, 61). The other seven lowered
-#    hold at FF to between -8.2 and +1.2 ps at RVT.
+#    which follows its parent clkbuf_4_4__f_clk_regs by 94.2 ps at FF. Seven
+#    of the parent's other twelve leaf buffers take LVT of the same size,
+#    whose input pin is lighter (BUFx16f at FF: SLVT 2.832 fF, LVT 2.713 fF):
+#    the parent's net is lighter and leaf 57 earlier. Scratch STA sessions,
+#    one swap at a time, read the registers' lead over the mean of the clk
+#    sinks at FF, the worst hold at FF and the latest clk sink at SS. The
+#    seven lower the lead and leave hold at FF as it was, and none puts a
+#    sink at SS later than 317.3 ps (earliest clk sink 242.1 ps; the own
+#    clock report's skew limit is 80 ps). All seven together: lead 1.02 ps
+#    lower at FF, latest SS sink 316.5 ps, setup and hold as before at SS,
+#    TT and FF in both modes. Leaves 60 and 61 at LVT put sinks
+#    at 323.9 and 321.6 ps; RVT lowered hold at FF on nine of the twelve, and
+#    RVT on leaves 46, 47 and 50 raised the clock report's skew to 99.1 ps.
 #
 # 2. DRC V1.S.2 (route-11: 1 marker at (184.46, 125.11) um). The router's V1
 #    on the CLK pin of g_lane[3].u_lane/_6878_ (ICGx8DC, FS at (184.194,
@@ -68,8 +72,8 @@ foreach iterm [$parent_net getITerms] {
 if { [lsort $loads] ne [lsort [concat $patch_leaves_wanted clkbuf_leaf_57_clk_regs]] } {
   error "eco_patch: the loads of [$parent_net getName] are not route-11's: [lsort $loads]."
 }
-set patch_swaps [dict create clkbuf_leaf_46_clk_regs _R clkbuf_leaf_47_clk_regs _R clkbuf_leaf_50_clk_regs _R \
-  clkbuf_leaf_60_clk_regs _L clkbuf_leaf_61_clk_regs _L]
+set patch_swaps [dict create clkbuf_leaf_44_clk_regs _L clkbuf_leaf_47_clk_regs _L clkbuf_leaf_48_clk_regs _L \
+  clkbuf_leaf_49_clk_regs _L clkbuf_leaf_50_clk_regs _L clkbuf_leaf_51_clk_regs _L clkbuf_leaf_52_clk_regs _L]
 dict for {name vt} $patch_swaps {
   if { $name ni $patch_leaves_wanted } {
     error "eco_patch: $name is not a leaf of $patch_parent."
