@@ -162,5 +162,114 @@ Run by the same ``make signoff`` after the sign-off run:
   insertion 312.1 ps, clk skew 70.0 ps, hold buffers 1.63%, SLVT 3.66%.
   PASS.
 * ``make handoff-check HANDOFF_VARIANT=eco2``: abstract PASS (270.486 x
-  181.71 um; west 520 pins on M4, south 140 on M5); timing views at SS,
-  TT and FF: see below.
+  181.71 um; west 520 pins on M4, south 140 on M5). The timing views'
+  check was still running when the patch below was started; its result
+  was not read.
+
+Patch stage
+===========
+
+Commit 2450051 adds the stage ``eco-patch`` (variant patch,
+``flow/eco_patch.tcl``): a plain OpenROAD session on the second round's
+``6_final.odb``, with no router and no timer loaded, then the final stage
+and GDS. It checks that the layout is route-11's (the loads of
+``clkbuf_4_4__f_clk_regs``, the ICG's master, place and orientation, one
+M2 segment and one VIA12 at the via's place) and stops otherwise. On
+route-10's first-round layout it stopped with "found 0 M2 segments and
+0 VIA12 at (184473, 125091) on clknet_leaf_24_clk, not 1 and 1", exit
+status 1, and wrote nothing.
+
+Port register skew. Scratch STA sessions at SS, TT and FF on the second
+round's layout and extraction (``/var/cache/fix/exp*.tcl``, not in the
+project), the mean taken over all 12,970 clk register pins of the session
+(the sign-off run's own mean, over its 12,955 clk sinks, is 179.773 ps at
+FF; the session's arrivals at SS equal the own clock report's: latest
+312.1 ps, earliest 242.1 ps). The twelve other leaf buffers on
+``clkbuf_4_4__f_clk_regs``, one at a time to LVT and to RVT:
+
+* lead of ``u_ingress/candidate_beats[1]`` over the mean at FF, func:
+  base 50.630 ps; each swap lowered it, by 0.12 to 0.22 ps at LVT and
+  0.13 to 0.38 ps at RVT.
+* worst hold at FF: base +5.116 ps; at RVT, leaves 42, 44, 45, 48, 49,
+  51, 52, 60 and 61 lowered it to between -8.249 and +1.207 ps; leaves 46,
+  47 and 50 left it. At LVT only leaf 42 lowered it (+3.843 ps).
+* latest clk sink at SS, LVT: base 312.08 ps; 311.97 to 317.22 ps for
+  leaves 44 to 52, 321.55 ps for leaf 61, 323.94 ps for leaf 60.
+
+First choice (commit 2450051): RVT for leaves 46, 47 and 50, LVT for 60
+and 61. Together: lead at FF 49.236 ps, hold at FF +5.116 ps (func) and
++5.980 ps (shift), setup at SS +5.299 ps. Its sign-off (views 755aa70,
+``make signoff NUM_CORES=8 RUN_NAME=route-11 SIGNOFF_RECORD=--record``,
+22:07 to 22:46 UTC): **SIGNOFF PASS**, 28 checks (port register skew at
+FF 44.065 ps; drc 3 of 3); scan flush, reset X check and the views' check
+(2,456 arcs a corner at SS, TT and FF) passed; the own clock report
+failed: clk skew 99.1 ps at SS (latest sinks at 341.2 ps, on the slowed
+leaves; limit 80 ps). make ended with status 2. Its record was not
+committed. The latest-sink reading above was taken after this run.
+
+Second choice (commit 415482f): LVT for leaves 44 and 47 to 52. Together:
+
+=======  ======  =============  ==============  ==========  ==========
+Corner   Mode    Lead, ps       Latest sink,    Setup, ps   Hold, ps
+                                ps
+=======  ======  =============  ==============  ==========  ==========
+FF       func    50.630 to      244.86 to       +243.3      +5.116
+                 49.613         243.88
+FF       shift                                  +6,432.5    +6.430
+TT       func    41.094 to      265.55 to       +172.2      +13.353
+                 40.207         265.97
+TT       shift                                  +6,276.7    +15.514
+SS       func    29.695 to      312.08 to       +5.299      +24.142
+                 28.825         316.51
+SS       shift                                  +5,988.6    +25.939
+=======  ======  =============  ==============  ==========  ==========
+
+Setup and hold are the same before and after the swaps.
+
+Stage runs in the clone (``make eco-patch NUM_CORES=8
+CLOCK_LIMITS=report`` after ``git pull``; every earlier stage reported its
+inputs unchanged): 2450051 from 21:53 to 22:00 UTC, 415482f from 22:47 to
+22:52 UTC. In the second, the netlist differs from the second round's in
+the seven leaf buffers' masters only, and ``clknet_leaf_24_clk``'s DEF text
+in the two lines of the via only. Views of the second: ``make
+handoff-views HANDOFF_VARIANT=patch HANDOFF_RUN=route-11``.
+
+Sign-off of the patched layout
+==============================
+
+Views of 415482f committed as 9de2c8e; ``git pull`` and ``make signoff
+NUM_CORES=8 RUN_NAME=route-11 SIGNOFF_RECORD=--record`` in the clone,
+started 23:00:49 UTC. Every stage, the patch included, reported its
+inputs unchanged. ``signoff run signoff/bsd.toml -D variant=patch -j 8
+--record``: **SIGNOFF PASS**, 28 checks passed; not applicable: lock,
+frozen, antenna, levels, faults, record.
+
+* slack 36 of 36: func setup at SS +5.299 ps
+  (``u_sorter/g_slot[1].candidate[105]`` to ``u_sorter/best[153]``), func
+  hold at FF +5.116 ps, shift hold at FF +4.897 ps (``ahb_hwdata[27]`` to
+  ``u_cdc/hold_wdata[27]``), shift setup at SS +5,991.8 ps (``rst_n`` to
+  ``u_ahb/ahb_hrdata[1]``).
+* clocks 16 of 16: port register skew in func 34.0 ps at SS, 36.0 ps at
+  TT, 44.5 ps at FF (``u_ingress/candidate_beats[1]``, limit 45.45 ps);
+  clock pin slew 42.8 ps at TT.
+* drc 3 of 3 (107 of 532 windows), routing 6 of 6, lvs 7 of 7,
+  parasitics 3 of 3, ir (VDD 1.50%, VSS 1.23%), power 107.05 mW at TT,
+  gatesim 24 of 24, rebuilt 9 of 9, coverage 99.8% lines and 99.1%
+  branches, mutants 28 of 30 and 17 of 20 control.
+* Figures recorded in runs/signoff.csv (committed with this record).
+
+Own checks of the same ``make signoff``:
+
+* Scan flush: 16 chains, 928 shift cycles. PASS.
+* Reset X check: 7 control outputs known. PASS.
+* Own clock report on ``patch/6_final.odb`` with its extraction:
+  insertion 316.5 ps, clk skew 74.5 ps, hold buffers 1.63%, SLVT 3.65%.
+  PASS.
+* ``make handoff-check HANDOFF_VARIANT=patch``: abstract PASS (270.486 x
+  181.71 um; west 520 pins on M4, south 140 on M5); timing views, 2,456
+  arcs a corner, 2 ps tolerance: PASS at SS, TT and FF.
+
+make ended with status 0 at 23:41:03 UTC.
+
+Not done: ``signoff run --release`` was not run on this layout, and main
+is not tagged as a release.

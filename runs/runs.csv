@@ -27,3 +27,4 @@ route-8,2026-12-24,392c39f (clone with route-7's build folder copied in; make si
 route-9,2026-12-25,906e3ae (clean clone; make signoff NUM_CORES=8 SIGNOFF_RECORD=--record; nothing run by hand),sign-off of the ECO layout (recorded),+3.87 (sign-off SS),0,1.11 (FF),0 (23.50% usage),0 router; DRC pass,11243 (cells),SIGNOFF PASS: 28 checks passed (rebuilt 9 of 9); every stage metric and all netlists equal route-7's; views equal the committed ones; runs/signoff.csv unchanged; scan flush, reset X check, clock report and hand-off check pass; make ended 02:49:59 with no error
 route-10,2026-12-25,f9e79ef (clean clone; make signoff NUM_CORES=8 RUN_NAME=route-10; ECO round 1 judged by a sign-off run stopped by hand); bc032c0 and d9f7db9 (make eco2; make signoff SIGNOFF_RECORD=--record),sign-off of ECO round 1 (eco) and ECO round 2 (eco2),-35.9 (eco; sign-off SS) / +6.7 (eco2; 43 nets without parasitics),,4.5 (FF),0 (23.71% usage),0 router (eco); 43 open nets (eco2); DRC pass,11255 (cells; eco2),SIGNOFF FAIL (eco2): routing lvs parasitics on 43 nets whose wires the Vt round took off; eco: setup -35.9 ps at SS on 5 endpoints; flow/eco.tcl mended to route those nets again (not run to the end)
 route-11,2026-12-25,d85ff79 ECO on route-10's base layout (route-10's clone pulled; stages to final unchanged); 9a6827c (make signoff NUM_CORES=8 SIGNOFF_RECORD=--record),sign-off of ECO round 2 (eco2; round 1 full repair and routing; round 2 Vt only with every wire kept),+5.3 (sign-off SS),0,4.9 (FF),0 (23.71% usage; route-10),0 router; drc 1 V1.S.2 marker,11255 (cells),SIGNOFF FAIL: 26 passed; clocks (port register skew at FF 45.547 ps against 45.45 ps) and drc (1 V1.S.2 marker at an ICGx8DC CLK pin via); rebuilt 9 of 9; scan flush; reset X check and clock report pass
+route-11 patch,2026-12-25,415482f patch stage on route-11 (seven leaf buffers to LVT; one via moved; every wire kept); 9de2c8e (make signoff NUM_CORES=8 SIGNOFF_RECORD=--record),sign-off of variant patch (recorded),+5.3 (sign-off SS),0,4.9 (FF),0 (23.71% usage; route-10),0 router; DRC pass (107 of 532 windows),11255 (cells),SIGNOFF PASS: 28 checks; port register skew 44.5 ps at FF; clock report 316.5 ps and 74.5 ps; scan flush; reset X check and views check pass; make ended with status 0. The first patch (2450051) passed sign-off but failed the own clock report (skew 99.1 ps)

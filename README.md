@@ -15,61 +15,67 @@ clock (`hclk`) and 15 SRAM macros at `NUM_LANES` = 6, on a die of
 **State of main.** Issue 21 changed the RTL (arc hash), the constraints
 (crossing nets), the ECO clock step and the commit unit's check. Route-10
 (a clean clone of f9e79ef, `make signoff NUM_CORES=8`; runs/route-10.rst)
-laid the new RTL out to GDS. Route-11 (route-10's clone pulled to 9a6827c;
-every stage to the final stage reported its inputs unchanged; the two ECO
-rounds of d85ff79 ran; runs/route-11.rst) is the layout of main and of the
-hand-off views in `handoff/`. **It is not signed off.** `make signoff
-NUM_CORES=8 RUN_NAME=route-11 SIGNOFF_RECORD=--record` on 9a6827c gave
-SIGNOFF FAIL with 26 checks passed and two failed:
+laid the new RTL out to GDS. Route-11 (runs/route-11.rst) is the layout of
+main and of the hand-off views in `handoff/`: route-10's clone pulled to
+main, every stage to the final stage with its inputs unchanged, the two
+ECO rounds of d85ff79, and the patch stage of 415482f (seven leaf buffers
+to LVT and one via moved, every wire kept). **`make signoff NUM_CORES=8
+RUN_NAME=route-11 SIGNOFF_RECORD=--record` on 9de2c8e gave SIGNOFF PASS,
+28 checks**; its figures are in runs/signoff.csv. The own checks of the
+same run passed: scan flush, reset X check, clock report and the views'
+check.
 
-* clocks: port register skew at FF, func, 45.547 ps against 45.45 ps
-  (5% of the period): 2 of 1,082 port registers
-  (`u_ingress/candidate_beats[1:0]`, 225.3 ps, mean 179.8 ps). Their leaf
-  buffer `clkbuf_leaf_57_clk_regs` sits 94.2 ps after its parent at FF.
-* drc: 1 marker of V1.S.2 (V1 corner-to-corner spacing, 23 nm) at
-  (184.46, 125.11) um: the router's V1 on the CLK pin of
-  `g_lane[3].u_lane/_6878_` (ICGx8DC) lies 4 nm and 18 nm from the cell's
-  own V1.
+The patch stage (`flow/eco_patch.tcl`) is written for route-11's layout.
+It stops on any other layout. Runs at 8 threads have repeated stage by
+stage before (route-6 and route-7; route-9 reproduced route-7); route-11's
+ECO rounds and patch were run once.
 
-Setup +5.3 ps (SS), hold +4.9 ps (FF), routing, LVS, parasitics, IR
-(1.50%), power (107.13 mW), gatesim and rebuilt (9 of 9) pass. Its
-figures were not committed: runs/signoff.csv stays release 1.0.2's.
-
-**Version 1.0.2** (tag `v1.0.2`, commit 22ca5b5) is the last signed-off
-release. Its layout is route-7's and holds the RTL before issue 21 (the
-rotation form of the arc hash). Its figures are in the table below and in
-runs/route-9.rst, runs/route-7.rst and runs/route-8.rst.
+**Version 1.0.2** (tag `v1.0.2`, commit 22ca5b5) is the last release. Its
+layout is route-7's and holds the RTL before issue 21. Main is not tagged
+as a release, and `signoff run --release` was not run on route-11.
 
 ## Targets and results
 
 Figures at SS with extracted parasitics unless named. Route-11: sign-off
-of 9a6827c (variant eco2) and the own checks of the same `make signoff`.
+of 9de2c8e (variant patch) and the own checks of the same `make signoff`.
 Release 1.0.2's signed-off figures (route-9 = route-7 layout, old RTL) are
 the last column.
 
-| Target | Limit | route-11 (ECO round 2) | 1.0.2 (route-7) |
+| Target | Limit | route-11 | 1.0.2 (route-7) |
 |---|---|---|---|
 | Step issue, failure-free | at most 11 cycles (6 lanes) | 11 cycles | 11 cycles |
 | Step latency, failure-free | at most 14 cycles | 13 cycles | 13 cycles |
 | Die area | at most 50,100 um2 | 49,150 um2 | 49,150 um2 |
 | Cells | about 50,000 (estimate) | 68,415 synthesised, 78,438 placed (route-10's stages) | 67,777 synthesised, 74,881 placed |
 | Setup, func, SS | 0 ps or better | +5.3 ps | +3.87 ps |
-| Hold, func and shift | 0 ps or better | +4.9 ps at FF | +1.11 ps at FF |
-| Shift-mode timing from `rst_n` | timed as an input, setup and hold | timed, setup and hold (480 excepted endpoints, against 4,526 in 1.0.2) | +5,960.0 ps under the crossing exception, hold not checked |
+| Hold, func and shift | 0 ps or better | +4.9 ps at FF (shift), +5.1 ps at FF (func) | +1.11 ps at FF |
+| Shift-mode timing from `rst_n` | timed as an input, setup and hold | timed, setup and hold (480 excepted endpoints, against 4,526 in 1.0.2); shift setup +5,991.8 ps | +5,960.0 ps under the crossing exception, hold not checked |
 | Routing, LVS | no violation, no open | pass (routing 6 of 6, lvs 7 of 7) | pass |
-| Clock insertion and skew, SS | at most 350 ps, 80 ps | 312.1 ps, 70.0 ps (own clock report, extracted) | 316.2 ps, 70.4 ps |
-| Hold buffers, SLVT cells | under 10%, at most 28% | 1.63%, 3.66% | 1.84%, 3.91% |
-| Clock pin slew, port register skew | sign-off clocks | slew 42.8 ps at TT, pass; **port skew 45.547 ps at FF, fail** (at most 45.45 ps) | pass |
-| Static IR drop, power, DRC | sign-off ir, power, drc | 1.50%; 107.13 mW; **drc fail, 1 V1.S.2 marker** | 1.60%; 107.2 mW; pass |
+| Clock insertion and skew, SS | at most 350 ps, 80 ps | 316.5 ps, 74.5 ps (own clock report, extracted) | 316.2 ps, 70.4 ps |
+| Hold buffers, SLVT cells | under 10%, at most 28% | 1.63%, 3.65% | 1.84%, 3.91% |
+| Clock pin slew, port register skew | sign-off clocks | 42.8 ps at TT; 44.5 ps at FF (at most 45.45 ps) | pass |
+| Static IR drop, power, DRC | sign-off ir, power, drc | 1.50%; 107.05 mW; pass (107 of 532 windows) | 1.60%; 107.2 mW; pass |
 | Scan flush, reset X check | pass | pass (16 chains, 928 shift cycles; 7 control outputs known) | pass |
 | Hand-off views against committed | equal | 9 of 9 | 9 of 9 |
 | Coverage | 90% lines and branches | 99.8%, 99.1% | 99.8%, 98.8% |
 | Mutants | 85% of 30, 70% of 20 control | 93.3%, 85.0% | 93.3%, 85.0% |
 
+## Layout
+
+Routed layout of route-11 (variant patch, drawn by `make images` from the
+patch stage's `6_final.odb`), 270.486 x 181.710 um: the SRAM macros
+(labelled) stand along the north edge, one in the south-west corner.
+
+![Routed layout, route-11](doc/images/routed.png)
+
+Placement and global-route congestion (`doc/images/placed.png`,
+`doc/images/congestion.png`) are route-10's stages, which route-11 reused
+unchanged.
+
 ## Status
 
-Main holds the issue 21 changes; its layout (route-11) is not signed off:
-port register skew at FF (+0.1 ps over) and one V1 corner-spacing marker.
+Main holds the issue 21 changes; its layout (route-11) is signed off
+(SIGNOFF PASS, 28 checks, recorded in runs/signoff.csv).
 Release 1.0.2 (route-7's layout, old RTL) is the last signed-off state:
 route-9, a clean-checkout `make signoff` of 906e3ae, reproduced route-7
 stage by stage and signed it off (runs/route-9.rst).
@@ -102,6 +108,10 @@ Closed:
 * Floorplan: macro row, one region a lane, the sorter region, the band
   density from its fill; the floorplan check holds them, with every scan
   flop chained and every test enable on `scan_en`.
+* Route-11 (issue 21's RTL, constraints and flow): SIGNOFF PASS, 28
+  checks, recorded (runs/signoff.csv); setup +5.3 ps at SS, hold +4.9 ps
+  at FF, port register skew 44.5 ps at FF, clock report 316.5 ps and
+  74.5 ps.
 * Full flow at 6 lanes to GDS, the ECO, the hand-off views, the recorded
   sign-off and the own checks from a clean clone in one `make signoff` at
   8 threads (route-7, 5 h 6 min, old RTL): no global-route overflow, no
@@ -147,15 +157,15 @@ Closed:
 
 Open (signoff/pending is empty):
 
-* Route-11 is not signed off (issue 21). Sign-off fails two checks.
-  clocks: at FF, `u_ingress/candidate_beats[1:0]` arrive 45.547 ps after
-  the mean of the 1,082 port registers (limit 45.45 ps); their leaf buffer
-  `clkbuf_leaf_57_clk_regs` comes 94.2 ps after its parent at FF (a
-  scratch STA session; not compared with route-10's tree). drc: one
-  V1.S.2 marker; the router dropped a V1 onto the M1 of
-  an ICGx8DC's CLK pin 4 nm and 18 nm from the cell's own V1; the router
-  reported 0 violations. Route-10's second round, on other wires, passed
-  both checks. Neither is mended.
+* Route-11 reached sign-off only through a patch written for its layout
+  (`make eco-patch`, flow/eco_patch.tcl): its second ECO round failed
+  port register skew at FF by 0.1 ps (two registers on a leaf that
+  follows its parent by 94.2 ps at FF) and drc on one V1.S.2 marker (a
+  router V1 on an ICGx8DC's CLK pin, 4 nm and 18 nm from the cell's own
+  V1; the router reported 0 violations). The causes in the tree and the
+  router are not mended; a new layout can fail the same way.
+* Sign-off's drc ran on 107 of the die's 532 windows; the other windows
+  were not checked.
 * The ECO's detailed routing routes most of the design again, whatever
   the number of nets whose wires it takes off (route-10's first round:
   3,830 nets taken off, at least 33,504 of 76,298 nets with other wires,
@@ -288,7 +298,8 @@ KLayout and Python 3 with pytest.
 | `make handoff-views HANDOFF_RUN=name` | GDS, scan-inserted netlist, SPEF, LEF abstract, Liberty at SS, TT and FF (latest and earliest clock-to-output, from a load sweep in the block's STA), SDC of each mode, in `build/handoff`; `make handoff` builds the flow first |
 | `make handoff-check`, `handoff-check-bad` | the views' port arcs against the block's own STA at each corner (2 ps), the LEF against the netlist and database; the same with three planted faults |
 | `make eco`, `make eco2` | on the routed database (`eco2`: again on the first round's result): stray clock sinks moved to a near leaf; a Vt-only setup round, whose swaps are written onto a copy of the input with every wire kept when it closes setup, hold, slew and capacitance; else slew, setup and hold repair, legalisation, incremental routing; final stage and GDS (variants eco, eco2) |
-| `make signoff` | every stage to GDS, the ECO, the hand-off views (`RUN_NAME`, default route-11), the full sign-off run (`SIGNOFF_RECORD=--record` records it), scan flush, reset X check, own clock report and the views' check |
+| `make eco-patch` | route-11's last fixes on the second ECO round's result, every wire kept (variant patch); stops on any other layout |
+| `make signoff` | every stage to GDS, the ECO, the patch, the hand-off views (`RUN_NAME`, default route-11), the full sign-off run (`SIGNOFF_RECORD=--record` records it), scan flush, reset X check, own clock report and the views' check |
 
 `.ci/run` (`make ci`) passed on a clean clone of commit e87356c in 23.7
 minutes with an empty HOME at `NUM_CORES=4`, beside a sign-off run at
