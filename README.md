@@ -76,9 +76,9 @@ unchanged.
 
 Main holds the issue 21 changes; its layout (route-11) is signed off
 (SIGNOFF PASS, 28 checks, recorded in runs/signoff.csv).
-Release 1.0.2 (route-7's layout, old RTL) is the last signed-off state:
-route-9, a clean-checkout `make signoff` of 906e3ae, reproduced route-7
-stage by stage and signed it off (runs/route-9.rst).
+Release 1.0.2 (route-7's layout, old RTL) is the last release: route-9,
+a clean-checkout `make signoff` of 906e3ae, reproduced route-7 stage by
+stage and signed it off (runs/route-9.rst).
 
 Closed:
 
