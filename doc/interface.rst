@@ -279,11 +279,13 @@ the specification. Seen at the ports they are these:
 
 * ``rst_n`` alone stops the link as sections 3 and 4 describe, loses every
   step in flight, restarts every stream and sets every register of section 6 to
-  its reset value. SRAM contents are kept. A reply registered at the second
-  ``hclk`` edge after ``rst_n`` falls is the core's own (OKAY when performed);
-  later replies, until two ``hclk`` edges after it rises, are ERROR, and the
-  AHB slave starts no handshake. After the release CONTROL.run
-  is 0, so no step is admitted until software sets it.
+  its reset value. SRAM contents are kept. A reset in the eight cycles after
+  a step closes can leave some of its beam slots unwritten (they keep their
+  old words), even after its TOKEN beat has left. A reply registered at the
+  second ``hclk`` edge after ``rst_n`` falls is the core's own (OKAY when
+  performed); later replies, until two ``hclk`` edges after it rises, are
+  ERROR, and the AHB slave starts no handshake. After the release
+  CONTROL.run is 0, so no step is admitted until software sets it.
 * ``hresetn`` alone holds ``ahb_hreadyout`` at 1 and ``ahb_hresp`` at 0 and
   takes no transfer. The core goes on decoding. The slave takes an address
   phase in the first ``hclk`` cycle after release and inserts wait states

@@ -427,8 +427,11 @@ any time and take free SRAM cycles.
 * ``rst_n``: asserted asynchronously, synchronised by two flops in each domain.
   It resets the whole ``clk`` domain (registers to reset values, streams,
   queues, counters, sticky errors) and both ends of the crossing. SRAM contents
-  are kept. It sets each stream's O, utterance length and ring position to 0
-  and makes beam half 0 current, so the stream's first commit writes half 1.
+  are kept. A reset in the eight cycles after a step closes can leave some of
+  its beam slots unwritten (they keep their old words), even after its TOKEN
+  beat has left. It sets each stream's O, utterance length and ring position
+  to 0 and makes beam half 0 current, so the stream's first commit writes
+  half 1.
 * ``hresetn``: asserted and released on an hclk edge, as AHB requires. The AHB
   slave's address-phase and response flops are reset by it directly, so the
   slave takes an address phase in the first hclk cycle after release. It

@@ -1,5 +1,5 @@
 .. --------------------------------------------------------------------------
-.. route-10.rst : new layout for issue 21, clean-checkout make signoff at 8 threads, commit f9e79ef
+.. route-10.rst : layout of the new arc hash and commit check, clean-checkout make signoff at 8 threads, commit f9e79ef
 .. --------------------------------------------------------------------------
 
 ===========================================================================

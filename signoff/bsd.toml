@@ -127,9 +127,9 @@ workload = "test=workload"
 # The committed abstract, timing views and constraints against the ones that
 # make handoff-views has just built (make signoff builds them before the
 # sign-off run). The committed views were built by make handoff-views in
-# run route-11 from its second ECO round's layout (variant eco2) and carry
-# that run's name; make signoff
-# builds them again under the same name (RUN_NAME in the Makefile); a
+# run route-11 from the patch stage's layout (variant patch); their headers
+# name the run and commit 415482f. make signoff builds them again from
+# variant patch of the run named by RUN_NAME in the Makefile (route-11); a
 # committed file that is missing fails the check.
 [[rebuilt]]
 committed = "handoff/bsd.lef"

@@ -12,14 +12,12 @@ The block is flat, in ASAP7, with a 909 ps core clock (`clk`), a 2.5 ns AHB
 clock (`hclk`) and 15 SRAM macros at `NUM_LANES` = 6, on a die of
 270.486 x 181.710 um.
 
-**State of main.** Issue 21 changed the RTL (arc hash), the constraints
-(crossing nets), the ECO clock step and the commit unit's check. Route-10
-(a clean clone of f9e79ef, `make signoff NUM_CORES=8`; runs/route-10.rst)
-laid the new RTL out to GDS. Route-11 (runs/route-11.rst) is the layout of
-main and of the hand-off views in `handoff/`: route-10's clone pulled to
-main, every stage to the final stage with its inputs unchanged, the two
-ECO rounds of d85ff79, and the patch stage of 415482f (seven leaf buffers
-to LVT and one via moved, every wire kept). **`make signoff NUM_CORES=8
+**State of main.** Route-11 (runs/route-11.rst) is the layout of main
+and of the hand-off views in `handoff/`. Its stages to the final stage are
+route-10's (a clean clone of f9e79ef, `make signoff NUM_CORES=8`;
+runs/route-10.rst), whose inputs main leaves unchanged. Its two ECO rounds
+and the patch stage (seven leaf buffers to LVT and one via moved, every
+wire kept) ran on main's flow. **`make signoff NUM_CORES=8
 RUN_NAME=route-11 SIGNOFF_RECORD=--record` on 9de2c8e gave SIGNOFF PASS,
 28 checks**; its figures are in runs/signoff.csv. The own checks of the
 same run passed: scan flush, reset X check, clock report and the views'
@@ -31,8 +29,9 @@ stage before (route-6 and route-7; route-9 reproduced route-7); route-11's
 ECO rounds and patch were run once.
 
 **Version 1.0.2** (tag `v1.0.2`, commit 22ca5b5) is the last release. Its
-layout is route-7's and holds the RTL before issue 21. Main is not tagged
-as a release, and `signoff run --release` was not run on route-11.
+layout is route-7's and holds the arc hash and commit unit check before
+f9e79ef. Main is not tagged as a release, and `signoff run --release` was
+not run on route-11.
 
 ## Targets and results
 
@@ -74,8 +73,8 @@ unchanged.
 
 ## Status
 
-Main holds the issue 21 changes; its layout (route-11) is signed off
-(SIGNOFF PASS, 28 checks, recorded in runs/signoff.csv).
+Main's layout (route-11) is signed off (SIGNOFF PASS, 28 checks,
+recorded in runs/signoff.csv).
 Release 1.0.2 (route-7's layout, old RTL) is the last release: route-9,
 a clean-checkout `make signoff` of 906e3ae, reproduced route-7 stage by
 stage and signed it off (runs/route-9.rst).
@@ -91,15 +90,14 @@ Closed:
   of at most 14 cycles on every marked failure-free step; coverage 99.8%
   lines, 99.1% branches; mutants 28 of 30, 17 of 20 control (`make bench`
   on f54ac49, 4 min 15 s).
-* Arc hash (issue 21): the last step is a bijection, and every one of the
-  256 buckets is reached (model test; the rotation form reached 223).
-  The commit unit's beam-write check fires on commits only; run protocol
-  sends a cut step that closes 3 to 7 cycles after a commit, which the old
-  check stopped on. The crossing exceptions leave out synchroniser inputs
-  driven from a port through buffers (route-10's placed database: the
-  buffered `rst_n` and `hresetn` nets are no longer listed), so `rst_n`
-  into `clk` registers is timed in shift mode, setup and hold. The ECO's
-  early-leaf step takes SLVT to LVT and LVT to RVT.
+* Arc hash: the last step is a bijection, and every one of the 256
+  buckets is reached (model test). The commit unit's beam-write check
+  fires on commits only; run protocol sends a cut step that closes 3 to 7
+  cycles after a commit. The crossing exceptions leave out synchroniser
+  inputs driven from a port through buffers (route-10's placed database
+  lists neither the buffered `rst_n` net nor the buffered `hresetn` net),
+  so `rst_n` into `clk` registers is timed in shift mode, setup and hold.
+  The ECO's early-leaf step takes SLVT to LVT and LVT to RVT.
 * Resets: minimum lengths derived in the specification, section 9.2
   (`rst_n` 10 `clk` cycles, `hresetn` 2 `hclk` cycles); bench runs sweep
   each reset over every cycle of a transfer, start from random flops, and
@@ -108,7 +106,7 @@ Closed:
 * Floorplan: macro row, one region a lane, the sorter region, the band
   density from its fill; the floorplan check holds them, with every scan
   flop chained and every test enable on `scan_en`.
-* Route-11 (issue 21's RTL, constraints and flow): SIGNOFF PASS, 28
+* Route-11 (main's RTL, constraints and flow): SIGNOFF PASS, 28
   checks, recorded (runs/signoff.csv); setup +5.3 ps at SS, hold +4.9 ps
   at FF, port register skew 44.5 ps at FF, clock report 316.5 ps and
   74.5 ps.
@@ -141,13 +139,12 @@ Closed:
   at SS, TT and FF with latest and earliest clock-to-output, SDC of each
   mode, built by `make signoff`; the LEF, Liberty and SDC committed in
   `handoff/` and compared by sign-off's rebuilt check (9 of 9 items pass,
-  route-8). The clock-to-output arcs come from the block's own STA at 7
-  external loads. `make handoff-check` passes at SS, TT and FF: setup and
-  hold within 0.002 ps, latest and earliest clock-to-output within
-  0.24 ps (SS), 0.16 ps (TT) and 0.11 ps (FF); `make handoff-check-bad`
-  finds the three planted faults.
-* Own clock report committed (runs/route-7-clock.rpt), per lane and per
-  SRAM.
+  route-11). The clock-to-output arcs come from the block's own STA at 7
+  external loads. `make handoff-check` passes at SS, TT and FF on
+  route-11's views (2,456 arcs a corner, 2 ps tolerance); `make
+  handoff-check-bad` finds the three planted faults.
+* Own clock report of route-11 committed (runs/route-11-clock.rpt), per
+  lane and per SRAM.
 * Release bars: `signoff run --release` on route-7's ECO layout gives
   SIGNOFF PASS, 29 checks; its record check (18 of 18 items) compares the
   run with runs/signoff.csv (`-j 6` in route-7's clone after its `make
@@ -239,8 +236,8 @@ writes that outline. Later RTL changes need a reason from a report, a
 review or a failing test, named in the commit. Commit e459406 changes
 synthesis only (constants cross the kept hierarchy): 67,777 cells and
 13,080 flops, against 68,215 and 13,134. Commit f9e79ef changes the arc
-hash's last step (issue 21; the failing model test reached 223 of 256
-buckets) and the commit unit's check: 68,415 cells and 13,080 flops.
+hash's last step and the commit unit's check: 68,415 cells and 13,080
+flops.
 
 The barrier collector registers, for each step number, that every lane has
 finished the step before, so no path runs from one lane's flops to another
