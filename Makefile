@@ -69,7 +69,7 @@ endef
 # ----------------------------------------------------------------------------
 # Model and bench
 # ----------------------------------------------------------------------------
-.PHONY: vectors model-test bench bench-reset-bad
+.PHONY: vectors model-test bench bench-reset-bad bench-lane-bad
 
 vectors:
 	python3 -m model.vectors
@@ -107,6 +107,36 @@ bench-reset-bad:
 	  done; \
 	done; \
 	exit $$status
+
+# One fault in a copy of the RTL: the configuration unit's lane select
+# inverted (rtl/bsd_cfg.sv, lane_select_mask[i] = (lane_sel_q != 4'(i))),
+# so that a lane window read takes the OR of the other lanes' words. Arc and
+# state writes go to every lane, so only words that no write has reached
+# differ between lanes. Run ahb with +sram_fill, whose SRAM models start each
+# lane's words with a pattern of the lane's own, must fail on its lane reads:
+# more words read back other than expected than the start state can write.
+BENCH_LANE_DIR ?= build/bench-lane-bad
+LANE_FAULT_OLD  = lane_select_mask[i] = (lane_sel_q == 4'(i));
+LANE_FAULT_NEW  = lane_select_mask[i] = (lane_sel_q != 4'(i));
+
+bench-lane-bad:
+	rm -rf $(BENCH_LANE_DIR)
+	mkdir -p $(BENCH_LANE_DIR)/rtl
+	cp $(VERILOG_FILES) $(BENCH_LANE_DIR)/rtl/
+	python3 -c 'import sys; path, old, new = sys.argv[1:]; text = open(path).read(); \
+	  assert text.count(old) == 1, "fault line not found once in " + path; \
+	  open(path, "w").write(text.replace(old, new))' \
+	  $(BENCH_LANE_DIR)/rtl/bsd_cfg.sv "$(LANE_FAULT_OLD)" "$(LANE_FAULT_NEW)"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(NUM_CORES) \
+	  --top-module bsd_tb --Mdir $(BENCH_LANE_DIR)/obj -o bench \
+	  tb/macros/*.v $(addprefix $(BENCH_LANE_DIR)/,$(VERILOG_FILES)) tb/bsd_tb.sv > $(BENCH_LANE_DIR)/build.log 2>&1
+	log=$(BENCH_LANE_DIR)/ahb_sram_fill.log; \
+	$(BENCH_LANE_DIR)/obj/bench +test=ahb +sram_fill +period_ns=0.909 > $$log 2>&1 || true; \
+	if grep -q '^BENCH FAIL' $$log && grep -q 'read back other than expected' $$log; then \
+	  echo "ahb +sram_fill: fails as expected on the fault: $$(grep -m1 '^ERROR' $$log)"; \
+	else \
+	  echo "ahb +sram_fill: unexpected result on the fault, see $$log"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Flow stages
@@ -445,7 +475,7 @@ early-place: place
 floorplan-check: global-place
 	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 
-ci: model-test bench bench-reset-bad synth early global-place floorplan-check
+ci: model-test bench bench-reset-bad bench-lane-bad synth early global-place floorplan-check
 
 # The full sign-off run, then the project's own checks on the same layout.
 # Every part runs; the target fails when any of them fails.

@@ -61,7 +61,7 @@
       "+test=names",
       "+test=interleave +gaps +ready_random +seed=3",
       "+test=trace +ready_random +seed=5",
-      "+test=ahb",
+      "+test=ahb +sram_fill",
       "+test=protocol",
       "+test=reset_core",
       "+test=reset_ahb",

@@ -46,6 +46,14 @@ TRACE_RESET_STEPS     = 32
 TRACE_RESET_READ_WAIT = 4
 TRACE_RESET_DELAYS    = (8, 14)
 
+# Run ahb: lane words read before the first lane write, under +sram_fill.
+# The core reset reaches the flops through two synchroniser flops that start
+# in any state, so the flops act on their start state for at most two clk
+# edges and are reset at the third. A lane's SRAM write at an edge takes the
+# configuration unit's request flop as it stood before that edge, so at most
+# three edges write, one word each.
+POWER_UP_WORDS   = (0, 85, 170, 255)
+PRE_RESET_WRITES = 3
 
 # ----------------------------------------------------------------------------
 # Shared steps
@@ -500,6 +508,21 @@ def ahb():
                            (registers.LANE_SEL, 0xFFFFFFF7), (registers.CONTROL, 0xFFFFFFFE)):
         run.write(address, value)
         run.read(address)
+
+    # Lane power-up words. The run has +sram_fill, under which the bench's
+    # SRAM models start each lane's arc and state words with a pattern of the
+    # lane's own (Bench vector files, SRAM power-up contents). Writes go to
+    # every lane, so only these words show which lane a read comes from.
+    # Before the core reset acts, the flops' start state can write up to
+    # PRE_RESET_WRITES words of each SRAM, so of each SRAM's reads that many
+    # may differ; a read from another lane, or an OR of lanes, differs in
+    # all of them.
+    for lane in range(run.core.num_lanes):
+        run.write(registers.LANE_SEL, lane)
+        for address_of, parts in ((registers.arc_address, 4), (registers.state_address, 2)):
+            for number, word in enumerate(POWER_UP_WORDS):
+                run.read_power_up(address_of(word, number % parts))
+            run.changed_at_most(PRE_RESET_WRITES)
 
     # First graph and steps
     run.load_graph(first)

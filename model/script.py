@@ -44,6 +44,15 @@ FLAG_MEASURED = 2
 FLAG_RELEASE  = 1       # reset commands: return at the release
 FLAG_WORST    = 2       # rst_n: worst phase for the crossing
 
+# Power-up contents of the lane SRAMs in the bench's SRAM models under the
+# plusarg +sram_fill: part P of word W of lane N is
+# {16'(1 << N), 8'(W), 4'(P), KIND}, KIND 0xA for arc and 0x5 for state.
+POWER_UP_KIND = {"arc": 0xA, "state": 0x5}
+
+
+def power_up_part(name, lane, word, part):
+    return ((1 << lane) << 16) | (word << 8) | (part << 4) | POWER_UP_KIND[name]
+
 
 class Run:
 
@@ -58,6 +67,7 @@ class Run:
         self.staging_known = False
         self.emitted = 0
         self.last_failure_free = False
+        self.lane_written = set()       # (window, word) of lane words written
 
     # ------------------------------------------------------------------------
     # Results
@@ -148,11 +158,28 @@ class Run:
         self.bus.append([AHB_WRITE if okay else AHB_WRITE_E, address, data & 0xFFFFFFFF])
         if not okay:
             self.staging_known = False
+        window = registers.window_of(address)
+        if okay and window is not None:
+            name, word, part, parts, lane = window
+            if lane and part == parts - 1:
+                self.lane_written.add((name, word))
         return okay
 
     def read(self, address, idle=True):
         okay, data = self.ahb.read(address, idle)
         self.bus.append([AHB_READ if okay else AHB_READ_E, address, data])
+        return okay, data
+
+    def read_power_up(self, address):
+        # A lane window read of a word that no script write has reached: the
+        # run has +sram_fill, and the word is the selected lane's power-up
+        # word unless the cycles before the core reset acted wrote it. Read
+        # data other than that word counts as changed (see changed_at_most).
+        okay, _ = self.ahb.read(address)
+        name, word, part, _, lane = registers.window_of(address)
+        assert okay and lane and (name, word) not in self.lane_written
+        data = power_up_part(name, self.core.lane_sel, word, part)
+        self.bus.append([AHB_READ_K, address, data])
         return okay, data
 
     def read_refused(self, address):

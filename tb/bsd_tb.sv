@@ -273,10 +273,13 @@ module bsd_tb;
   // Scan window
   int unsigned  scan_end_event;
   int unsigned  scan_transfers;
+  int unsigned  scan_worst_falls;
+
+  // Reads that may differ (commands B and C): after a scan window, and
+  // lane power-up words under +sram_fill
   int unsigned  changed_words;
   int           changed_line;
   logic [31:0]  changed_data;
-  int unsigned  scan_worst_falls;
 
   // Result monitor
   int unsigned  core_low_edges  = 0;
@@ -1362,10 +1365,10 @@ module bsd_tb;
           BUS_CHANGED: begin
             if (!data_busy) begin
               if (changed_words > data) begin
-                fail($sformatf("%s: %0d words written while scan_en was high read back changed, at most %0d expected; the first: %s, received %08h",
+                fail($sformatf("%s: %0d words read back other than expected, at most %0d allowed; the first: %s, received %08h",
                                bus_text(bus_line), changed_words, data, bus_text(changed_line), changed_data));
               end else if (changed_words != 0) begin
-                $display("SCAN readback: %0d word changed, %0d allowed: %s, received %08h",
+                $display("Readback: %0d words other than expected, %0d allowed: %s, received %08h",
                          changed_words, data, bus_text(changed_line), changed_data);
               end
               changed_words = 0;

@@ -7,6 +7,7 @@ import pytest
 from model import ahb as registers
 from model.ahb import Ahb
 from model.decoder import NUM_LANES, Core
+from model.script import Run
 
 RESETS = {
     registers.CONTROL: 0, registers.STATUS: 1, registers.SCALE: 0x10, registers.WALK_LIMIT: 0xF,
@@ -96,3 +97,19 @@ def test_counters_and_widths(bad):
     bus.write(registers.LANE_SEL, 0xFFFFFFF7)
     figures = (bus.read(registers.HOP_COUNT)[1], bus.read(registers.WALK_LIMIT)[1], bus.read(registers.LANE_SEL)[1])
     assert (figures == (0, 9, 7 + (1 if bad else 0))) != bad
+
+
+# Lane power-up reads under +sram_fill: the selected lane's pattern, for a
+# word that no write has reached; a written word is refused
+def test_power_up_reads(bad):
+    run = Run("power_up")
+    run.write(registers.LANE_SEL, 3)
+    figures = (run.read_power_up(registers.state_address(9, 1)), run.read_power_up(registers.arc_address(255, 3)))
+    run.write_word(registers.state_address, 2, 9 if bad else 10, 0)
+    try:
+        run.read_power_up(registers.state_address(9, 0))
+        refused = False
+    except AssertionError:
+        refused = True
+    assert figures == ((True, 0x0008_0915), (True, 0x0008_FF3A))
+    assert refused == bad

@@ -84,12 +84,24 @@ Closed:
 * Specification (doc/spec.rst), interface (doc/interface.rst), design
   review table (doc/design_review.rst), integration notes
   (doc/integration.rst), all at 6 lanes.
-* Bit-exact model, graph compiler, vector generator and 322 model tests.
+* Bit-exact model, graph compiler, vector generator and 324 model tests.
 * RTL of every unit at full size, `NUM_LANES` = 6, lint clean.
 * Bench: 12 runs pass; step issue 11, latency 13 cycles, and an assertion
   of at most 14 cycles on every marked failure-free step; coverage 99.8%
   lines, 99.1% branches; mutants 28 of 30, 17 of 20 control (`make bench`
-  on f54ac49, 4 min 15 s).
+  on the commit that added `+sram_fill`, 4 min 48 s at `-j 4`).
+* Lane select: arc and state writes go to every lane, so written words
+  cannot show which lane a read comes from. Under `+sram_fill` (run ahb)
+  the bench's SRAM models start each lane's words with a pattern of the
+  lane's own, and run ahb reads 4 arc and 4 state words from each of the
+  6 lanes before its first lane write. Of each SRAM's 4 words, 3 may
+  differ: the flops' start state can write up to 3 words of each SRAM
+  before the core reset acts. `make bench-lane-bad` inverts the
+  configuration unit's lane select in a copy of the RTL (a read takes the
+  OR of the other 5 lanes' words): run ahb fails at lane 0's arc words, 4
+  of 4 read back other than expected (the first 0x003E000A, expected
+  0x0001000A). On the vectors before `+sram_fill`, the same fault passed
+  run ahb.
 * Arc hash: the last step is a bijection, and every one of the 256
   buckets is reached (model test). The commit unit's beam-write check
   fires on commits only; run protocol sends a cut step that closes 3 to 7
@@ -279,7 +291,7 @@ KLayout and Python 3 with pytest.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests, bench, short-reset bench runs, synthesis, early sign-off run, flow through global placement (scan chains and spare cells included), floorplan and scan check |
+| `make ci` | the test command: model tests, bench, short-reset bench runs, the lane-select fault run, synthesis, early sign-off run, flow through global placement (scan chains and spare cells included), floorplan and scan check |
 | `make vectors` | regenerates `tests/cases/*.hex` from the model |
 | `make model-test` | model tests |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
@@ -292,6 +304,7 @@ KLayout and Python 3 with pytest.
 | `make loop-report` | placed slack of the failure loop and the merge loop at SS, and the macro row's fit |
 | `make rc-fit` | fits the placement's signal RC to a trial global route and writes `flow/wire_rc_fit.tcl` (run by hand) |
 | `make bench-reset-bad` | resets one cycle shorter than their minimum: runs reset_core and reset_ahb must fail on read data, and pass at full length |
+| `make bench-lane-bad` | the lane select inverted in a copy of the RTL: run ahb with `+sram_fill` must fail on read data |
 | `make handoff-views HANDOFF_RUN=name` | GDS, scan-inserted netlist, SPEF, LEF abstract, Liberty at SS, TT and FF (latest and earliest clock-to-output, from a load sweep in the block's STA), SDC of each mode, in `build/handoff`; `make handoff` builds the flow first |
 | `make handoff-check`, `handoff-check-bad` | the views' port arcs against the block's own STA at each corner (2 ps), the LEF against the netlist and database; the same with three planted faults |
 | `make eco`, `make eco2` | on the routed database (`eco2`: again on the first round's result): stray clock sinks moved to a near leaf; a Vt-only setup round, whose swaps are written onto a copy of the input with every wire kept when it closes setup, hold, slew and capacitance; else slew, setup and hold repair, legalisation, incremental routing; final stage and GDS (variants eco, eco2) |
