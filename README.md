@@ -23,6 +23,13 @@ RUN_NAME=route-11 SIGNOFF_RECORD=--record` on 9de2c8e gave SIGNOFF PASS,
 same run passed: scan flush, reset X check, clock report and the views'
 check.
 
+Main's bench differs from 9de2c8e's in run ahb, which gained
+`+sram_fill` and its lane power-up reads on 937c594. The recorded sign-off
+ran the bench before it. On 937c594, `signoff run --only gatesim` passed
+the 12 runs on the synthesis netlist (three random starts and all ones);
+route-11's final netlist was not built again, so its gate-level runs of
+the new run ahb were not run.
+
 The patch stage (`flow/eco_patch.tcl`) is written for route-11's layout.
 It stops on any other layout. Runs at 8 threads have repeated stage by
 stage before (route-6 and route-7; route-9 reproduced route-7); route-11's
@@ -89,7 +96,7 @@ Closed:
 * Bench: 12 runs pass; step issue 11, latency 13 cycles, and an assertion
   of at most 14 cycles on every marked failure-free step; coverage 99.8%
   lines, 99.1% branches; mutants 28 of 30, 17 of 20 control (`make bench`
-  on the commit that added `+sram_fill`, 4 min 48 s at `-j 4`).
+  in `.ci/run` on a clean clone of 937c594).
 * Lane select: arc and state writes go to every lane, so written words
   cannot show which lane a read comes from. Under `+sram_fill` (run ahb)
   the bench's SRAM models start each lane's words with a pattern of the
@@ -175,6 +182,9 @@ Open (signoff/pending is empty):
   router are not mended; a new layout can fail the same way.
 * Sign-off's drc ran on 107 of the die's 532 windows; the other windows
   were not checked.
+* Sign-off's gate-level runs of run ahb with `+sram_fill` ran on the
+  synthesis netlist only (937c594); on route-11's final netlist they were
+  not run.
 * The ECO's detailed routing routes most of the design again, whatever
   the number of nets whose wires it takes off (route-10's first round:
   3,830 nets taken off, at least 33,504 of 76,298 nets with other wires,
@@ -311,9 +321,8 @@ KLayout and Python 3 with pytest.
 | `make eco-patch` | route-11's last fixes on the second ECO round's result, every wire kept (variant patch); stops on any other layout |
 | `make signoff` | every stage to GDS, the ECO, the patch, the hand-off views (`RUN_NAME`, default route-11), the full sign-off run (`SIGNOFF_RECORD=--record` records it), scan flush, reset X check, own clock report and the views' check |
 
-`.ci/run` (`make ci`) passed on a clean clone of commit e87356c in 23.7
-minutes with an empty HOME at `NUM_CORES=4`, beside a sign-off run at
-`-j 8`.
+`.ci/run` (`make ci`) passed on a clean clone of commit 937c594 in 22.5
+minutes with an empty HOME at `NUM_CORES=8`, alone on 15 cores.
 At 8 threads (route-7, alone on 15 cores): synthesis to global route 63
 minutes; detailed routing 1 h 39 min, peak 33.5 GB; the ECO 1 h 38 min,
 its routing peak 34.6 GB; the hand-off views 6 minutes, the sign-off run
