@@ -185,6 +185,10 @@ Open (signoff/pending is empty):
 * Sign-off's gate-level runs of run ahb with `+sram_fill` ran on the
   synthesis netlist only (937c594); on route-11's final netlist they were
   not run.
+* Run ahb's lane power-up reads allow 3 of the 4 words read from each
+  SRAM to differ. The bound of 3 start-state writes is derived from the
+  reset synchroniser in the model's comment; no tool proved it. A fault
+  that changes at most 3 of those 4 reads passes them.
 * The ECO's detailed routing routes most of the design again, whatever
   the number of nets whose wires it takes off (route-10's first round:
   3,830 nets taken off, at least 33,504 of 76,298 nets with other wires,
